@@ -79,3 +79,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_glookups_per_s"
 min = 2.4
+
+# Outline of the top from eight slices at 54% utilization, the channels, spine and port strips, fixed at RTL freeze (457.704 x 254.34 um)
+[[goal]]
+figure = "die_area_um2"
+max = 116413.0

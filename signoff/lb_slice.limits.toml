@@ -35,3 +35,8 @@ uncertainty_ns = [0.008, 0.035]
 [[goal]]
 figure = "bench_glookups_per_s"
 min = 2.4
+
+# Outline at 54% utilization of the slice, fixed at RTL freeze (106.92 x 113.94 um)
+[[goal]]
+figure = "die_area_um2"
+max = 12183.0
