@@ -100,6 +100,12 @@ include flow/checks.mk
 include flow/top_checks.mk
 include flow/timing_checks.mk
 
+# B0 STEPPING AND MUTANT PROOFS
+-include eco/b0/sources.mk
+-include eco/b0/slice.mk
+-include eco/b0/top.mk
+-include tests/mutants/proof.mk
+
 # CONTINUOUS INTEGRATION
 # Every landing runs the testbench, its coverage and mutants and the design rules at both
 # levels, side by side with the slice's flow through placement, its equivalence proof and the
