@@ -105,6 +105,7 @@ include flow/timing_checks.mk
 -include eco/b0/slice.mk
 -include eco/b0/top.mk
 -include tests/mutants/proof.mk
+-include flow/handoff.mk
 
 # CONTINUOUS INTEGRATION
 # Every landing runs the testbench, its coverage and mutants and the design rules at both

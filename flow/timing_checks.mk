@@ -50,12 +50,12 @@ flat-timing-fault: $(FLAT_INPUTS) scripts/flat_timing.tcl
 	    && grep -q '^flat_timing FAIL: setup slack is negative$$' $(TIMING_CHECK)/fault/flat_slow.log
 
 # The top's parasitics are copied with thirty times the capacitance on the clock net of the
-# first column (slices 0 and 4), which must put their registers late of the window.
-CLOCK_FAULT_NET := clk_column0
+# first column (slices 0 and 4), once for each clock, which must put their flops late of the
+# window for clk and over the late cap for ring_clk.
 CLOCK_FAULT_FACTOR := 30
-clock-window-fault: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/clock_window.tcl flow/scripts/clock_arrival.tcl
-	mkdir -p $(TIMING_CHECK)/fault
-	awk -v net=$(CLOCK_FAULT_NET) -v factor=$(CLOCK_FAULT_FACTOR) ' \
+
+# $(call clock_fault_spef,NET,SPEF) scales the capacitance of one net of the top's parasitics.
+clock_fault_spef = awk -v net=$(1) -v factor=$(CLOCK_FAULT_FACTOR) ' \
 	  $$1 == "*NAME_MAP" { names = 1 } \
 	  names && $$2 == net { id = $$1 } \
 	  $$1 == "*D_NET" { names = 0; inside = ($$2 == id); if (inside) $$3 *= factor } \
@@ -63,9 +63,17 @@ clock-window-fault: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/clock_window.
 	  caps && /^\*/ { caps = 0 } \
 	  caps { $$NF *= factor } \
 	  $$1 == "*END" { inside = 0 } \
-	  { print }' $(TOP)/final.slow.spef > $(TIMING_CHECK)/fault/final.slow.spef
-	! cmp -s $(TOP)/final.slow.spef $(TIMING_CHECK)/fault/final.slow.spef
+	  { print }' $(TOP)/final.slow.spef > $(2) && ! cmp -s $(TOP)/final.slow.spef $(2)
+
+clock-window-fault: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/clock_window.tcl flow/scripts/clock_arrival.tcl
+	mkdir -p $(TIMING_CHECK)/fault
+	$(call clock_fault_spef,clk_column0,$(TIMING_CHECK)/fault/final.slow.spef)
 	$(call clock_window,$(TIMING_CHECK)/fault/final.slow.spef,$(TIMING_CHECK)/fault/clock_window.log); \
 	  test $$status -ne 0 && grep -q '^clock_window clk physical_outside_510_566 [1-9][0-9]* limit 0 FAIL$$' \
 	    $(TIMING_CHECK)/fault/clock_window.log \
 	    && grep -q '^clock_window FAIL' $(TIMING_CHECK)/fault/clock_window.log
+	$(call clock_fault_spef,ring_clk_column0,$(TIMING_CHECK)/fault/final.ring.slow.spef)
+	$(call clock_window,$(TIMING_CHECK)/fault/final.ring.slow.spef,$(TIMING_CHECK)/fault/clock_window_ring.log); \
+	  test $$status -ne 0 && grep -q '^clock_window ring_clk late_max_ps [0-9.]* limit 595 FAIL$$' \
+	    $(TIMING_CHECK)/fault/clock_window_ring.log \
+	    && grep -q '^clock_window FAIL' $(TIMING_CHECK)/fault/clock_window_ring.log

@@ -10,7 +10,7 @@ check_top = $(call layout,$(TOP_CONFIG),$(TOP_CHECK_FLOW),run RUN_SCRIPT=$(abspa
   > $(2) 2>&1; status=$$?; grep -E '^(PASS|FAIL|check_top|Error)' $(2)
 
 .PHONY: check-top check-top-fault
-check-top: $(TOP)/final.odb $(SLICE)/final.def scripts/check_top.tcl
+check-top: $(TOP)/final.odb $(SLICE)/final.def scripts/check_top.tcl flow/scripts/drop_logic.tcl
 	mkdir -p $(TOP_CHECK)
 	$(call check_top,$(TOP)/final.odb,$(TOP_CHECK)/check.log); \
 	  test $$status -eq 0 && grep -q '^check_top: [0-9]* checks, 0 failed$$' $(TOP_CHECK)/check.log
@@ -18,12 +18,12 @@ check-top: $(TOP)/final.odb $(SLICE)/final.def scripts/check_top.tcl
 # A copy of the routed DEF with the second column of slices moved east, so that the channel
 # west of it exceeds the limit, and the spare groups beside DROP_COUNT thinned out must fail on
 # exactly those two counts.
-check-top-fault: $(TOP)/final.def $(SLICE)/final.def scripts/check_top.tcl tests/cases/top_floorplan_fault.py
+check-top-fault: $(TOP)/final.def $(SLICE)/final.def scripts/check_top.tcl flow/scripts/drop_logic.tcl tests/cases/top_floorplan_fault.py
 	mkdir -p $(TOP_CHECK)/fault
 	$(PYTHON_EXE) tests/cases/top_floorplan_fault.py $(TOP)/final.def $(TOP_CHECK)/fault/final.def
 	$(call check_top,$(TOP_CHECK)/fault/final.def,$(TOP_CHECK)/fault/check.log); \
 	  test $$status -ne 0 && grep -q '^FAIL channels' $(TOP_CHECK)/fault/check.log \
-	    && grep -q '^FAIL spares at merge' $(TOP_CHECK)/fault/check.log \
+	    && grep -q '^FAIL spares at the flag' $(TOP_CHECK)/fault/check.log \
 	    && test $$(grep -c '^FAIL ' $(TOP_CHECK)/fault/check.log) -eq 2 \
 	    && grep -q '^check_top: [0-9]* checks, 2 failed$$' $(TOP_CHECK)/fault/check.log
 

@@ -40,17 +40,37 @@ proc describe {inst} {
 }
 
 # ROWS
-# Each row is keyed by its y origin. The top's rows run the die's whole width in the strips
-# and the spine, so one row a y is expected.
+# Rows are keyed by their y origin. The top's rows run the die's whole width in the strips
+# and the spine, and under each slice its own width, so a y may hold several rows side by side.
 set rows [dict create]
 foreach row [$block getRows] {
   lassign [$row getOrigin] x y
-  if {[dict exists $rows $y]} {
-    error "check_rows: two rows at y $y"
-  }
   set site [$row getSite]
-  dict set rows $y [list $x [expr {$x + [$row getSiteCount] * [$row getSpacing]}] \
+  dict lappend rows $y [list $x [expr {$x + [$row getSiteCount] * [$row getSpacing]}] \
     [$row getSpacing] [$row getOrient] [$site getHeight]]
+}
+dict for {y segments} $rows {
+  set reach -inf
+  foreach segment [lsort -integer -index 0 $segments] {
+    if {[lindex $segment 0] < $reach} {
+      error "check_rows: two rows overlap at y $y"
+    }
+    set reach [lindex $segment 1]
+  }
+}
+
+# The row at a cell's y that holds the cell's box, or nothing
+proc row_of {y box} {
+  global rows
+  if {![dict exists $rows $y]} {
+    return {}
+  }
+  foreach segment [dict get $rows $y] {
+    if {[$box xMin] >= [lindex $segment 0] && [$box xMax] <= [lindex $segment 1]} {
+      return $segment
+    }
+  }
+  return {}
 }
 if {[dict size $rows] == 0} {
   error "check_rows: the design has no rows"
@@ -78,12 +98,13 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   set box [$inst getBBox]
-  if {![dict exists $rows $y]} {
+  set row [row_of $y $box]
+  if {![llength $row]} {
     lappend off_row $inst
     continue
   }
-  lassign [dict get $rows $y] row_x0 row_x1 spacing orient height
-  if {[$box xMin] < $row_x0 || [$box xMax] > $row_x1 || [$master getHeight] % $height != 0} {
+  lassign $row row_x0 row_x1 spacing orient height
+  if {[$master getHeight] % $height != 0} {
     lappend off_row $inst
     continue
   }
@@ -111,7 +132,7 @@ result "orientation" [llength $wrong_orient] [format "%d cells turned against th
 set by_row [dict create]
 foreach cell $cells {
   lassign $cell y x0 x1 y1 inst
-  set row_height [lindex [dict get $rows $y] 4]
+  set row_height [lindex [dict get $rows $y] 0 4]
   for {set row_y $y} {$row_y < $y1} {incr row_y $row_height} {
     dict lappend by_row $row_y [list $x0 $x1 $inst]
   }

@@ -15,7 +15,7 @@ set slvt_limit 35.0
 set spare_share 2.0
 set spare_share_tolerance 0.5
 set spare_reach 25.0
-set spares_near_merge 4
+set spares_near_merge 6
 
 # DESIGN
 switch [file extension $design] {
@@ -89,7 +89,6 @@ set slices [dict create]
 set cells {}
 set flops {}
 set spare_members [dict create]
-set merge_points {}
 set drop_count_points {}
 set cell_area 0.0
 set spare_area 0.0
@@ -116,9 +115,7 @@ foreach inst [$block getInsts] {
   } elseif {[$master isSequential] && ![regexp {^ICG} $master_name]} {
     lappend flops $inst
   }
-  if {[string match u_merge.* $name]} {
-    lappend merge_points [center [$inst getBBox]]
-  } elseif {[regexp {^u_regs\.drop_count\[} $name]} {
+  if {[regexp {^u_regs\.drop_count\[} $name]} {
     lappend drop_count_points [center [$inst getBBox]]
   }
 }
@@ -291,7 +288,8 @@ result strips $ok [format "south %.2f um, north %.2f um (target %d rows); %d buf
 
 # UTILIZATION
 # The top's cells and taps over the area of its own rows, for the spine and each strip. The
-# placer spreads cells to its density setting, so no band may hold more.
+# placer spreads cells to its density setting, so no band may hold more. The empty rows under
+# the slices are left out.
 set row_area [dict create south 0.0 north 0.0 spine 0.0 elsewhere 0.0]
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -308,8 +306,8 @@ foreach inst [$block getInsts] {
   dict set used $side [expr {[dict get $used $side] + [area $master]}]
 }
 set density $::env(PLACE_DENSITY)
-set total_rows [tcl::mathop::+ {*}[dict values $row_area]]
-set total_used [tcl::mathop::+ {*}[dict values $used]]
+set total_rows [expr {[dict get $row_area spine] + [dict get $row_area south] + [dict get $row_area north]}]
+set total_used [expr {[dict get $used spine] + [dict get $used south] + [dict get $used north]}]
 set ok [expr {$total_rows > 0}]
 set shares {}
 foreach side {spine south north} {
@@ -416,11 +414,12 @@ result "spare reach" $ok [format "%d flops, farthest %.1f um from a group (%s), 
   [llength $flops] [um $farthest] $farthest_flop $spare_reach]
 
 # Spares for the status flag
-# The merge is taken at the middle of its cells, because the netlist keeps no name for its
-# drop net.
+source [file join [file dirname [info script]] .. flow scripts drop_logic.tcl]
+lassign [drop_logic $block] drop_count merge_cells
+set merge_points [lmap inst $merge_cells {center [$inst getBBox]}]
 set counts {}
 set ok [expr {[llength $merge_points] > 0 && [llength $drop_count_points] > 0}]
-foreach label {merge DROP_COUNT} points [list $merge_points $drop_count_points] {
+foreach label {{the drop logic} DROP_COUNT} points [list $merge_points $drop_count_points] {
   set x [expr {[tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 0}]] / max([llength $points], 1)}]
   set y [expr {[tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 1}]] / max([llength $points], 1)}]
   set near 0
@@ -434,7 +433,7 @@ foreach label {merge DROP_COUNT} points [list $merge_points $drop_count_points] 
     set ok 0
   }
 }
-result "spares at merge" $ok [format "groups within %.0f um: %s, target %d each" $spare_reach [join $counts ", "] \
+result "spares at the flag" $ok [format "groups within %.0f um: %s, target %d each" $spare_reach [join $counts ", "] \
   $spares_near_merge]
 
 puts "check_top: $checks checks, $failures failed"

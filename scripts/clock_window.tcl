@@ -154,7 +154,9 @@ foreach clock {clk ring_clk} {
 }
 
 # RESULTS
-# Only clk has limits. The arrivals count from the clock's port at the slow corner, in ps.
+# Both clocks are capped at 595 ps with the late derate and at 100 ps of derated skew, and clk
+# also has its physical window. The arrivals count from the clock's port at the slow corner,
+# in ps.
 proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
@@ -182,9 +184,11 @@ foreach clock {clk ring_clk} {
     figure $clock skew_physical_ps [format %.1f $spread] 50 [expr {$spread <= 50}]
     figure $clock skew_derated_ps [format %.1f $skew] 100 [expr {$skew <= 100}]
   } else {
-    figure $clock late_max_ps [format %.1f $latest]
+    set over [llength [lmap time $late { if {$time <= 595} continue; set time }]]
+    figure $clock late_max_ps [format %.1f $latest] 595 [expr {$latest <= 595}]
+    figure $clock late_over_595 $over
     figure $clock skew_physical_ps [format %.1f $spread]
-    figure $clock skew_derated_ps [format %.1f $skew]
+    figure $clock skew_derated_ps [format %.1f $skew] 100 [expr {$skew <= 100}]
   }
   puts "clock_window $clock skew_derated_pair $launch $capture"
 }

@@ -50,7 +50,7 @@ $(TOP)/cts.rpt: $(TOP)/cts.odb $(SLICE_FINAL).rpt $(TOP_REPORT_SCRIPTS)
 # Global route, judged by its own hook before detailed routing, then filler cells
 # The reports of an earlier global route are removed, because the judging hook reads them all.
 $(TOP)/route.stamp: STAMP_INPUTS = $(TOP)/cts.odb $(TOP)/cts.sdc $(TOP_CONFIG) $(SLICE_LIBS) \
-  flow/scripts/top_grt.tcl flow/scripts/top_post_grt.tcl tools/flow.mk
+  flow/scripts/top_grt.tcl flow/scripts/top_post_grt.tcl flow/scripts/clock_arrival.tcl $(SLICE_FINAL).slow.rpt tools/flow.mk
 $(TOP)/route.stamp: $(TOP)/cts.odb
 $(TOP)/route.odb $(TOP)/grt.odb &: $(TOP)/route.stamp
 	mkdir -p $(TOP_BACKEND_RESULTS)

@@ -45,12 +45,14 @@ export MAX_ROUTING_LAYER = M7
 
 # CLOCK TREE
 # The tree builder takes the top's own registers. The slices' clock pins get branches of
-# their own along the spine, aimed at CLOCK_SLICE_PIN_TARGET at the slow corner, and the
-# registers' tree gets a chain of delay cells that brings it to the mean of the slices' flops.
-# That mean takes the slice's own latency from its final timing report. Extraction puts the
-# routed pins 0 to 12 ps after the aim, the latest in the column of slices 1 and 5. At an aim
-# of 245 ps their flops reached 598.6 ps with the late derate, over the 595 ps cap, so the
-# pins are aimed at 238 ps, and the flops land near 537 ps.
+# their own along the spine, and the registers' tree gets a chain of delay cells that brings
+# it to the mean of the slices' flops. The pins of each clock are aimed so that the slices'
+# flops land at CLOCK_SLICE_FLOP_TARGET on average at the slow corner, with the slice's own
+# latency from its final timing report. The tree's step aims on placement estimates, and the
+# global route's hook aims again on the global routes. The flops of clk spread about 15 ps
+# either side of their mean and reach about 1.07 times their arrival with the late derate, so
+# a mean of 532 ps keeps the latest under the 595 ps cap with about 10 ps to spare, and the
+# earliest above the window's 510 ps.
 export CLOCK_SINK_SLEW = 60
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} $(CTS_TOOL_ARGS)
 export PRE_CTS_TCL = $(SCRIPTS)/top_cts.tcl
@@ -58,7 +60,7 @@ export POST_CTS_TCL = $(SCRIPTS)/top_post_cts.tcl
 export CLOCK_TRUNK_BUFFER = BUFx12_ASAP7_75t_L
 export CLOCK_BRANCH_BUFFERS = $(foreach size,4 6f 8 10 12,BUFx$(size)_ASAP7_75t_L)
 export CLOCK_DELAY_CELLS = $(foreach size,2 3 4 5,BUFx$(size)_ASAP7_75t_L)
-export CLOCK_SLICE_PIN_TARGET = 238
+export CLOCK_SLICE_FLOP_TARGET = 532
 export CLOCK_BRANCH_LAYERS = M6-M7
 export SLICE_CLOCK_REPORT = $(SLICE_VIEWS)/final.slow.rpt
 

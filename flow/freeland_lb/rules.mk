@@ -79,7 +79,7 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 
 # Placement: spares, scan chains, global and detailed placement
 $(TOP)/place.stamp: STAMP_INPUTS = $(TOP)/floorplan.odb $(TOP)/floorplan.sdc $(TOP_CONFIG) $(SLICE_LIBS) \
-  flow/scripts/top_spares.tcl flow/scripts/top_scan.tcl tools/flow.mk
+  flow/scripts/top_spares.tcl flow/scripts/drop_logic.tcl flow/scripts/top_scan.tcl tools/flow.mk
 $(TOP)/place.stamp: $(TOP)/floorplan.odb
 $(TOP)/place.odb: $(TOP)/place.stamp
 	mkdir -p $(TOP_RESULTS)

@@ -161,7 +161,7 @@ set spine_middle [expr {($spine_low + $spine_high) / 2}]
 set trunk_cell $::env(CLOCK_TRUNK_BUFFER)
 set branch_cells $::env(CLOCK_BRANCH_BUFFERS)
 set delay_cells $::env(CLOCK_DELAY_CELLS)
-set pin_target $::env(CLOCK_SLICE_PIN_TARGET)
+set flop_target $::env(CLOCK_SLICE_FLOP_TARGET)
 set slew_limit $::env(CLOCK_SINK_SLEW)
 
 foreach port {clk ring_clk} row {0 2} {
@@ -226,7 +226,10 @@ foreach port {clk ring_clk} row {0 2} {
 
   # SLICE PIN INSERTION
   # A chain of delay cells ahead of the slices' root brings the mean of the eight pins to its
-  # target, and the column buffers are then sized.
+  # target, and the column buffers are then sized. The pins are aimed so that the slices' flops
+  # of both clocks land at one mean, since ring_clk runs about 20 ps longer inside a slice.
+  set latency [slice_latency $::env(SLICE_CLOCK_REPORT) $port]
+  set pin_target [expr {$flop_target - $latency}]
   settle
   set slice_delays [grow_chain [list insert_buffer -load_pins [get_pins ${port}_slices_buffer/A] \
     -buffer_cell [lindex $delay_cells 0] -location [list $centre_x $y] \
@@ -239,7 +242,6 @@ foreach port {clk ring_clk} row {0 2} {
   # The top's registers are brought to the mean of the slices' flops, which is the mean of the
   # slice pins with the slice's own latency behind them.
   set registers [register_pins $port]
-  set latency [slice_latency $::env(SLICE_CLOCK_REPORT) $port]
   set register_target [expr {[mean_arrival $slice_pins $port] + $latency}]
   set measure [list mean_arrival $registers $port]
   lappend register_delays {*}[grow_chain [list insert_buffer -net [[output_net [lindex $register_delays end]] getName] \

@@ -79,41 +79,39 @@ proc centre_of {cells} {
 }
 
 # SITES
-# The groups make up 2% of the top's cell area. Four stand beside the merge and DROP_COUNT,
-# two on each, for the late status flag. The netlist keeps no name for the merge's drop net,
-# so the merge is taken at the middle of its cells. The other groups lie on the spine's
-# centre line at an even pitch. All flops lie in the spine, which is 20 um high, so a pitch
-# under 30 um keeps every flop within 25 um of a group.
-set drop_count {}
-set merge {}
-foreach inst [$block getInsts] {
-  set name [string map {\\ ""} [$inst getName]]
-  if {[regexp {^u_regs\.drop_count\[} $name]} {
-    lappend drop_count $inst
-  } elseif {[string match u_merge.* $name]} {
-    lappend merge $inst
-  }
-}
-if {[llength $drop_count] == 0 || [llength $merge] == 0} {
-  error "spares: DROP_COUNT or the merge not found"
+# The groups make up 2% of the top's cell area once the clock tree and repair have added
+# theirs, about a quarter more than at this step (T5), so they are sized on 1.25 times the cell
+# area found here. Four stand beside the merge's drop logic and four beside DROP_COUNT, for
+# the late status flag. The other groups lie on the spine's centre line at an even pitch. All
+# flops lie in the spine, which is 20 um high, so a pitch under 30 um keeps every flop within
+# 25 um of a group.
+source [file join [file dirname [info script]] drop_logic.tcl]
+lassign [drop_logic $block] drop_count drop_logic
+if {[llength $drop_count] == 0 || [llength $drop_logic] == 0} {
+  error "spares: DROP_COUNT or the merge's drop logic not found"
 }
 lassign [centre_of $drop_count] count_x count_y
-lassign [centre_of $merge] merge_x merge_y
+lassign [centre_of $drop_logic] merge_x merge_y
 
 set spine_low [microns [[[$block findInst u_slice0] getBBox] yMax]]
 set spine_high [microns [[[$block findInst u_slice4] getBBox] yMin]]
 set spine_middle [expr {($spine_low + $spine_high) / 2}]
 set width [microns [[$block getDieArea] dx]]
 
-set groups [expr {round(0.02 * $cell_area / $group_area)}]
-set line_groups [expr {max($groups - 4, int(ceil($width / 28.0)))}]
+set final_growth 1.25
+set groups [expr {round(0.02 * $final_growth * $cell_area / $group_area)}]
+set line_groups [expr {max($groups - 8, int(ceil($width / 28.0)))}]
 set pitch [expr {$width / $line_groups}]
 set sites {}
 for {set index 0} {$index < $line_groups} {incr index} {
   lappend sites [expr {($index + 0.5) * $pitch}] $spine_middle
 }
+
+# The groups beside the flag's logic keep 3 um off the spine's edges, where the slices'
+# abstracts crowd the pins of the rows next to them.
 foreach {x y} [list $count_x $count_y $merge_x $merge_y] {
-  lappend sites [expr {$x - 4.0}] $y [expr {$x + 4.0}] $y
+  set y [expr {min(max($y, $spine_low + 7.0), $spine_high - 7.0)}]
+  lappend sites [expr {$x - 4.0}] $y [expr {$x + 4.0}] $y $x [expr {$y - 4.0}] $x [expr {$y + 4.0}]
 }
 
 set spares {}
@@ -125,8 +123,8 @@ foreach {x y} $sites {
 global_connect
 puts [format "spares: %d groups of %.2f um2, %d on the centre line %.1f um apart, %.1f%% of %.0f um2" \
   $index $group_area $line_groups $pitch [expr {100 * $index * $group_area / $cell_area}] $cell_area]
-puts [format "spares: DROP_COUNT at (%.1f, %.1f), the merge at (%.1f, %.1f)" \
-  $count_x $count_y $merge_x $merge_y]
+puts [format "spares: DROP_COUNT at (%.1f, %.1f), the merge's drop logic of %d cells at (%.1f, %.1f)" \
+  $count_x $count_y [llength $drop_logic] $merge_x $merge_y]
 
 # LEGALIZE
 # The groups are legalized with the rest and then fixed, so that later placement, repair and

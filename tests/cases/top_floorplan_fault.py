@@ -5,7 +5,7 @@ COLUMN = ("u_slice1", "u_slice5")
 SHIFT_UM = 2.5
 REACH_UM = 25.0
 MARGIN_UM = 1.0
-SPARES_NEAR = 4
+SPARES_NEAR = 6
 
 SLICE = r"(\n    - {name} lb_slice \+ \w+ \( )(-?\d+)( -?\d+ \) \w+ ;)"
 SPARE = re.compile(r"^    - (spare_group\d+)_\w+ \S+ [^(\n]*\( (-?\d+) (-?\d+) \)", re.M)
@@ -28,7 +28,7 @@ def main(source, target):
         if count != 1:
             sys.exit(f"top_floorplan_fault: slice {name} not found")
 
-    # The groups nearest DROP_COUNT go, one at a time, until fewer than four remain in its reach.
+    # The groups nearest DROP_COUNT go, one at a time, until fewer than six remain in its reach.
     # The reach is taken a little wider here, because the check measures from cell centres and
     # this script from cell origins.
     groups = {}
