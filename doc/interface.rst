@@ -14,6 +14,10 @@ rising edges of ``clk`` (850 MHz). "At the end of cycle c" means at the rising
 edge that ends cycle c. The reference model in the testbench follows this
 page, and so does the RTL.
 
+The block has two steppings, A0 and B0. They differ only in the tie-break
+pointer and in bit 31 of ``DROP_COUNT`` (see Steppings). Every rule that does
+not name a stepping holds for both.
+
 Ports of the top level
 ----------------------
 
@@ -189,8 +193,24 @@ own copy and computes, for every uplink ``u``:
 
 The lane's pointer ``ptr`` picks among the tie set: the chosen uplink is the
 first uplink of the tie set at or after ``ptr``, counting upwards and wrapping
-from 15 to 0. After each lookup ``ptr`` advances by one, modulo 16. The pointer
-is 0 after a core reset. Each lane has its own pointer and its own order.
+from 15 to 0. After each lookup the pointer takes a new value, modulo 16,
+which depends on the stepping:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stepping
+     - ``ptr`` after a lookup
+   * - A0
+     - ``ptr + 1``
+   * - B0
+     - the chosen uplink + 1
+
+The pointer is 0 after a core reset and holds in cycles without a lookup.
+Each lane has its own pointer and its own order. In B0 a lane therefore
+rotates through a tie set that stays the same (with ties on uplinks 3 and 9
+and ``ptr = 0``, lookups choose 3, 9, 3, 9), where A0 chooses 3 until the
+pointer has passed it.
 
 The decision ``{stamp, uplink}`` is offered on ``dec_valid`` in cycle ``t+6``
 when the lane's decision queue is empty and ``dec_ready`` is high in the cycles
@@ -432,10 +452,7 @@ Top registers (hop 0):
      - ``DROP_COUNT``
      - read, write clears
      - 0
-     - bits ``[15:0]`` cycles with at least one dropped feedback word,
-       saturating; bit 31 is reserved and reads 0. Any write clears the count.
-       A drop in the cycle of the write is counted after the clear, so the
-       count then reads 1.
+     - drop count and, in B0, drop flag (see below)
    * - 0x01
      - ``DECAY_INTERVAL``
      - read/write
@@ -459,6 +476,102 @@ Top registers (hop 0):
 
 A register write takes effect at the end of the cycle in which the core side
 performs it.
+
+``DROP_COUNT`` fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - A0
+     - B0
+   * - ``[15:0]``
+     - count of cycles with at least one dropped feedback word, saturating at
+       0xffff
+     - as A0
+   * - ``[30:16]``
+     - 0
+     - 0
+   * - 31
+     - reserved, reads 0
+     - drop flag
+
+The drop flag is sticky. It is set at the end of every cycle with at least
+one dropped word (see Feedback and merge), also when the count is saturated,
+and stays set until a write to ``DROP_COUNT`` or a core reset clears it.
+Words discarded during reset and the first 128 cycles set neither the count
+nor the flag. A write clears both whatever its data, and a read changes
+neither. Both are in the core domain, so a ring reset leaves them as they are.
+
+The table gives the count and the flag at the end of a cycle for each way in
+which a drop, a write, a core reset and a ring reset can meet in it. A write
+here is a write to ``DROP_COUNT`` that the core side performs in that cycle.
+An access cut off by a ring reset may or may not be performed (see
+Initialization and resets), and acts as the table says if it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - core reset
+     - ring reset
+     - drop
+     - write
+     - count
+     - flag (B0)
+   * - asserted
+     - any
+     - any
+     - any
+     - 0
+     - 0
+   * - released
+     - any
+     - no
+     - no
+     - unchanged
+     - unchanged
+   * - released
+     - any
+     - yes
+     - no
+     - count + 1, or 0xffff when saturated
+     - 1
+   * - released
+     - any
+     - no
+     - yes
+     - 0
+     - 0
+   * - released
+     - any
+     - yes
+     - yes
+     - 1
+     - 1
+
+In A0, bit 31 reads 0 in every row.
+
+Steppings
+---------
+
+B0 is a metal-only respin of A0. Its ports, word formats, timing and every
+other register are those of A0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0
+     - B0
+     - rule
+   * - tie-break pointer after a lookup
+     - ``ptr + 1``
+     - chosen uplink + 1
+     - Lookup
+   * - ``DROP_COUNT`` bit 31
+     - reserved, reads 0
+     - drop flag, sticky
+     - Registers
 
 Scan and test
 -------------
