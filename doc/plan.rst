@@ -849,8 +849,28 @@ B0 stepping
 
 The B0 stepping makes two changes after netlist freeze. It may change only V1
 and above. No cell is added, moved, swapped or resized, and new logic comes
-from spare cells alone. A layer XOR against A0 shows all layers below V1
-unchanged, and B0 is proved equal to the changed RTL.
+from spare cells alone. Scripts make the B0 layouts from the routed A0
+databases, and the flow is not run again.
+
+A0's RTL and testbench stay as they are. B0's changes to them exist only as
+two patches, one for the RTL and one for the testbench, which
+``make b0-sources`` applies to copies in the build folder. The patches are
+applied without fuzz, so a patch that no longer fits A0 stops the build. The
+patched RTL keeps every A0 name, because the ECO scripts and the equivalence
+checker find registers and nets by those names. Its one new register is
+``drop_flag`` in ``lb_top_regs``.
+
+B0 is signed off by its own configurations, ``lb_slice_b0`` and
+``freeland_lb_b0``, on the patched sources. Their frozen table compares each
+B0 layout with the routed A0 database it was made from, so that a cell that
+was added, moved or resized fails sign-off. A layer XOR against A0 must show
+all layers below V1 unchanged, and B0 is proved equal to the patched RTL.
+
+The A0 reference model knows neither change, so B0 is verified only with the
+patched testbench. Its bench keeps A0's directed runs and the workload, and
+adds ``test=pointer_rule`` and ``test=drop_flag``. The sign-off bench takes
+at most twelve runs, so the workload's runs with seeds 2 and 3 are left out
+of B0.
 
 Change 1. Each lane's tie-break pointer loads the uplink after the one chosen,
 instead of advancing by one. The new logic is a 4-bit increment of the chosen
