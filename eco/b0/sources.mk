@@ -19,16 +19,30 @@ b0-sources: $(B0_SOURCES)
 # The copies are made afresh and patched without fuzz, so a hunk that no longer matches
 # the A0 sources stops the build instead of landing on the wrong lines. An empty patch
 # would pass unnoticed, so a patch without a hunk fails too.
+# $(call b0_patch,PATCH,FOLDER) applies PATCH to the copies in FOLDER.
 b0_patch = grep -q '^@@ ' $(1) || { echo "$(1): no hunk to apply"; exit 1; }; \
-  patch -d $(B0) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -i $(abspath $(1)) < /dev/null
+  patch -d $(2) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -i $(abspath $(1)) < /dev/null
 
 $(B0)/sources.stamp: STAMP_INPUTS = $(sort $(shell find rtl tb -type f)) $(B0_RTL_PATCH) $(B0_TB_PATCH)
 $(B0_SOURCES): $(B0)/sources.stamp
 	rm -rf $@ $(B0_RTL_DIR) $(B0_TB_DIR)
 	cp -r rtl $(B0_RTL_DIR)
 	cp -r tb $(B0_TB_DIR)
-	$(call b0_patch,$(B0_RTL_PATCH))
-	$(call b0_patch,$(B0_TB_PATCH))
+	$(call b0_patch,$(B0_RTL_PATCH),$(B0))
+	$(call b0_patch,$(B0_TB_PATCH),$(B0))
 	touch $@
 
 $(sort $(B0_SLICE_RTL) $(B0_TOP_RTL)): $(B0_SOURCES) ;
+
+# A copy of the RTL whose pointer update no longer reads as the patch expects must stop
+# the patching, with the lane's hunk failed.
+.PHONY: b0-sources-fault
+b0-sources-fault:
+	rm -rf $(B0)/fault
+	mkdir -p $(B0)/fault
+	cp -r rtl $(B0)/fault/rtl
+	sed -i 's/pointer <= pointer + /pointer <= pointer - /' $(B0)/fault/rtl/lb_lane.sv
+	! cmp -s rtl/lb_lane.sv $(B0)/fault/rtl/lb_lane.sv
+	$(call b0_patch,$(B0_RTL_PATCH),$(B0)/fault) > $(B0)/fault/patch.log 2>&1; \
+	  status=$$?; cat $(B0)/fault/patch.log; \
+	  test $$status -ne 0 && grep -q '^1 out of 2 hunks FAILED -- saving rejects to file rtl/lb_lane.sv.rej$$' $(B0)/fault/patch.log
