@@ -3,16 +3,126 @@ Freeland-LB integration notes
 
 Freeland-LB is the uplink load balancer of the leaf switch. It is one hard
 block, ``freeland_lb``, that sits beside the eight ingress pipelines and holds
-one slice for each. It takes descriptors from each pipeline's parser on its
-south and north edges, returns decisions to the traffic manager on the same
-edges, takes congestion feedback from the receive paths at the ends of its
-spine, and is configured over a register ring. Its outline is
-457.704 x 254.34 um (0.116 mm2), as placed in run T1. It has 1,626 signal
-ports, two clocks and one supply pair.
+one hardened slice, ``lb_slice``, for each. It takes descriptors from each
+pipeline's parser on its south and north edges, returns decisions to the
+traffic manager on the same edges, takes congestion feedback from the receive
+paths at the ends of its spine, and is configured over a register ring. Its
+outline is 457.704 x 254.34 um (0.116 mm2, T1). It has 1,626 signal ports, two
+clocks and one supply pair.
 
 The ports, word formats, registers and the rules seen at the ports are in
 the Freeland-LB interface specification. These notes give what chip
-integration needs beyond that.
+integration needs beyond that. The block comes in two steppings, A0 and B0,
+with the same outline, pins and budgets (see B0 stepping).
+
+Hand-off views
+--------------
+
+``make handoff-a0`` and ``make handoff-b0`` write the views of both levels of
+one stepping into ``build/handoff/<stepping>/<level>``, and ``make handoff``
+writes both steppings. They are packed from the finished databases of each
+level and never start a flow stage, so the databases must be built first.
+A0's views come from the routed slice of S7 and the routed top of T5. B0's
+come from the B0 databases that the ECO scripts make from those, and do not
+exist yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+   * - ``<level>.gds``
+     - the layout, in the top with the eight slices merged in
+   * - ``<level>.lef``
+     - the abstract: the pins, and an obstruction over the whole outline on
+       every layer that the level uses
+   * - ``<level>_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing models at the slow (0.63 V, 100 C), typical (0.70 V, 25 C) and
+       fast (0.77 V, 0 C) corners
+   * - ``<level>.v``
+     - the netlist, with the scan chains and spare cells
+   * - ``<level>_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - the parasitics, extracted in the session of each corner
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``, ``lb_common.sdc``
+     - the constraints of the functional and the shift mode, and the file
+       that both source
+   * - ``VIEWS``
+     - notes: the source database with its checksum, the commit, and the
+       timing of the database at each corner
+   * - ``MANIFEST``
+     - the SHA-256 of every other file (``sha256sum -c MANIFEST``)
+
+Each timing model is written in a session of its own corner, from the flow's
+final constraints without their port drivers, so that the models carry the
+block's own clock insertion as clock-tree paths on ``clk`` and ``ring_clk``.
+The top's model at a corner is written on the slice's model of the same
+stepping and corner. Once the sums are written, the packing checks that the
+abstract's pins match the DEF's in name, direction and shape, that every
+timing model and the netlist have exactly the DEF's signal pins, and that the
+manifest covers every file with its right sum (``check-handoff``, with its
+fault target).
+
+Note these limits of the views:
+
+- The kit's extraction rules hold one RC corner, so the three SPEF files of a
+  level carry the same parasitics.
+- Both mode SDCs source the sign-off installation's ``sdc.tcl``, which gives
+  each port budget its reference pin at the mean clock arrival. It is not
+  part of the hand-off, and the receiver needs it to read the SDCs as they
+  stand.
+- The kit has no layout for the table macro ``fakeregfile_128x64``, so the
+  GDS holds empty cells for the block's 64 copies. The chip's DRC and LVS
+  must treat the macro as a black box, as ours do.
+- The slice's views are those that our top is built on. The chip needs only
+  the top's.
+
+Pins
+----
+
+Every signal pin of the top lies on the die edge. The descriptor and decision
+ports lie on M5, each straight over the slice pin that its net reaches, so
+they follow the slice's order. The spine ends alternate M4 and M6 from south
+to north, spread evenly over the spine's height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports, in order
+     - count
+   * - south
+     - pipelines 0 to 3 from the west, each lane ``l`` in order from the
+       west: ``desc_valid[l]``, ``desc_ready[l]``, 32 bits of ``desc_data``,
+       ``dec_valid[l]``, ``dec_ready[l]``, 7 bits of ``dec_data``
+     - 688
+   * - south, channel between slices 1 and 2
+     - ``rst_n``, ``clk``, ``ring_clk``, ``ring_rst_n`` from the west,
+       1.92 um apart on M5
+     - 4
+   * - north
+     - pipelines 4 to 7 from the west, in the same order, pipeline 4 over
+       pipeline 0
+     - 688
+   * - west, spine end, from the south
+     - ``scan_in[0]`` to ``[7]``, ``scan_ring_in``, ``scan_en``, feedback of
+       pipelines 0 and 1, ``ring_in_valid``, ``ring_in_ready``,
+       ``ring_in_data[0]`` to ``[47]``, feedback of pipelines 4 and 5,
+       ``ring_out_valid``, ``ring_out_data[0]`` to ``[47]``
+     - 173
+   * - east, spine end, from the south
+     - feedback of pipelines 2, 3, 6 and 7, ``scan_out[0]`` to ``[7]``,
+       ``scan_ring_out``
+     - 73
+
+A pipeline's feedback is ``fb<p>_valid`` and then ``fb<p>_data[0]`` to
+``[14]``. The supply pins are on M9 (see Supply).
+
+Within a slice the descriptor and decision pins of a lane (43) sit under the
+lane's own column on the outer edge, 0.62 um apart. The spine edge carries
+225 pins 0.48 um apart, from the west: the ring inputs, the scan inputs of
+both clocks, the broadcast, ``scan_en``, the clocks and resets, the load
+report, the scan outputs and the ring outputs. Slices 4 to 7 are mirrored
+about the x axis, so their spine edges face south.
 
 Clocks and resets
 -----------------
@@ -36,13 +146,61 @@ Clocks and resets
      - ring reset, active low, asynchronous at the port
      -
 
-Each reset is synchronized inside the block on its clock (two stages and one
-register), and all flops take it synchronously. The clock must therefore run
-while its reset is low, and a reset must stay low across at least two rising
-edges of its clock so that the synchronizer cannot miss it. All four ports lie
-on the south edge in the centre channel.
+Clock insertion
+~~~~~~~~~~~~~~~
 
-Each reset can be used alone:
+The neighbouring pipeline blocks are balanced to 595 ps from the clock source
+at the slow corner. Every flop and macro clock pin of our block must lie
+between 510 and 566 ps from the ``clk`` port at the slow corner, at most
+595 ps with the 5% late derate. Each clock enters at its port, runs up the
+centre channel to a trunk buffer at the spine centre and splits into a tree
+for the slices' clock pins and one for the top's own registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment, slow corner
+     - target
+     - measured
+   * - ``clk`` port to the slice clock pins
+     - 250 ps, all eight within 15 ps
+     - 235.4 to 248.6 ps, mean 241.4 ps, aimed at 238 ps (T5)
+   * - slice clock pin to its flops and macros
+     - about 300 ps, all within 25 ps
+     - 289.7 to 303.1 ps, mean 296.6 ps (S3)
+   * - ``clk`` port to the top's registers
+     - the slices' mean, within 10 ps
+     - 531.3 to 542.2 ps, mean 536.2 ps (T5)
+   * - ``clk`` port to every flop and macro
+     - 510 to 566 ps, 595 ps with the late derate
+     - 522.6 to 551.5 ps over 56,104 pins, mean 536.3 ps, the latest
+       589.2 ps with the late derate (T5)
+
+The whole-block figures are traced flat by ``make clock-window``, each slice
+from its own routed netlist and parasitics. The physical skew is 28.8 ps, and
+86.3 ps with the sign-off derates after common-path pessimism removal, against
+the limit of 100 ps (T5).
+
+The port budgets below count from the mean arrival at our registers, not from
+the port, so they assume that the neighbours' registers see the edge when
+ours do. The chip's tree should therefore treat our ``clk`` port as a sink
+with the block's mean insertion behind it, which the timing models carry, and
+balance it with the neighbours' registers. Where our registers see the edge
+earlier or later than the neighbours', the difference comes off the budget of
+every link in one direction.
+
+``ring_clk`` has no insertion target. Its budgets count from its mean
+arrival at the ring registers.
+
+Resets
+~~~~~~
+
+Each reset is synchronized inside the block on its own clock (two stages and
+one register), and every flop takes it synchronously. The clock must
+therefore run while its reset is low, and the reset must stay low across at
+least two rising edges of its clock. The synchronizer's register feeds all
+eight slices and the top's logic, so a whole domain enters and leaves reset
+in the same cycle.
 
 - ``rst_n`` clears the whole core domain and rewrites the congestion tables.
   ``desc_ready`` rises in cycle 130 after the synchronized reset ends. The
@@ -50,19 +208,19 @@ Each reset can be used alone:
   is in reset ends with an error response.
 - ``ring_rst_n`` clears the ring stages only. Lookups, feedback and the
   register contents carry on. ``ring_in_ready`` is low while the ring stages
-  are held in reset. An access in flight may or may not have been
-  performed, and no response comes for it.
+  are held in reset. An access in flight may or may not have been performed,
+  and no response comes for it.
 
-The cycle-exact rules are in the interface specification under
-Initialization and resets and under Register ring.
+Both reset ports are timed only as far as their synchronizers, bounded by
+1,176 ps, and have no hold check. The cycle-exact rules are in
+the interface specification under Initialization and resets.
 
 Port timing
 -----------
 
-The budgets below are locked. Each counts from the mean clock arrival at the
-block's registers, not from the clock port, so it assumes that the
-neighbouring blocks' registers see the clock at the same time as ours (see
-Clock insertion). All minimum delays are 0.
+The budgets below are locked. Each is the delay outside the block,
+counted from the mean clock arrival at our registers, and all minimum delays
+are 0.
 
 .. list-table::
    :header-rows: 1
@@ -99,68 +257,85 @@ Clock insertion). All minimum delays are 0.
      - out
      - ``ring_clk``
      - 40% of the period (3.2 ns)
-   * - scan ports, and all ports in the shift mode
+   * - scan ports in the functional mode
      - in, out
      - their clock
      - 40% of the period
+   * - every port in the shift mode
+     - in, out
+     - their clock
+     - 40% of 10 ns
 
-We time the inputs as driven by ``BUFx4_ASAP7_75t_L`` and the outputs with
-4 fF of load, at SS (0.63 V, 100 C) for setup and at SS and FF (0.77 V, 0 C)
-for hold, with 5% on-chip variation (10% on the table macro, whose Liberty
-is typical-only). The clock uncertainty is 35 ps for setup
-and 8 ps for hold. Each port has a buffer inside the block.
+The budgets assume that every input is driven by ``BUFx4_ASAP7_75t_L`` and
+that every output drives 4 fF. We time setup at SS and hold at SS and FF,
+with 5% on-chip variation on cells and wires (10% on the table macro), 35 ps
+of clock uncertainty for setup and 8 ps for hold. Each port has a buffer
+inside the block. The top meets these budgets with +100.9 ps of setup slack
+in its sign-off, and the block timed flat across both levels keeps +53.5 ps
+(T5). Hold is thin (see Open items and weaknesses).
 
-Clock insertion
----------------
-
-The neighbouring pipeline blocks are balanced to 595 ps from the clock source
-at the slow corner. Our target is that every flop and macro clock pin lies
-between 510 and 566 ps from the ``clk`` port at the slow corner (594 ps with
-the 5% late derate), with at most 50 ps of physical skew.
+The slices' own budgets matter only inside our top. They are derived from
+the top's in the Freeland-LB plan under Port budgets, and are listed here for
+the slice's views.
 
 .. list-table::
    :header-rows: 1
 
-   * - segment
-     - slow corner
-     - state
-   * - ``clk`` pin of a slice to its flops and macros
-     - 289.7 to 303.1 ps, mean 296.6 ps, skew 13.4 ps
-     - measured on the routed slice (S3)
-   * - ``clk`` port to the slice clock pins
-     - 250 ps, all eight within 15 ps
-     - 235.4 to 248.6 ps, aimed at 238 ps (T5)
-   * - ``clk`` port to every flop and macro of the block
-     - 510 to 566 ps, at most 595 ps with the late derate
-     - 522.6 to 551.5 ps, mean 536.3 ps, 589.2 ps at the latest with the
-       late derate (T5)
+   * - slice ports
+     - budget
+   * - ``desc_valid``, ``desc_data`` (in), ``desc_ready`` (out)
+     - 530 ps
+   * - ``dec_ready`` (in), ``dec_valid``, ``dec_data`` (out)
+     - 590 ps
+   * - ``bc_*`` (in)
+     - 300 ps
+   * - ``rst_n`` (in)
+     - 350 ps
+   * - ``load_*`` (out)
+     - 400 ps
+   * - ``ring_*``, ``ring_rst_n``, scan ports
+     - 40% of their clock
 
-Sign-off reads the routed slice's ``clk`` at 294.7 ps with 12.3 ps of skew.
-The block's insertion from the ``clk`` port is traced flat by ``make
-clock-window`` over all 56,104 ``clk`` pins, each slice from its own routed
-netlist and parasitics: 28.8 ps of physical skew and 86.3 ps with the
-sign-off derates after common-path pessimism is removed (T5).
+Supply
+------
 
-``ring_clk`` has no insertion target. Its budgets count from its mean
-arrival at the ring registers. Inside a slice it arrives at 313.6 ps with
-1.4 ps of skew (S3).
+The block has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal. Its grid is
+a mesh of 0.48 um straps. M9 pairs run north to south every 5.4 um across the
+die, M8 pairs run east to west outside the slices, and over a slice every M9
+strap stacks down to the slice's M6 straps. The supply pins stand for the
+bumps: 98 ``VDD`` and 98 ``VSS`` pins, each 10 um of an M9 strap, on every
+sixth strap of a rail (32.4 um) in seven rows 36.3 um apart, with the ground
+bumps about halfway between the power bumps (counted on T5's database). Every
+pin must be connected to a bump.
 
-Register ring
--------------
+The static drop allowed from a bump to any cell is 2% per rail, of which the
+top takes 1.5% and a slice 0.5%. Any drop ahead of the bumps is the chip's
+own.
 
-The ring enters at ``ring_in_*`` and leaves at ``ring_out_*``, both at the
-west end of the spine. It passes the top's node (hop 0), slices 0 to 3 (hops
-1 to 4) and slices 7 to 4 (hops 5 to 8). The master must follow two rules:
+.. list-table::
+   :header-rows: 1
 
-- It offers a frame only while ``ring_in_ready`` is high.
-- It keeps at most one request outstanding, and sends the next request only
-  after the response to the last one, or the request itself, has come out at
-  ``ring_out``. With more in flight, a node's response can wait for an empty
-  slot for as long as requests keep arriving.
+   * - figure
+     - ``VDD``
+     - ``VSS``
+     - run
+   * - top, bump to the slices' straps (limit 1.5%)
+     - 1.169%
+     - 1.260%
+     - T5
+   * - slice, straps to its cells (limit 0.5%)
+     - 0.185%
+     - 0.231%
+     - S7
+   * - summed (limit 2%)
+     - 1.354%
+     - 1.491%
+     - T5 (``make ir-sum``)
 
-A response with status busy means that the node did not take the request,
-which the master may send again. Frame formats and the full rules are in the
-interface specification under Word formats and Register ring.
+The sign-off power check on the workload reads 193.5 mW for the whole block
+at the typical corner, of which each slice takes 23.3 mW, 16 mW of it in its
+eight macros (T5, S7). Each macro counts as 2 mW, its whole power, because
+the kit gives it no power view of its own.
 
 Scan
 ----
@@ -181,12 +356,13 @@ Scan
      - 1
      - chain on ``ring_clk``
 
-Chain ``i`` on ``clk`` runs from ``scan_in[i]`` through chain ``i`` of slices
-0 to 7 in that order and then through a share of the top's own flops, to
-``scan_out[i]``. The chain on ``ring_clk`` threads the ring flops of slices 0
-to 7 and then the top's ring flops in the same way. No chain mixes the two
-clocks, and synchronizer flops are on no chain. Both clocks shift at 100 MHz
-with ``scan_en`` high.
+Both clocks shift at 100 MHz with ``scan_en`` high, and the shift mode's
+constraints give every port 40% of the period. Chain ``i`` on ``clk`` runs
+from ``scan_in[i]`` through chain ``i`` of slices 0 to 7 in that order and
+then through a share of the top's own flops, to ``scan_out[i]``. The chain
+on ``ring_clk`` threads the ring flops of slices 0 to 7 and then the top's
+ring flops in the same way. No chain mixes the two clocks, and synchronizer
+flops are on no chain. The spare flops are on the chains.
 
 .. list-table::
    :header-rows: 1
@@ -207,73 +383,84 @@ with ``scan_en`` high.
      - 847
      - 8.5 us
 
-The counts are those of the placed slice (S2) and the placed top (T1). The
-scan inputs and ``scan_en`` are at the west end of the spine and the scan
-outputs at the east end.
+The counts are those of the placed slice (S2) and the placed top (T1). A shift
+through all nine chains of the routed block passes in simulation
+(``make scan-sim-top``, T5).
 
-Hand-off views
---------------
+Register ring
+-------------
 
-The Makefile builds these views for the top and for the slice, for the A0 and
-the B0 steppings. The top's views wait for its routed database, which does
-not exist yet.
+The ring enters at ``ring_in_*`` and leaves at ``ring_out_*``, both at the
+west end of the spine. It passes the top's node (hop 0), slices 0 to 3 (hops
+1 to 4) and slices 7 to 4 (hops 5 to 8). The master must follow two rules:
 
-.. list-table::
-   :header-rows: 1
+- It offers a frame only while ``ring_in_ready`` is high.
+- It keeps at most one request outstanding, and sends the next request only
+  after the response to the last one, or the request itself, has come out at
+  ``ring_out``. With more in flight, a node's response can wait for an empty
+  slot for as long as requests keep arriving.
 
-   * - view
-     - content
-   * - GDS
-     - the layout, with the eight slices merged into the top
-   * - LEF
-     - the abstract, with signal pins on the die edges, routing obstructions
-       on M1 to M7, and supply pins on M9
-   * - Liberty
-     - timing views at the slow and fast corners
-   * - netlist
-     - Verilog of the top and of the slice, with the scan chains and spare
-       cells
-   * - SPEF
-     - parasitics of the top and of the slice
-   * - SDC
-     - constraints for the functional and the shift mode
-
-The kit ships no layout for the table macro ``fakeregfile_128x64``, so the GDS
-holds none for the block's 64 copies. The chip's DRC and LVS must treat that
-macro as a black box, as ours do. Its Liberty is typical-only, so the figures
-that rest on it (the macro's read delay and power) are estimates.
-
-Supply
-------
-
-The block has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal. Its grid is
-a mesh on M8 and M9 that stacks down to the slices' straps, and its supply
-pins are the M9 straps. The static drop allowed from a bump to any cell is
-2%, of which the top takes 1.5% and a slice 0.5%. The block's supply pins
-stand for the bumps: 105 ``VDD`` and 98 ``VSS`` pins on the M9 straps, about
-32 x 36 um apart per rail (T1), which is the pitch that our estimate of the
-top's drop needs. Sign-off reads 1.169% on ``VDD`` and 1.260% on ``VSS`` at the top with every slice drawing
-the power of its own run, and the slice's own drop adds 0.185% and 0.231%, for 1.354% and 1.491% in all (T5, S7).
-
-Our estimate of the block's power at the typical corner is about 250 mW
-(128 mW for the 64 macros at 2 mW each and about 120 mW for the cells). Each
-macro counts as 2 mW, its whole power. The sign-off power check on the
-workload run reads 193.5 mW for the whole block, of which each slice takes
-23.3 mW (T5, S7).
+A response with status busy means that the node did not take the request,
+which the master may send again. A response with status error means that a
+core reset met the access. The frame formats and the full rules are
+in the interface specification under Word formats and Register ring.
 
 B0 stepping
 -----------
 
-Both steppings are delivered. B0 changes only V1 and above, with no cell
-added, moved, swapped or resized, so its outline, pins, ports and budgets are
-those of A0, and a layer XOR shows every layer below V1 unchanged. Its two
-changes are seen at the ports and registers:
+B0 is a metal-only respin made from the routed A0 databases. No cell is
+added, moved, swapped or resized, so its outline, pins, ports and budgets
+are those of A0. Its netlist, SPEF and timing models differ,
+so the B0 views replace the A0 views as a whole. The changes are seen at the
+ports and registers:
 
-- Each lane's tie-break pointer loads the uplink after the one chosen,
-  instead of advancing by one.
-- ``DROP_COUNT`` bit 31, which reads 0 in A0, is a sticky flag. It sets in any
-  cycle in which the merge drops a feedback word on a full queue, and clears
-  on a write to ``DROP_COUNT`` and on a core reset.
+- Each lane's tie-break pointer loads the uplink after the one chosen
+  (15 wraps to 0) on every lookup, instead of advancing by one. A core reset
+  still sets it to 0, and it holds in cycles without a lookup.
+- ``DROP_COUNT`` bit 31, which reads 0 in A0, is a sticky drop flag. It sets
+  in any cycle in which the merge drops a feedback word on a full queue. A
+  write to ``DROP_COUNT`` and a core reset clear it. A drop in the cycle of
+  the write wins, so the flag reads 1 afterwards. A ring reset leaves it as
+  it is, because the flag is in the core domain.
 
-The interface specification describes A0. The B0 views replace the A0 views
-as a whole, because the netlist, SPEF and Liberty differ.
+The interface specification states both steppings, under Lookup, Registers
+and Steppings.
+
+Open items and weaknesses
+-------------------------
+
+The slice is signed off (SIGNOFF PASS, S5, S6, S7). The top is not. Its
+whole sign-off run gives SIGNOFF OPEN, with 28 checks passed, among them
+DRC, LVS and static drop. Its one open item is the legality item of the
+placement check, whose tool stops with a range error on rows that leave bands
+of the core empty, as the top's do. The project's row check (``make
+check-rows``) stands in for it and passes (T5).
+
+The B0 views do not exist yet. B0's layouts, its equivalence proof, its
+sign-off and its timing run have not been made, so the 449.7 to 492.4 ps of
+setup slack that A0 keeps on each lane's pointer-to-pick path (S7) is the only
+timing figure for the B0 change so far.
+
+The runs show these weaknesses, which stay as they are:
+
+- Hold at the fast corner is thin: 7.5 ps in the slice, 8.4 ps at the top and
+  4.2 ps in flat timing, at an input port of the ring stage (S7, T5).
+- The spine's global routing has almost no margin. M2, M4 and M6 go to the
+  router whole.
+- The top's spares are 1.63% of its cell area after the tree and repair
+  added cells, and ``DROP_COUNT`` has exactly the four groups within 25 um
+  that the B0 change needs (T5). Sizing them for 2% of the routed top passed
+  the project's own checks but failed sign-off on scan-enable slew and one M3
+  spacing marker, and was reverted (T6).
+- The routed slice clock pins land 3 to 17 ps after the tree's aim,
+  depending on the placement, so the late-derated window keeps only 5.8 ps of
+  margin (T5).
+- The merge, the counters and the register file are not held at the spine's
+  centre.
+- The table macro has a typical-corner view only, so its timing at the slow
+  and fast corners is derated from it, and its power is the specification's
+  2 mW.
+- ``ring_clk`` flops lie up to 607 ps from the port with the late derate, and
+  no window is stated for that clock (T5).
+- The top's abstract closes M1 to M9 over the whole outline, so the chip
+  routes nothing over the block and reaches the supply pins from above.
