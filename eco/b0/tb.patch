@@ -1,6 +1,6 @@
 --- a/tb/freeland_lb_tb.sv
 +++ b/tb/freeland_lb_tb.sv
-@@ -1652,6 +1652,195 @@
+@@ -1652,6 +1652,357 @@
      drain();
    endtask
  
@@ -193,14 +193,185 @@
 +             lanes_checked, back_to_back);
 +  endtask
 +
++  // RUN: DROP_FLAG
++  task automatic read_drop_count(logic [31:0] expected, string what);
++    logic [31:0] value;
++    ring_read(TOP_HOP, ADDR_DROP_COUNT, value);
++    if (value !== expected)
++      fail($sformatf("DROP_COUNT read 0x%08h %s, expected 0x%08h", value, what, expected));
++  endtask
++
++  // Every pipeline feeds one half. The half grants one word a cycle, so from the fifth cycle
++  // of the burst on some queue of four is full and every cycle drops.
++  task automatic feedback_burst(int length, int half);
++    longint at;
++    int     earlier;
++    int     drops;
++    at = model.now + 1;
++    earlier = model.drop_prefix[model.now];
++    for (int p = 0; p < PIPES; p++)
++      for (int i = 0; i < length; i++)
++        send_feedback(p, {7'(rng.next()), half[0]}, i, p, at + i);
++    wait_absolute(at + length + 80);
++    drops = model.drop_prefix[model.now] - earlier;
++    if (drops != ((length > 4) ? length - 4 : 0))
++      fail($sformatf("bench: a burst of %0d cycles dropped in %0d cycles", length, drops));
++  endtask
++
++  // Each write leaves its register as it was. The slices are written at address 0x00, which is
++  // DROP_COUNT's address at the top.
++  task automatic write_other_registers();
++    logic [7:0] unused_top [5];
++    unused_top = '{8'h04, 8'h0f, 8'h20, 8'h80, 8'hff};
++    ring_write(TOP_HOP, ADDR_DECAY_INTERVAL, 32'h5a5a_0000 | RESET_DECAY_INTERVAL);
++    ring_write(TOP_HOP, ADDR_DECAY_SHIFT, 32'hffff_ffe0 | RESET_DECAY_SHIFT);
++    ring_write(TOP_HOP, ADDR_METRIC_SHIFT, 32'h8000_0000 | RESET_METRIC_SHIFT);
++    ring_write(TOP_HOP, ADDR_UTIL_COUNT, 32'hffff_ffff);
++    ring_write(TOP_HOP, ADDR_UTIL_COUNT + UPLINKS - 1, 32'h8000_0001);
++    foreach (unused_top[i])
++      ring_write(TOP_HOP, unused_top[i], 32'hffff_ffff);
++    for (int hop = 1; hop <= LAST_HOP; hop++)
++      ring_write(hop, ADDR_SWEEP_PERIOD, 32'hfff0_0000 | RESET_SWEEP_PERIOD);
++    ring_write(1, ADDR_SLICE_STATUS, 32'hffff_ffff);
++  endtask
++
++  // The read goes in at the first ring edge after the core reset ends, and again while the
++  // node still answers with an error.
++  task automatic read_after_core_reset(int length);
++    int           id;
++    int           attempts;
++    ring_access_t access;
++    rst_drive = 0;
++    cycles(length);
++    rst_drive = 1;
++    while (!model.in_reset)
++      cycles(1);
++    wait_cycle(0);
++    while (ring_edge(ring_now) < core_edge(model.now))
++      @(ring_tick);
++    attempts = 0;
++    do begin
++      ring_post(TOP_HOP, 0, ADDR_DROP_COUNT, '0, EXPECT_DONE_OR_ERROR, ring_now, id);
++      ring_wait(id, access);
++      attempts++;
++    end while (access.response[RING_STATUS_HI:RING_STATUS_LO] != STATUS_DONE && attempts < 10);
++    $display("DROP_COUNT read 0x%08h after a %0d-cycle core reset, answered on attempt %0d",
++             access.response[31:0], length, attempts);
++    if (access.response[RING_STATUS_HI:RING_STATUS_LO] != STATUS_DONE)
++      fail("no DROP_COUNT read answered after a core reset");
++    else if (access.response[31:0] !== 0)
++      fail($sformatf("DROP_COUNT read 0x%08h in the first cycles after a %0d-cycle core reset, expected 0",
++                     access.response[31:0], length));
++  endtask
++
++  task automatic test_drop_flag();
++    int           id;
++    ring_access_t access;
++    longint       read_cycle;
++    longint       repeat_edges;
++    longint       clear_edge;
++    longint       clear_at;
++    bring_up();
++    wait_cycle(INIT_CYCLES);
++
++    // No flag without a drop
++    read_drop_count(0, "after initialization");
++    write_other_registers();
++    read_drop_count(0, "after writes to other registers");
++    feedback_burst(4, 0);
++    read_drop_count(0, "after a burst that filled the queues");
++
++    // One drop, held until a write to DROP_COUNT
++    feedback_burst(5, 1);
++    read_drop_count(32'h8000_0001, "after one drop");
++    cycles(500);
++    read_drop_count(32'h8000_0001, "500 cycles after one drop");
++    read_drop_count(32'h8000_0001, "on a second read");
++    write_other_registers();
++    read_drop_count(32'h8000_0001, "after writes to other registers");
++    ring_write(TOP_HOP, ADDR_DROP_COUNT, 32'h8000_0000);
++    read_drop_count(0, "after a write to DROP_COUNT");
++
++    // Ring reset alone
++    feedback_burst(7, 0);
++    read_drop_count(32'h8000_0003, "after three drops");
++    ring_rst_drive = 0;
++    ring_cycles(10);
++    ring_first_ready = -1;
++    ring_rst_drive = 1;
++    ring_post(TOP_HOP, 0, ADDR_DROP_COUNT, '0, EXPECT_DONE, -1, id);
++    ring_wait(id, access);
++    if (access.sent - 1 != ring_first_ready)
++      fail($sformatf("bench: the read after the ring reset went in ring cycle %0d, not %0d", access.sent - 1, ring_first_ready));
++    if (access.response[31:0] !== 32'h8000_0003)
++      fail($sformatf("DROP_COUNT read 0x%08h in the first ring cycle after a ring reset, expected 0x80000003",
++                     access.response[31:0]));
++
++    // Core resets alone, of one cycle and of twelve
++    read_after_core_reset(1);
++    wait_cycle(HOLD_CYCLES);
++    feedback_burst(5, 0);
++    read_drop_count(32'h8000_0001, "after one drop");
++    read_after_core_reset(12);
++
++    // Half 0 fed from every pipeline drops in every cycle, so a read's value tells its core cycle.
++    wait_cycle(HOLD_CYCLES);
++    fb_half = 0;
++    fb_percent = 100;
++    cycles(40);
++    ring_post(TOP_HOP, 0, ADDR_DROP_COUNT, '0, EXPECT_DONE, ring_now + 4, id);
++    ring_wait(id, access);
++    read_cycle = model.drop_read_cycle(access.response[31:0], access.core_first, access.core_last);
++
++    // A write at the same phase of the two clocks lands in a known cycle, the last with a drop.
++    repeat_edges = 0;
++    for (int m = 1; m < 1000 && repeat_edges == 0; m++) begin
++      real span;
++      span = m * RING_PERIOD_NS / period_ns;
++      if (span - $floor(span + 0.5) < 1.0e-6 && $floor(span + 0.5) - span < 1.0e-6)
++        repeat_edges = m;
++    end
++    if (read_cycle < 0 || repeat_edges == 0) begin
++      fail("bench: the write to DROP_COUNT could not be placed in one core cycle");
++      fb_percent = 0;
++      cycles(100);
++    end
++    else begin
++      clear_edge = access.sent - 1 + repeat_edges * ((ring_now - access.sent) / repeat_edges + 2);
++      clear_at = read_cycle + $rtoi((clear_edge - (access.sent - 1)) * RING_PERIOD_NS / period_ns + 0.5);
++      ring_post(TOP_HOP, 1, ADDR_DROP_COUNT, 32'h0000_ffff, EXPECT_DONE, clear_edge, id);
++      model.schedule_clear(clear_at);
++      wait_absolute(clear_at);
++      fb_percent = 0;
++      ring_wait(id, access);
++      cycles(20);
++      if (model.drop_prefix[clear_at + 1] != model.drop_prefix[clear_at] + 1 ||
++          model.drop_prefix[model.now] != model.drop_prefix[clear_at + 1])
++        fail($sformatf("bench: the write in cycle %0d was not the last cycle with a drop", clear_at));
++      read_drop_count(32'h8000_0001, "after a write in a cycle with a drop");
++    end
++    ring_write(TOP_HOP, ADDR_DROP_COUNT, 32'hffff_ffff);
++    read_drop_count(0, "after a write without a drop");
++    drain();
++  endtask
++
    // SEQUENCER
    initial begin : sequencer
      longint limit_ns;
-@@ -1737,6 +1926,7 @@
+@@ -1714,6 +2065,7 @@
+       "merge_full":  limit_ns = 16_000;
+       "ring_access": limit_ns = 40_000;
+       "load":        limit_ns = 16_000;
++      "drop_flag":   limit_ns = 24_000;
+       default:       limit_ns = 12_000;
+     endcase
+     fork
+@@ -1737,6 +2089,8 @@
        "ring_access":  test_ring_access();
        "load":         test_load();
        "collide":      test_collide();
 +      "pointer_rule": test_pointer_rule();
++      "drop_flag":    test_drop_flag();
        default: begin
          $display("ERROR: unknown test %s", test_name);
          errors++;
