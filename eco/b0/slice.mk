@@ -10,7 +10,7 @@ B0_SLICE_LEF := $(B0_SLICE)/lb_slice.lef
 B0_SLICE_LIBS := $(B0_SLICE)/lb_slice_ss.lib $(B0_SLICE)/lb_slice_ff.lib $(B0_SLICE)/lb_slice_tt.lib
 B0_SLICE_SYNTH := $(B0_SLICE)/synth
 
-.PHONY: b0-slice views-slice-b0 synth-slice-b0 equivalence-slice-b0 paths-slice-b0
+.PHONY: b0-slice views-slice-b0 synth-slice-b0 equivalence-slice-b0 paths-slice-b0 xor-slice-b0 xor-fault
 b0-slice: $(B0_SLICE)/final.gds $(B0_SLICE)/final.rpt views-slice-b0 synth-slice-b0
 
 # ECO
@@ -122,3 +122,22 @@ $(B0_SLICE)/final.paths.%.rpt: $(B0_SLICE)/final.odb $(B0_SLICE)/final.%.spef ec
 	grep -E '^lane ' $@.log > $@
 	cat $@
 
+# LAYER XOR
+# Every layer under V1 of the B0 slice's GDS must equal A0's.
+XOR := $(BUILD)/xor
+
+# $(call layer_xor,FIRST,SECOND,LOG) compares two GDS files and shows the table.
+layer_xor = $(PYTHON_EXE) scripts/layer_xor.py $(1) $(2) > $(3) 2>&1; status=$$?; cat $(3)
+
+xor-slice-b0: $(B0_SLICE)/final.gds scripts/layer_xor.py
+	mkdir -p $(XOR)
+	$(call layer_xor,$(SLICE)/final.gds,$(B0_SLICE)/final.gds,$(XOR)/slice_b0.log); \
+	  test $$status -eq 0 && grep -q '^layer_xor: [0-9]* layers compared, 0 differ$$' $(XOR)/slice_b0.log
+
+# A copy of the A0 slice's GDS with one cell moved by a site must fail, on M1 among others.
+xor-fault: scripts/layer_xor.py tests/cases/xor_fault.py
+	mkdir -p $(XOR)/fault
+	$(PYTHON_EXE) tests/cases/xor_fault.py $(SLICE)/final.gds $(XOR)/fault/final.gds
+	$(call layer_xor,$(SLICE)/final.gds,$(XOR)/fault/final.gds,$(XOR)/fault/xor.log); \
+	  test $$status -eq 1 && grep -q '^layer_xor: [0-9]* layers compared, [1-9][0-9]* differ$$' $(XOR)/fault/xor.log \
+	    && grep -q '^M1 .* FAIL$$' $(XOR)/fault/xor.log
