@@ -106,6 +106,7 @@ include flow/timing_checks.mk
 -include eco/b0/top.mk
 -include tests/mutants/proof.mk
 -include flow/handoff.mk
+-include flow/b0_checks.mk
 
 # CONTINUOUS INTEGRATION
 # Every landing runs the testbench, its coverage and mutants and the design rules at both
