@@ -27,7 +27,7 @@ top_report = $(call layout,$(TOP_CONFIG),$(TOP_BACKEND),run RUN_SCRIPT=$(abspath
 
 # Clock tree, timing repair at both corners
 $(TOP)/cts.stamp: STAMP_INPUTS = $(TOP)/place.odb $(TOP)/place.sdc $(TOP_CONFIG) $(TOP_CONSTRAINTS) $(SLICE_LIBS) \
-  $(SLICE_FINAL).slow.rpt flow/scripts/top_cts.tcl flow/scripts/top_post_cts.tcl flow/scripts/clock_arrival.tcl \
+  $(SLICE_FINAL).slow.rpt flow/scripts/top_cts.tcl flow/scripts/top_post_cts.tcl flow/scripts/clock_arrival.tcl flow/scripts/port_buffers.tcl \
   tools/route_limits.tcl tools/flow.mk
 $(TOP)/cts.stamp: $(TOP)/place.odb $(SLICE_FINAL).rpt
 $(TOP)/cts.odb: $(TOP)/cts.stamp
@@ -50,7 +50,8 @@ $(TOP)/cts.rpt: $(TOP)/cts.odb $(SLICE_FINAL).rpt $(TOP_REPORT_SCRIPTS)
 # Global route, judged by its own hook before detailed routing, then filler cells
 # The reports of an earlier global route are removed, because the judging hook reads them all.
 $(TOP)/route.stamp: STAMP_INPUTS = $(TOP)/cts.odb $(TOP)/cts.sdc $(TOP_CONFIG) $(SLICE_LIBS) \
-  flow/scripts/top_grt.tcl flow/scripts/top_post_grt.tcl flow/scripts/clock_arrival.tcl $(SLICE_FINAL).slow.rpt tools/flow.mk
+  flow/scripts/top_grt.tcl flow/scripts/top_post_grt.tcl flow/scripts/clock_arrival.tcl flow/scripts/port_buffers.tcl \
+  $(SLICE_FINAL).slow.rpt tools/flow.mk
 $(TOP)/route.stamp: $(TOP)/cts.odb
 $(TOP)/route.odb $(TOP)/grt.odb &: $(TOP)/route.stamp
 	mkdir -p $(TOP_BACKEND_RESULTS)

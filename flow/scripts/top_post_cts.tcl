@@ -277,5 +277,7 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_timing_helper
+source [file join [file dirname [info script]] port_buffers.tcl]
+puts "post_cts: ports buffered again: [buffer_bare_ports BUFx2_ASAP7_75t_R]"
 detailed_placement
 check_placement -verbose

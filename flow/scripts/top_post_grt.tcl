@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] clock_arrival.tcl]
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 
-# SCAN ENABLE
+# SCAN ENABLE AND PORT BUFFERS
 # The constraints hold scan_en constant, so the flow's repair on the global routes passes over
 # its tree, which sign-off checks all the same. The tree is repaired here on the same
 # parasitics with the case analysis lifted. Repaired only at the tree's step, on placement
@@ -12,6 +12,8 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
+source [file join [file dirname [info script]] port_buffers.tcl]
+puts "post_grt: ports buffered again: [buffer_bare_ports BUFx2_ASAP7_75t_R]"
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $reports congestion_post_scan_enable.rpt]
 
