@@ -145,10 +145,24 @@ FLOORPLAN_B0 := $(CHECKS_B0)/floorplan
 ROWS_B0 := $(CHECKS_B0)/rows
 TOP_FLOORPLAN_B0 := $(CHECKS_B0)/top_floorplan
 
+# The spares' share is held over the placed cells, so the fillers and decaps that routing adds
+# are left out of the copy of the slice that is checked.
+$(FLOORPLAN_B0)/placed_cells.def: $(SLICE_B0)/final.def
+	mkdir -p $(@D)
+	awk 'FNR == 1 { pass++; fill = 0 } \
+	  /^COMPONENTS / { inside = 1 } \
+	  /^END COMPONENTS/ { inside = 0 } \
+	  inside && /^ *- / { fill = ($$3 ~ /^(FILLER|DECAP)/); if (fill && pass == 1) removed++ } \
+	  pass == 1 { next } \
+	  /^COMPONENTS / { print "COMPONENTS", $$2 - removed, ";"; next } \
+	  inside && fill { if (/;[ \t]*$$/) fill = 0; next } \
+	  { print } \
+	  END { print "placed_cells: " removed " fillers and decaps left out" > "/dev/stderr" }' $< $< > $@.next
+	mv $@.next $@
+
 check-floorplan-b0: private CHECK_FLOW := $(CHECKS_B0)/flow
-check-floorplan-b0: $(SLICE_B0)/final.odb scripts/check_floorplan.tcl
-	mkdir -p $(FLOORPLAN_B0)
-	$(call check_floorplan_passes,$(SLICE_B0)/final.odb,place,$(FLOORPLAN_B0)/final.log)
+check-floorplan-b0: $(FLOORPLAN_B0)/placed_cells.def scripts/check_floorplan.tcl
+	$(call check_floorplan_passes,$(FLOORPLAN_B0)/placed_cells.def,place,$(FLOORPLAN_B0)/final.log)
 
 check-rows-b0: private ROWS_CHECK := $(ROWS_B0)
 check-rows-b0: private export SLICE_VIEWS := $(SLICE_VIEWS_B0)
