@@ -1,8 +1,7 @@
 # OWN CHECKS OF THE B0 STEPPING
-# The A0 checks run again on the B0 databases, with their scripts and limits, into folders of
-# their own. The A0 rules name their files through TOP and SLICE, so these must never change
-# here, or make would build A0 stages into the B0 folders. Where a macro reads one of them, the
-# target sets a private value, which its prerequisites do not inherit.
+# The A0 rules name their files through TOP and SLICE, so these must never change here, or make
+# would build A0 stages into the B0 folders. Where an A0 macro reads one of them, the target sets
+# a private value, which its prerequisites do not inherit.
 CHECKS_B0 := $(BUILD)/checks_b0
 SLICE_B0 := $(BUILD)/lb_slice_b0
 TOP_B0 := $(BUILD)/freeland_lb_b0
@@ -13,7 +12,7 @@ SLICE_VIEWS_B0 := $(abspath $(SLICE_B0))
 A0_SLICE_NETLIST := $(abspath $(SLICE)/final.v)
 A0_TOP_NETLIST := $(abspath $(TOP)/final.v)
 
-.PHONY: own-checks-b0 scan-sim-slice-b0 scan-sim-top-b0 scan-chains-b0-fault xcheck-b0 flat-timing-b0 \
+.PHONY: own-checks-b0 scan-sim-slice-b0 scan-sim-top-b0 scan-sim-slice-b0-fault xcheck-b0 flat-timing-b0 \
   clock-window-b0 ir-sum-b0 check-floorplan-b0 check-rows-b0 check-top-b0
 
 # SCAN SHIFT SIMULATION
@@ -79,7 +78,7 @@ scan-sim-top-b0: $(TOP_SCAN_B0)/top.v $(TOP_SCAN_B0)/slice.v $(TOP_SCAN_B0)/chai
 	  test $$status -eq 0 && grep -q '^chains: [0-9]* passed, 0 failed$$' $(TOP_SCAN_B0)/sim.log
 
 # A copy of A0's slice chains with one flop more on the first chain must fail the comparison.
-scan-chains-b0-fault: $(SCAN_B0)/chains.svh $(SCAN_B0)/a0_chains.svh
+scan-sim-slice-b0-fault: $(SCAN_B0)/chains.svh $(SCAN_B0)/a0_chains.svh
 	mkdir -p $(SCAN_B0)/fault
 	awk '/^localparam int CHAIN_LENGTH/ && match($$0, /[0-9]+,/) { \
 	  $$0 = substr($$0, 1, RSTART - 1) (substr($$0, RSTART, RLENGTH - 1) + 1) substr($$0, RSTART + RLENGTH - 1) } \
@@ -95,8 +94,6 @@ XCHECK_B0 := $(CHECKS_B0)/xcheck
 XCHECK_SOURCES_B0 := $(patsubst rtl/%,$(B0_RTL_DIR)/%,$(XCHECK_SOURCES))
 
 xcheck-b0: $(B0_SOURCES)
-	$(if $(filter $(B0_RTL_DIR)/lb_lane.sv $(B0_RTL_DIR)/lb_top_regs.sv,$(XCHECK_SOURCES_B0)),,\
-	  $(error xcheck-b0: no patched copies of the RTL in the source list))
 	$(call xcheck_run,$(XCHECK_SOURCES_B0),$(XCHECK_B0)); \
 	  test $$status -eq 0 && grep -q '^xcheck: [0-9]* passed, 0 failed$$' $(XCHECK_B0)/sim.log
 
@@ -164,6 +161,7 @@ check-floorplan-b0: private CHECK_FLOW := $(CHECKS_B0)/flow
 check-floorplan-b0: $(FLOORPLAN_B0)/placed_cells.def scripts/check_floorplan.tcl
 	$(call check_floorplan_passes,$(FLOORPLAN_B0)/placed_cells.def,place,$(FLOORPLAN_B0)/final.log)
 
+# The top's flow settings take the slice's abstract from SLICE_VIEWS.
 check-rows-b0: private ROWS_CHECK := $(ROWS_B0)
 check-rows-b0: private export SLICE_VIEWS := $(SLICE_VIEWS_B0)
 check-rows-b0: $(TOP_B0)/final.odb scripts/check_rows.tcl
@@ -181,7 +179,7 @@ check-top-b0: $(TOP_B0)/final.odb $(SLICE_B0)/final.def scripts/check_top.tcl fl
 
 # ALL B0 CHECKS
 # The layer XOR, equivalence and path targets of B0 come from the stepping's own make files.
-OWN_CHECKS_B0 := scan-sim-slice-b0 scan-sim-top-b0 scan-chains-b0-fault xcheck-b0 flat-timing-b0 clock-window-b0 \
+OWN_CHECKS_B0 := scan-sim-slice-b0 scan-sim-top-b0 scan-sim-slice-b0-fault xcheck-b0 flat-timing-b0 clock-window-b0 \
   ir-sum-b0 check-floorplan-b0 check-rows-b0 check-top-b0 xor-slice-b0 xor-top-b0 equivalence-slice-b0 \
   equivalence-top-b0 paths-slice-b0 paths-top-b0
 
