@@ -124,20 +124,20 @@ $(B0_SLICE)/final.paths.%.rpt: $(B0_SLICE)/final.odb $(B0_SLICE)/final.%.spef ec
 
 # LAYER XOR
 # Every layer under V1 of the B0 slice's GDS must equal A0's.
-XOR := $(BUILD)/xor
+XOR_CHECK := $(BUILD)/xor
 
 # $(call layer_xor,FIRST,SECOND,LOG) compares two GDS files and shows the table.
 layer_xor = $(PYTHON_EXE) scripts/layer_xor.py $(1) $(2) > $(3) 2>&1; status=$$?; cat $(3)
 
 xor-slice-b0: $(B0_SLICE)/final.gds scripts/layer_xor.py
-	mkdir -p $(XOR)
-	$(call layer_xor,$(SLICE)/final.gds,$(B0_SLICE)/final.gds,$(XOR)/slice_b0.log); \
-	  test $$status -eq 0 && grep -q '^layer_xor: [0-9]* layers compared, 0 differ$$' $(XOR)/slice_b0.log
+	mkdir -p $(XOR_CHECK)
+	$(call layer_xor,$(SLICE)/final.gds,$(B0_SLICE)/final.gds,$(XOR_CHECK)/slice_b0.log); \
+	  test $$status -eq 0 && grep -q '^layer_xor: [0-9]* layers compared, 0 differ$$' $(XOR_CHECK)/slice_b0.log
 
 # A copy of the A0 slice's GDS with one cell moved by a site must fail, on M1 among others.
 xor-fault: scripts/layer_xor.py tests/cases/xor_fault.py
-	mkdir -p $(XOR)/fault
-	$(PYTHON_EXE) tests/cases/xor_fault.py $(SLICE)/final.gds $(XOR)/fault/final.gds
-	$(call layer_xor,$(SLICE)/final.gds,$(XOR)/fault/final.gds,$(XOR)/fault/xor.log); \
-	  test $$status -eq 1 && grep -q '^layer_xor: [0-9]* layers compared, [1-9][0-9]* differ$$' $(XOR)/fault/xor.log \
-	    && grep -q '^M1 .* FAIL$$' $(XOR)/fault/xor.log
+	mkdir -p $(XOR_CHECK)/fault
+	$(PYTHON_EXE) tests/cases/xor_fault.py $(SLICE)/final.gds $(XOR_CHECK)/fault/final.gds
+	$(call layer_xor,$(SLICE)/final.gds,$(XOR_CHECK)/fault/final.gds,$(XOR_CHECK)/fault/xor.log); \
+	  test $$status -eq 1 && grep -q '^layer_xor: [0-9]* layers compared, [1-9][0-9]* differ$$' $(XOR_CHECK)/fault/xor.log \
+	    && grep -q '^M1 .* FAIL$$' $(XOR_CHECK)/fault/xor.log

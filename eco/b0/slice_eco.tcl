@@ -147,8 +147,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A gate is taken from the free spares of its type, the one nearest to the farthest of the
-# lane's pointer flops, and no farther than 25 um from any of them.
+# Each gate is the free spare of its type whose distance to the farthest pointer flop of the
+# lane is least, and that distance must stay within 25 um.
 proc take_spare {type} {
   global spares lane_flops
   set best Inf
@@ -202,7 +202,8 @@ proc gate {type output args} {
   return $net
 }
 
-# true_net NET gives the output of an inverter that NET already drives, or a spare's.
+# true_net NET OUTPUT gives the output of an inverter that NET already drives, or else of a
+# spare inverter on a new net OUTPUT.
 proc true_net {net output} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
