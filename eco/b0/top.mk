@@ -109,6 +109,20 @@ $(B0_TOP)/equivalence.pass: $(B0_TOP)/equivalence.stamp
 	$(call equivalence_with_blocks,freeland_lb,$(B0_TOP_RTL),$(B0_TOP)/final.odb,$(B0_TOP_HINTS),$(B0_TOP_EQUIVALENCE),lb_slice)
 	grep Verdict $(B0_TOP_EQUIVALENCE)/run.log > $@
 
+# A copy of the B0 top whose core_data[31] takes A0's next state again must fail the proof.
+.PHONY: equivalence-top-b0-fault
+B0_TOP_FAULT := $(B0_TOP)/fault
+
+equivalence-top-b0-fault: private MACRO_LIB += $(abspath $(B0_TOP_SLICE_SS))
+equivalence-top-b0-fault: $(B0_TOP)/final.odb $(B0_TOP_HINTS)/ladder.txt tests/cases/b0_top_fault.tcl
+	rm -rf $(B0_TOP_FAULT)
+	mkdir -p $(B0_TOP_FAULT)
+	FAULT_DB=$(B0_TOP)/final.odb FAULT_OUT=$(B0_TOP_FAULT)/final.odb $(call timing,tests/cases/b0_top_fault.tcl) \
+	  > $(B0_TOP_FAULT)/edit.log 2>&1 || { tail -20 $(B0_TOP_FAULT)/edit.log; exit 1; }
+	grep '^b0_top_fault:' $(B0_TOP_FAULT)/edit.log
+	($(call equivalence_with_blocks,freeland_lb,$(B0_TOP_RTL),$(B0_TOP_FAULT)/final.odb,$(B0_TOP_HINTS),$(B0_TOP_FAULT)/equivalence,lb_slice)); \
+	  test $$? -eq 1 && grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(B0_TOP_FAULT)/equivalence/run.log
+
 # FLAG PATHS
 # Setup and hold into the flag's flop and into core_data[31], at the slow and fast corners
 paths-top-b0: $(B0_TOP)/paths.rpt
