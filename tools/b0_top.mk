@@ -10,3 +10,7 @@ equivalence_with_blocks = $(call equivalence,$(1),$(addprefix --blackbox ,$(6)) 
 # $(call spare_hints,STAGES,FOLDER,NETLIST,SPARE) copies the stages into FOLDER and names
 # SPARE as the cell of the one register whose cell NETLIST lacks.
 spare_hints = rm -rf $(2) && cp -r $(1) $(2) && $(PYTHON_EXE) tools/spare_ladder.py $(2)/ladder.txt $(3) $(4)
+
+# $(call equivalence_differs,FOLDER) passes only where the check in FOLDER found a difference,
+# not where it gave no answer.
+equivalence_differs = grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(1)/run.log
