@@ -121,7 +121,7 @@ equivalence-top-b0-fault: $(B0_TOP)/final.odb $(B0_TOP_HINTS)/ladder.txt tests/c
 	  > $(B0_TOP_FAULT)/edit.log 2>&1 || { tail -20 $(B0_TOP_FAULT)/edit.log; exit 1; }
 	grep '^b0_top_fault:' $(B0_TOP_FAULT)/edit.log
 	($(call equivalence_with_blocks,freeland_lb,$(B0_TOP_RTL),$(B0_TOP_FAULT)/final.odb,$(B0_TOP_HINTS),$(B0_TOP_FAULT)/equivalence,lb_slice)); \
-	  test $$? -eq 1 && grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(B0_TOP_FAULT)/equivalence/run.log
+	  test $$? -ne 0 && $(call equivalence_differs,$(B0_TOP_FAULT)/equivalence)
 
 # FLAG PATHS
 # Setup and hold into the flag's flop and into core_data[31], at the slow and fast corners
