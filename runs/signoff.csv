@@ -1,18 +1,18 @@
 name,figure,value
 freeland_lb,bench_glookups_per_s,3.401
-freeland_lb,cell_area_um2,2965.53
+freeland_lb,cell_area_um2,2965.5
 freeland_lb,core_area_um2,116412
 freeland_lb,die_area_um2,116412
 freeland_lb,excepted_endpoints,348
 freeland_lb,exceptions,10
-freeland_lb,hold_slack_ns,0.008394
+freeland_lb,hold_slack_ns,0.008592
 freeland_lb,max_delays_ns,11.176
 freeland_lb,period_ns,1.176
-freeland_lb,power_mw,193.516
-freeland_lb,setup_slack_ns,0.100903
+freeland_lb,power_mw,193.495
+freeland_lb,setup_slack_ns,0.081011
 freeland_lb,synth_cells,13330
-freeland_lb,timed_endpoints,14170
-freeland_lb,wire_length_um,249102
+freeland_lb,timed_endpoints,14202
+freeland_lb,wire_length_um,243524
 lb_slice,bench_glookups_per_s,3.401
 lb_slice,cell_area_um2,4781.74
 lb_slice,core_area_um2,12182.5
