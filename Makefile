@@ -110,9 +110,9 @@ include flow/timing_checks.mk
 
 # CONTINUOUS INTEGRATION
 # Every landing runs the testbench, its coverage and mutants and the design rules at both
-# levels, side by side with the slice's flow through placement, its equivalence proof and the
-# project's own checks, and then the early sign-off of both levels. Sign-off runs write to
-# their own folders.
+# levels of A0, and the design rules and testbench of B0, side by side with the slice's flow
+# through placement, its equivalence proof and the project's own checks, and then the early
+# sign-off of both levels. Sign-off runs write to their own folders.
 SIGNOFF := signoff
 CI := $(BUILD)/ci
 CI_CORES ?= 5
@@ -129,12 +129,20 @@ ci: kit-views
 signoff_function = $(SIGNOFF) run signoff/$(1).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
   --out $(CI)/$(1) > $(CI)/$(1).log 2>&1
 
-ci-function: kit-views
+# The B0 configurations read the patched copies of the RTL and the bench, so only their sources
+# and bench are checked here.
+signoff_function_b0 = $(SIGNOFF) run signoff/$(1).toml --only lock,design,bench -j $(CI_CORES) \
+  --out $(CI)/$(1) > $(CI)/$(1).log 2>&1
+
+ci-function: kit-views b0-sources
 	mkdir -p $(CI)
 	$(call signoff_function,lb_slice) & slice=$$!; \
 	  $(call signoff_function,freeland_lb); top=$$?; \
 	  wait $$slice; slice=$$?; cat $(CI)/lb_slice.log $(CI)/freeland_lb.log; \
-	  test $$slice -eq 0 && test $$top -eq 0
+	  $(call signoff_function_b0,lb_slice_b0) & slice_b0=$$!; \
+	  $(call signoff_function_b0,freeland_lb_b0); top_b0=$$?; \
+	  wait $$slice_b0; slice_b0=$$?; cat $(CI)/lb_slice_b0.log $(CI)/freeland_lb_b0.log; \
+	  test $$slice -eq 0 && test $$top -eq 0 && test $$slice_b0 -eq 0 && test $$top_b0 -eq 0
 
 ci-flow: place-slice
 	$(MAKE) --no-print-directory equivalence-slice
@@ -154,9 +162,10 @@ ci-early: place-slice
 	$(SIGNOFF) run signoff/freeland_lb.toml --early $(TOP)/synth.v --out $(CI)/freeland_lb_early
 
 # SIGN-OFF
-# Both levels are built to GDS from the committed files, the sign-off command runs on the
-# slice and then on the top, one whole run at a time, and the project's own checks follow.
-# Every step runs even after a failure, and the target fails if any of them did. Pass
+# Both levels of A0 are built to GDS from the committed files, and the sign-off command runs
+# on the slice and then on the top, one whole run at a time. B0 is then made from the routed
+# A0 databases and signed off the same way, and the project's own checks of both steppings
+# follow. Every step runs even after a failure, and the target fails if any of them did. Pass
 # SIGNOFF_FLAGS=--record to add the runs to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -170,7 +179,10 @@ signoff:
 	status=0; \
 	  $(SIGNOFF) run signoff/lb_slice.toml --out $(SIGNOFF_OUT)/lb_slice $(SIGNOFF_FLAGS) || status=1; \
 	  $(SIGNOFF) run signoff/freeland_lb.toml --out $(SIGNOFF_OUT)/freeland_lb $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) --no-print-directory -k own-checks || status=1; \
+	  $(MAKE) --no-print-directory b0-slice b0-top || status=1; \
+	  $(SIGNOFF) run signoff/lb_slice_b0.toml --out $(SIGNOFF_OUT)/lb_slice_b0 $(SIGNOFF_FLAGS) || status=1; \
+	  $(SIGNOFF) run signoff/freeland_lb_b0.toml --out $(SIGNOFF_OUT)/freeland_lb_b0 $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) --no-print-directory -k own-checks own-checks-b0 || status=1; \
 	  exit $$status
 
 own-checks: $(OWN_CHECKS)
