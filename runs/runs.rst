@@ -145,3 +145,19 @@ the first column. A dash means the stage was not reached.
      - 0
      - 1 M3.S.6 marker
      - spares 2.11%; 33 scan-enable pins at 341.8 ps of slew
+   * - S8 (``t7_top_closure.rst``)
+     - slice, whole sign-off with the outline goal of the locked limits: SIGNOFF PASS
+     - +55.5
+     - 0
+     - +7.5
+     - 0
+     - 0 judged
+     - ``die_area_um2`` 12,182 (at most 12,183)
+   * - T7 (``t7_top_closure.rst``)
+     - top, spares at 2%, clock aimed on the global routes, rows under the slices, whole sign-off: SIGNOFF PASS
+     - +81.0 (flat +53.5)
+     - 0
+     - +8.6 (flat +5.4)
+     - 0
+     - 0 judged
+     - 193.5 mW, drop 1.169% VDD, 1.260% VSS, spares 2.05%
