@@ -68,7 +68,7 @@ The pointer-to-pick paths lost about 45 ps to the loads that the new gates
 add to the choice and pointer nets, and keep at least 400.7 ps. Lane 3 has the
 least loop slack because its AOI22 gates came from groups up to 22.6 um away.
 
-Sign-off (48 minutes, with a DRC draw of the top running beside it)::
+Sign-off (18 minutes, with a DRC draw of the top running beside it)::
 
     PASS  frozen       7 of 7 items passed
             ports, placement, base_layers, clock_tree, pins, pin_order, outline: 0 changes
