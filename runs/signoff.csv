@@ -27,3 +27,17 @@ lb_slice,setup_slack_ns,0.055466
 lb_slice,synth_cells,26689
 lb_slice,timed_endpoints,29514
 lb_slice,wire_length_um,158730
+lb_slice_b0,bench_glookups_per_s,3.401
+lb_slice_b0,cell_area_um2,4781.74
+lb_slice_b0,core_area_um2,12182.5
+lb_slice_b0,die_area_um2,12182.5
+lb_slice_b0,excepted_endpoints,308
+lb_slice_b0,exceptions,6
+lb_slice_b0,hold_slack_ns,0.007474
+lb_slice_b0,max_delays_ns,11.176
+lb_slice_b0,period_ns,1.176
+lb_slice_b0,power_mw,23.3614
+lb_slice_b0,setup_slack_ns,0.054891
+lb_slice_b0,synth_cells,25649
+lb_slice_b0,timed_endpoints,29514
+lb_slice_b0,wire_length_um,160150
