@@ -46,13 +46,14 @@ $(B0_TOP)/final.sdc: $(B0_TOP)/eco.stamp
 # GDS
 # The flow's merge streams the DEF from its own results folder, where its layer file finds
 # the LEFs, and takes the slice from B0_TOP_SLICE.
-$(B0_TOP)/gds.stamp: STAMP_INPUTS = $(B0_TOP)/final.def $(B0_TOP_SLICE_GDS) $(B0_TOP_SLICE_LEF) $(TOP_CONFIG) tools/flow.mk
+$(B0_TOP)/gds.stamp: STAMP_INPUTS = $(B0_TOP)/final.def $(B0_TOP_SLICE_GDS) $(B0_TOP_SLICE_LEF) $(TOP_CONFIG) \
+  flow/scripts/gds_plain.py tools/flow.mk
 $(B0_TOP)/gds.stamp: $(B0_TOP)/final.def $(B0_TOP_SLICE_FILES)
 $(B0_TOP)/final.gds: $(B0_TOP)/gds.stamp
 	mkdir -p $(B0_TOP_RESULTS)
 	cp $(B0_TOP)/final.def $(B0_TOP_RESULTS)/6_final.def
 	$(call b0_top_layout,do-gds) > $(B0_TOP)/gds.log 2>&1 || { tail -20 $(B0_TOP)/gds.log; exit 1; }
-	cp $(B0_TOP_RESULTS)/6_final.gds $@
+	$(PYTHON_EXE) flow/scripts/gds_plain.py $(B0_TOP_RESULTS)/6_final.gds $@
 
 # STAGE REPORTS
 # One corner a session, as for A0, on the ECO's parasitics. The slice keeps A0's clock tree

@@ -85,7 +85,7 @@ $(TOP)/route.png: $(TOP)/route.def flow/scripts/top_picture.tcl
 
 # Final database, DEF, netlist, parasitics and GDS with the slices' own GDS merged in
 $(TOP)/final.stamp: STAMP_INPUTS = $(TOP)/route.odb $(TOP)/route.sdc $(TOP_CONFIG) $(VIEW_SLICE)/final.gds \
-  flow/scripts/top_final_report.tcl tools/flow.mk
+  flow/scripts/top_final_report.tcl flow/scripts/gds_plain.py tools/flow.mk
 $(TOP)/final.stamp: $(TOP)/route.odb $(VIEW_SLICE)/final.gds
 $(TOP)/final.odb $(TOP)/final.sdc $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.gds &: $(TOP)/final.stamp
 	mkdir -p $(TOP_BACKEND_RESULTS)
@@ -93,7 +93,7 @@ $(TOP)/final.odb $(TOP)/final.sdc $(TOP)/final.def $(TOP)/final.v $(TOP)/final.s
 	cp $(TOP)/route.sdc $(TOP_BACKEND_RESULTS)/5_route.sdc
 	$(call layout,$(TOP_CONFIG),$(TOP_BACKEND),do-finish do-gds)
 	$(call keep_logs,6_1_fill.log 6_report.log 6_1_merge.log)
-	cp $(TOP_BACKEND_RESULTS)/6_final.gds $(TOP)/final.gds
+	$(PYTHON_EXE) flow/scripts/gds_plain.py $(TOP_BACKEND_RESULTS)/6_final.gds $(TOP)/final.gds
 	cp $(TOP_BACKEND_RESULTS)/6_final.def $(TOP)/final.def
 	cp $(TOP_BACKEND_RESULTS)/6_final.v $(TOP)/final.v
 	cp $(TOP_BACKEND_RESULTS)/6_final.spef $(TOP)/final.spef
