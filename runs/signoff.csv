@@ -13,6 +13,20 @@ freeland_lb,setup_slack_ns,0.081011
 freeland_lb,synth_cells,13330
 freeland_lb,timed_endpoints,14202
 freeland_lb,wire_length_um,243524
+freeland_lb_b0,bench_glookups_per_s,3.401
+freeland_lb_b0,cell_area_um2,2965.5
+freeland_lb_b0,core_area_um2,116412
+freeland_lb_b0,die_area_um2,116412
+freeland_lb_b0,excepted_endpoints,348
+freeland_lb_b0,exceptions,10
+freeland_lb_b0,hold_slack_ns,0.008592
+freeland_lb_b0,max_delays_ns,11.176
+freeland_lb_b0,period_ns,1.176
+freeland_lb_b0,power_mw,194.155
+freeland_lb_b0,setup_slack_ns,0.079116
+freeland_lb_b0,synth_cells,13389
+freeland_lb_b0,timed_endpoints,14204
+freeland_lb_b0,wire_length_um,243825
 lb_slice,bench_glookups_per_s,3.401
 lb_slice,cell_area_um2,4781.74
 lb_slice,core_area_um2,12182.5
