@@ -22,9 +22,8 @@ Hand-off views
 one stepping into ``build/handoff/<stepping>/<level>``, and ``make handoff``
 writes both steppings. They are packed from the finished databases of each
 level and never start a flow stage, so the databases must be built first.
-A0's views come from the routed slice of S7 and the routed top of T5. B0's
-come from the B0 databases that the ECO scripts make from those, and do not
-exist yet.
+A0's views come from the routed slice of S8 and the routed top of T7. B0's
+come from the B0 databases that the ECO scripts make from those (E1, E2).
 
 .. list-table::
    :header-rows: 1
@@ -156,6 +155,14 @@ between 510 and 566 ps from the ``clk`` port at the slow corner, at most
 centre channel to a trunk buffer at the spine centre and splits into a tree
 for the slices' clock pins and one for the top's own registers.
 
+The top aims each clock's slice pins so that the slices' flops land at 532 ps
+on average. The aim is 532 ps less the slice's own latency of that clock,
+295.5 ps for ``clk`` and 315.2 ps for ``ring_clk``, so each clock has an aim
+of its own. It is set first on placement estimates at the tree's step and
+then again on the global routes, where the delay chains and the column
+buffers are sized once more. The routed pins land 2 to 5 ps after the aim set
+on the global routes (T7).
+
 .. list-table::
    :header-rows: 1
 
@@ -164,22 +171,22 @@ for the slices' clock pins and one for the top's own registers.
      - measured
    * - ``clk`` port to the slice clock pins
      - 250 ps, all eight within 15 ps
-     - 235.4 to 248.6 ps, mean 241.4 ps, aimed at 238 ps (T5)
+     - aimed at 236.5 ps on the global routes, mean 238.3 ps routed (T7)
    * - slice clock pin to its flops and macros
      - about 300 ps, all within 25 ps
-     - 289.7 to 303.1 ps, mean 296.6 ps (S3)
+     - 287.7 to 303.7 ps, mean 295.5 ps (S4, the slice of S8)
    * - ``clk`` port to the top's registers
      - the slices' mean, within 10 ps
-     - 531.3 to 542.2 ps, mean 536.2 ps (T5)
+     - aimed at 531.6 ps on the global routes (T7)
    * - ``clk`` port to every flop and macro
      - 510 to 566 ps, 595 ps with the late derate
-     - 522.6 to 551.5 ps over 56,104 pins, mean 536.3 ps, the latest
-       589.2 ps with the late derate (T5)
+     - 521.8 to 545.6 ps over 56,120 pins, mean 533.1 ps, the latest
+       583.5 ps with the late derate (T7), 583.6 ps in B0 (E2)
 
 The whole-block figures are traced flat by ``make clock-window``, each slice
-from its own routed netlist and parasitics. The physical skew is 28.8 ps, and
-86.3 ps with the sign-off derates after common-path pessimism removal, against
-the limit of 100 ps (T5).
+from its own routed netlist and parasitics. The physical skew of ``clk`` is
+23.8 ps, and 82.9 ps with the sign-off derates after common-path pessimism
+removal, against the limit of 100 ps (T7).
 
 The port budgets below count from the mean arrival at our registers, not from
 the port, so they assume that the neighbours' registers see the edge when
@@ -189,8 +196,15 @@ balance it with the neighbours' registers. Where our registers see the edge
 earlier or later than the neighbours', the difference comes off the budget of
 every link in one direction.
 
-``ring_clk`` has no insertion target. Its budgets count from its mean
-arrival at the ring registers.
+``ring_clk`` has no window of its own, but ``make clock-window`` holds its
+pins to the 595 ps cap with the late derate and to 100 ps of derated skew.
+It needs its own aim because it runs about 20 ps longer than ``clk`` inside
+a slice.
+Its slice pins are aimed at 216.8 ps on the global routes and land at a mean
+of 220.9 ps. Its flops lie 528.8 to 541.6 ps from the port, the latest at
+578.2 ps with the late derate, and its derated skew is 74.3 ps (T7). B0
+leaves the latest at 578.2 ps (E2). The budgets of ``ring_clk`` count from
+its mean arrival at the ring registers.
 
 Resets
 ~~~~~~
@@ -270,9 +284,10 @@ The budgets assume that every input is driven by ``BUFx4_ASAP7_75t_L`` and
 that every output drives 4 fF. We time setup at SS and hold at SS and FF,
 with 5% on-chip variation on cells and wires (10% on the table macro), 35 ps
 of clock uncertainty for setup and 8 ps for hold. Each port has a buffer
-inside the block. The top meets these budgets with +100.9 ps of setup slack
+inside the block. The top meets these budgets with +81.0 ps of setup slack
 in its sign-off, and the block timed flat across both levels keeps +53.5 ps
-(T5). Hold is thin (see Open items and weaknesses).
+(T7). B0 keeps +79.1 ps at the top (E2). Hold is thin (see Open items and
+weaknesses).
 
 The slices' own budgets matter only inside our top. They are derived from
 the top's in the Freeland-LB plan under Port budgets, and are listed here for
@@ -322,20 +337,27 @@ own.
    * - top, bump to the slices' straps (limit 1.5%)
      - 1.169%
      - 1.260%
-     - T5
+     - T7
    * - slice, straps to its cells (limit 0.5%)
      - 0.185%
      - 0.231%
-     - S7
+     - S8
    * - summed (limit 2%)
      - 1.354%
      - 1.491%
-     - T5 (``make ir-sum``)
+     - T7 (``make ir-sum``)
+   * - B0 top, bump to the slices' straps (limit 1.5%)
+     - 1.173%
+     - 1.264%
+     - E2
+
+The B0 slice has the A0 slice's drop (E1).
 
 The sign-off power check on the workload reads 193.5 mW for the whole block
 at the typical corner, of which each slice takes 23.3 mW, 16 mW of it in its
-eight macros (T5, S7). Each macro counts as 2 mW, its whole power, because
-the kit gives it no power view of its own.
+eight macros (T7, S8). B0 reads 194.2 mW for the block and 23.36 mW for a
+slice (E2, E1). Each macro counts as 2 mW, its whole power, because the kit
+gives it no power view of its own.
 
 Scan
 ----
@@ -385,7 +407,7 @@ flops are on no chain. The spare flops are on the chains.
 
 The counts are those of the placed slice (S2) and the placed top (T1). A shift
 through all nine chains of the routed block passes in simulation
-(``make scan-sim-top``, T5).
+(``make scan-sim-top``, T7).
 
 Register ring
 -------------
@@ -426,41 +448,47 @@ ports and registers:
 The interface specification states both steppings, under Lookup, Registers
 and Steppings.
 
+Both changes are built from spare cells, 60 in the slice and 19 at the top.
+At both levels sign-off finds no cell added, removed, resized or moved, and
+the layer XOR against A0 finds no difference on the 39 layers below V1. Both
+B0 levels are proved equivalent to the B0 RTL and give SIGNOFF PASS (E1, E2).
+The B0 slice keeps +54.9 ps of setup slack and +7.5 ps of hold, and the B0
+top +79.1 ps and +8.6 ps.
+
 Open items and weaknesses
 -------------------------
 
-The slice is signed off (SIGNOFF PASS, S5, S6, S7). The top is not. Its
-whole sign-off run gives SIGNOFF OPEN, with 28 checks passed, among them
-DRC, LVS and static drop. Its one open item is the legality item of the
-placement check, whose tool stops with a range error on rows that leave bands
-of the core empty, as the top's do. The project's row check (``make
-check-rows``) stands in for it and passes (T5).
-
-The B0 views do not exist yet. B0's layouts, its equivalence proof, its
-sign-off and its timing run have not been made, so the 449.7 to 492.4 ps of
-setup slack that A0 keeps on each lane's pointer-to-pick path (S7) is the only
-timing figure for the B0 change so far.
+Both levels of both steppings are signed off with SIGNOFF PASS: the A0 slice
+in S8, the A0 top in T7, the B0 slice in E1 and the B0 top in E2. The
+placement check's legality item, open at the top in T4 to T6, passes since
+the top keeps rows of the slice's width under each slice (T7).
 
 The runs show these weaknesses, which stay as they are:
 
-- Hold at the fast corner is thin: 7.5 ps in the slice, 8.4 ps at the top and
-  4.2 ps in flat timing, at an input port of the ring stage (S7, T5).
+- Hold at the fast corner is thin: 7.5 ps in the slice (S8), 8.6 ps at the
+  top and 5.4 ps in flat timing, at an input port of the top's ring stage
+  (T7).
 - The spine's global routing has almost no margin. M2, M4 and M6 go to the
-  router whole.
-- The top's spares are 1.63% of its cell area after the tree and repair
-  added cells, and ``DROP_COUNT`` has exactly the four groups within 25 um
-  that the B0 change needs (T5). Sizing them for 2% of the routed top passed
-  the project's own checks but failed sign-off on scan-enable slew and one M3
-  spacing marker, and was reverted (T6).
-- The routed slice clock pins land 3 to 17 ps after the tree's aim,
-  depending on the placement, so the late-derated window keeps only 5.8 ps of
-  margin (T5).
+  router whole, and the first global route of T7 overflowed before its extra
+  iterations cleared it.
+- The routed slice clock pins land 2 to 5 ps after the aim set on the global
+  routes, and the latest ``clk`` flop keeps 11.5 ps under the 595 ps cap
+  (T7).
 - The merge, the counters and the register file are not held at the spine's
-  centre.
+  centre. The merge's drop logic and ``DROP_COUNT`` stand 180 um apart, so
+  the B0 flag's logic lies beside ``DROP_COUNT``, where the drop net already
+  runs (E2).
 - The table macro has a typical-corner view only, so its timing at the slow
   and fast corners is derated from it, and its power is the specification's
   2 mW.
-- ``ring_clk`` flops lie up to 607 ps from the port with the late derate, and
-  no window is stated for that clock (T5).
+- The DRC deck runs on a sample of windows that each sign-off run draws, 240
+  of the top's 1,196 in T7.
+- T6's M3 corner-spacing marker at the spine's south edge was not traced to a
+  cause. It has not come back in the windows that T7 and E2 drew.
+- The three mutants that survive at the top (4, 7 and 106, numbered 4, 7 and
+  105 on the B0 sources) are argued equivalent at the ports in B2 and not
+  formally proved.
+- The B0 bench keeps twelve runs, the most that sign-off takes, so the two
+  extra workload seeds of A0 make way for ``pointer_rule`` and ``drop_flag``.
 - The top's abstract closes M1 to M9 over the whole outline, so the chip
   routes nothing over the block and reaches the supply pins from above.

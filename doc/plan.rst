@@ -12,8 +12,8 @@ utilization of the 16 uplinks, and broadcasts both to all slices.
 
 The ports, registers and the rules seen at them are stated in the Freeland-LB
 interface specification, and this plan covers what lies behind them. A
-measured figure names the run that gave it (S1, S2, S3, T1 and B1 in the run
-table). A figure marked as an estimate rests on the kit's cell sizes, a
+measured figure names the run that gave it (S1 or T7, for example, in the
+run table). A figure marked as an estimate rests on the kit's cell sizes, a
 typical-only SRAM model or hand arithmetic, and the last section names the
 run that will replace it.
 
@@ -442,8 +442,8 @@ register at x = 217 um (the die centre is at 229 um), the counters at 166 um,
 the merge at 311 um and the register file at 134 um. The merge, the counters
 and the register file are therefore not at the spine centre, as the first
 floorplan drew them. The B0 flag does not need them there, because its spare
-groups are placed after global placement beside the merge and ``DROP_COUNT``
-wherever these have settled (see Spare cells).
+groups are placed after global placement beside the merge's drop logic and
+``DROP_COUNT`` wherever these have settled (see Spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -476,11 +476,11 @@ centre, which feeds two trees. The slices' tree runs along the middle of the
 spine to a point midway between the two columns of each half and on to one
 point for each column, which feeds the slice above and the slice below. A
 chain of delay cells ahead of it brings the mean of the eight slice clock
-pins to its aim (238 ps since T5), and the column buffers are sized to bring
-each column to that figure. The top's registers hang from a tree of their
-own, behind a delay chain that brings them to the mean of the slices' flops.
-``ring_clk`` is built the same way. The measured tree is in the clock
-insertion budget below.
+pins to its aim, and the column buffers are sized to bring each column to
+that figure. The top's registers hang from a tree of their own, behind a
+delay chain that brings them to the mean of the slices' flops. ``ring_clk``
+is built the same way with an aim of its own. How the aims are set and the
+measured tree are in the clock insertion budget below.
 
 Slices route signals on M2 to M6. Their grid has rails on M1 and M2 and
 straps on M5 and M6 at 4.32 um pitch, and extra M5 straps over each macro
@@ -526,16 +526,16 @@ physical skew below.
      - measured
    * - top ``clk`` port to each slice's clock pin
      - 250 ps, all eight within 15 ps
-     - 235.4 to 248.6 ps, mean 241.4 ps (T5)
+     - aimed at 236.5 ps on the global routes, mean 238.3 ps routed (T7)
    * - slice clock pin to its flops and macros
      - about 300 ps, all within 25 ps
-     - 289.7 to 303.1 ps, mean 296.6 ps, skew 13.4 ps (S3)
+     - 287.7 to 303.7 ps, mean 295.5 ps (S4, the slice of S8)
    * - top ``clk`` port to the top's registers
      - the slices' mean, within 10 ps
-     - 531.3 to 542.2 ps, mean 536.2 ps against the slices' 536.9 ps (T5)
+     - aimed at 531.6 ps on the global routes (T7)
    * - total
      - 510 to 566 ps
-     - 522.6 to 551.5 ps, mean 536.3 ps, traced flat (T5)
+     - 521.8 to 545.6 ps over 56,120 pins, mean 533.1 ps, traced flat (T7)
 
 The slice's tree is aimed at 308 ps on placement estimates, which read the
 routed tree 10 to 15 ps slow, and the routed slice lands at a mean of
@@ -549,8 +549,38 @@ leaves 5 ps below the upper end of the window. That reckoning left out that
 the late and early arrivals differ by about 3% even before the derate,
 through the libraries' ranges of pin capacitance. With the pins aimed at
 245 ps, the flat trace found 587 flops of slices 1 and 5 at 598.6 ps with the
-late derate (T4). The top's tree now aims its slice pins at 238 ps, and the
-latest flop reads 589.2 ps with the derate (T5).
+late derate (T4). The top's tree then aimed its slice pins at 238 ps, and the
+latest flop read 589.2 ps with the derate (T5). Two things were left. The
+routed pins landed 3 to 17 ps after an aim set on placement estimates,
+depending on small changes of the placement (T4 to T6). ``ring_clk`` shared
+the aim of ``clk`` but runs about 20 ps longer inside a slice, so its flops
+reached 607.4 ps with the derate (T5).
+
+The top now aims each clock's slice pins so that the slices' flops land at
+532 ps on average. The aim is 532 ps less the slice's latency of that clock,
+295.5 ps for ``clk`` and 315.2 ps for ``ring_clk`` on the slice of S8. It is
+set first on placement estimates at the tree's step and then again on the
+global routes, where the delay chains and the column buffers are sized once
+more. On the global routes the slice pins are aimed at 236.5 ps on ``clk``
+and 216.8 ps on ``ring_clk``, and the routed pins land 2 to 5 ps after that
+aim (T7). The flops of ``ring_clk`` lie 528.8 to 541.6 ps from its port
+(T7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, slow corner (T7, ``make clock-window``)
+     - ``clk``
+     - ``ring_clk``
+   * - latest pin with the late derate (cap 595 ps)
+     - 583.5 ps, 583.6 ps in B0 (E2)
+     - 578.2 ps, 578.2 ps in B0 (E2)
+   * - skew, physical and with the derates after CRPR (limit 100 ps)
+     - 23.8 ps and 82.9 ps
+     - 74.3 ps with the derates
+
+``ring_clk`` has no 510 to 566 ps window, but the clock window check holds
+it to the same 595 ps cap and 100 ps skew limit as ``clk``.
 
 Skew
 ~~~~
@@ -672,9 +702,9 @@ follows from the top's register timing (estimate):
        wire between them.
 
 These budgets stand in the slice's sign-off configuration and SDC, and the
-routed slice meets them with +31.6 ps of setup slack at the slow corner
-(S3). The top's part of each is an estimate until the flat timing script
-runs on the routed top.
+slice meets them with +55.5 ps of setup slack in its sign-off (S8). Flat
+timing of the routed block times each path across both levels whole, in
+place of the budgets, and keeps +53.5 ps of setup slack (T7).
 
 The feedback ports end in the top's input registers at the spine ends and do
 not reach a slice. Their path takes a port buffer and a few um of wire, about
@@ -738,7 +768,9 @@ LVT is the main flavour. Flops, clock buffers, clock gates, spare cells and
 the port drivers in the SDC are LVT, which also keeps the LVT Liberty loaded
 for ``BUFx4_ASAP7_75t_L``. SLVT is allowed on at most 35% of the cells, where
 timing repair needs it. RVT is used where slack allows. SLVT cells are 1.0%
-of the routed slice (S3) and 5.8% of the placed top (T1).
+of the routed slice (S3) and 5.8% of the placed top (T1). On the routed block
+they are 1.2% of the slice's cells, 10.8% of the top's and 2.0% over the
+whole block (T7, ``make check-top``).
 
 Cells
 ~~~~~
@@ -799,11 +831,14 @@ pin bands lie inside the core.
    * - ``lb_slice``
      - 106.92 x 113.94
      - 12,182.46
-     - S5, S6
+     - S5, S6, S8
    * - ``freeland_lb``
      - 457.704 x 254.34
      - 116,412.44
-     - T3, T4
+     - T3, T4, T7
+
+The locked limits hold these outlines as a die-area goal of sign-off, at most
+12,183 um2 for the slice and 116,413 um2 for the top (S8, T7).
 
 Test and late change
 --------------------
@@ -839,10 +874,18 @@ measure that distance as Manhattan, which is the stricter reading.
   point that falls on a macro moves to the nearest free side of the macro,
   which for most is the lane channel. The farthest flop is 13.7 um from a
   group.
-- Top. 31 groups, 2.0% of the top's cell area (T1). Four stand beside the
-  merge and ``DROP_COUNT``, two at each, and the rest lie along the spine's
-  centre line at an even pitch. The farthest flop is 18.5 um from a group.
-  The strips hold no flops.
+- Top. The clock tree and timing repair add about a quarter to the top's
+  cell area after the spares are placed, so groups sized at 2% of the placed
+  cells came to 1.63% of the routed top's (T5). The groups are now sized on
+  1.25 times the cell area at placement. Four stand beside ``DROP_COUNT`` and
+  four beside the merge's drop logic, 3 um clear of the spine's edges, and
+  the rest lie along the spine's centre line at an even pitch. The netlist
+  has no name for the drop logic, so it is found as the cells in
+  ``DROP_COUNT``'s combinational fan-in that the merge's registers reach
+  (201 cells). The routed top has 39 groups, 2.05% of its other cells, with
+  7 groups within 25 um of the drop logic and 6 within 25 um of
+  ``DROP_COUNT``, and the farthest flop lies 17.2 um from a group (T7). The
+  strips hold no flops.
 
 B0 stepping
 ~~~~~~~~~~~
@@ -903,12 +946,66 @@ reserves and reads as 0. A0 keeps what it needs:
   chain, and the read multiplexer reaches bit 31 through spare gates.
 - At least four spare groups lie within 25 um of the merge and of
   ``DROP_COUNT``. At placement 23 lie within 25 um of the merge and 5 of
-  ``DROP_COUNT`` (T1).
+  ``DROP_COUNT`` (T1). On the routed top 7 lie within 25 um of the merge's
+  drop logic and 6 of ``DROP_COUNT`` (T7).
 
 The merge and the register file stand about 177 um apart (T1), and the count
 enable already runs between them, so the flag can be built at either end.
 The register file is in the core domain, so the flag needs no new
 synchronizer.
+
+The slice's change was made in E1 and the top's in E2.
+
+In the slice, the ECO script finds every object by query on the routed A0
+database: the four pointer flops of each lane, the D nets of its four
+``pick_uplink`` flops, ``choice_valid`` and the nearest inverted net of the
+core reset's tree. For each lane it takes 15 spare gates, 60 in all, from
+groups within 22.6 um of the pointer flops. They form an increment of the
+chosen uplink, an AOI22 for each bit that picks the increment on a lookup
+and the pointer otherwise, and NOR2 gates with the reset. The 16 pointer D
+pins move to the new logic, and the old next-state logic stays in place with
+nothing reading it. Only the touched nets are routed again. At the slow
+corner the new pointer loop keeps 212.1 to 276.1 ps of setup slack, lane 3
+the least because its AOI22 gates came from groups up to 22.6 um away. The
+pointer-to-pick paths lose about 45 ps to the loads of the new gates and
+keep 400.7 to 438.7 ps (E1).
+
+At the top, synthesis pulled the merge's OR tree of drops into the register
+file's cone, so no merge cell drives a register-file cell. The ECO script
+therefore finds the drop net by query, as the net through which the merge
+reaches every ``DROP_COUNT`` flop, and works out its polarity from the next
+state of bit 0. The flag's flop is the spare ``spare_group33_flop1`` beside
+``DROP_COUNT``, already on ``clk`` and a scan chain. The read of bit 31 is
+ORed into the next state of ``u_ring.core_data[31]``, which A0 built with a
+constant 0. The merge's drop logic and ``DROP_COUNT`` stand 180 um apart,
+so the flag is built beside ``DROP_COUNT``, where the drop net already runs.
+Its logic takes 19 spare cells, and before routing the script checks it
+against the stepping's truth table in all 384 cases (E2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice (E1)
+     - top (E2)
+   * - spare cells used
+     - 60
+     - 19
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - layer XOR against A0 below V1
+     - 39 layers compared, 0 differ
+     - 39 layers compared, 0 differ
+   * - equivalence to the B0 RTL
+     - equivalent
+     - equivalent, slices compared at their pins
+   * - sign-off setup / hold slack
+     - +54.9 / +7.5 ps
+     - +79.1 / +8.6 ps
+   * - whole sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS
 
 Estimates and measured figures
 ------------------------------
@@ -939,47 +1036,51 @@ Estimates and measured figures
      - 457.704 x 254.34 um (T1)
    * - spine height
      - 20 um
-     - 19.98 um, routed with no overflow and no router violation (T5), with
-       M2, M4 and M6 given to the global router whole
+     - 19.98 um, routed with no overflow (T7), with M2, M4 and M6 given to
+       the global router whole; the first global route of T7 overflowed
+       until its extra iterations cleared it
    * - slice insertion and skew
      - 293 ps, 25 ps
-     - mean 296.6 ps, 13.4 ps (S3)
+     - 287.7 to 303.7 ps, mean 295.5 ps (S4, the slice of S8)
    * - top insertion to the slice pins and the top's registers, skew
      - 250 ps, 15 and 10 ps
-     - slice pins 241.4 ps mean, 13.2 ps apart; every ``clk`` flop and macro
-       pin 522.6 to 551.5 ps from the port, 28.8 ps of physical skew and
-       86.3 ps with the derates (T5, ``make clock-window``)
+     - slice pins aimed at 236.5 ps on the global routes and 238.3 ps mean
+       routed; every ``clk`` flop and macro pin 521.8 to 545.6 ps from the
+       port, 23.8 ps of physical skew and 82.9 ps with the derates (T7,
+       ``make clock-window``)
    * - slice budgets for descriptors and decisions
      - 530 and 590 ps
-     - flat setup slack of the block +53.5 ps; top to slice +96.8 ps, slice
-       to top +97.2 ps (T5, ``make flat-timing``)
+     - flat setup slack of the block +53.5 ps (T7); top to slice +96.8 ps,
+       slice to top +97.2 ps (T5, ``make flat-timing``)
    * - slice budgets for broadcast, load and reset
      - 300, 400 and 350 ps
      - met in flat timing, with the path from the reset register through a
        slice at +120.7 ps (T5)
    * - power
      - 250 mW at the typical corner
-     - 193.5 mW for the whole block, 23.3 mW of it in each slice (T5, S7)
+     - 193.5 mW for the whole block, 23.3 mW of it in each slice (T7, S8);
+       194.2 mW in B0 (E2)
    * - drop per level
      - 1.3% and 0.33%
-     - top 1.169% and 1.260%, slice 0.185% and 0.231%, summed 1.354% and 1.491% (T5, S7)
+     - top 1.169% and 1.260%, slice 0.185% and 0.231%, summed 1.354% and
+       1.491% (T7, S8); B0 top 1.173% and 1.264% (E2)
    * - bump pitch per rail
      - 35 um
      - 32.4 x 36.3 um as placed (T1, T4)
    * - spare groups
      - 51 per slice, 23 at the top
-     - 68 (2.3%, S2) and 31 (2.0% at placement, T1; 1.63% of the routed
-       top's cells, T5)
+     - 68 (2.3%, S2) and 39 at the top (2.05% of the routed top's other
+       cells, T7)
    * - scan chain length
      - 7,300 flops
-     - 6,991 to 7,000 flops (S2, T1)
+     - 6,991 to 7,000 flops (S2, T1, T7)
    * - lookups per second per slice
      - 3.4 G
      - 3.401 G (B1)
    * - B0 reserve on the pick path
      - 200 ps
-     - 449.7 to 492.4 ps of setup slack on the routed slice (S7); the B0
-       timing run is not made yet
+     - 449.7 to 492.4 ps of setup slack on the routed A0 slice (S7); in B0
+       400.7 to 438.7 ps, and 212.1 to 276.1 ps on the new pointer loop (E1)
    * - macro timing and power
      - 240 ps read, 2 mW
      - none, because the kit has no other view of the macro
