@@ -161,3 +161,19 @@ the first column. A dash means the stage was not reached.
      - 0
      - 0 judged
      - 193.5 mW, drop 1.169% VDD, 1.260% VSS, spares 2.05%
+   * - E1 (``e1_b0_slice.rst``)
+     - B0 slice by metal-only ECO, whole sign-off: SIGNOFF PASS
+     - +54.9
+     - 0
+     - +7.5
+     - 0
+     - 0 judged
+     - 60 spare gates used, 0 cells added or moved, XOR clean below V1
+   * - E2 (``e2_b0_top.rst``)
+     - B0 top by metal-only ECO, whole sign-off: SIGNOFF PASS
+     - +79.1 (flat +52.5)
+     - 0
+     - +8.6 (flat +5.4)
+     - 0
+     - 0 judged
+     - 19 spare cells used, 194.2 mW, drop 1.173% VDD, 1.264% VSS
