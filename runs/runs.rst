@@ -177,3 +177,11 @@ the first column. A dash means the stage was not reached.
      - 0
      - 0 judged
      - 19 spare cells used, 194.2 mW, drop 1.173% VDD, 1.264% VSS
+   * - R1 (``r1_release.rst``)
+     - clean clone of release 1.0, ``make signoff``: SIGNOFF PASS at both levels of A0 and B0
+     - +81.0 (B0 +79.1)
+     - 0
+     - +8.6
+     - 0
+     - 0 judged, two more draws of the top
+     - same figures as T7, S8, E1 and E2 within the record's 2%
