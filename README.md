@@ -12,76 +12,82 @@ all) under one top level, with a register ring on its own 125 MHz clock.
 
 ![The routed top level](runs/images/freeland_lb_route.png)
 
-The routed top level (run T5): slices 0 to 3 along the south edge, slices 4
+The routed top level (run T7): slices 0 to 3 along the south edge, slices 4
 to 7 mirrored along the north, the spine between them and the port strips
 along both die edges.
 
 ## Status
 
-The figures below come from the runs named in the table, each of which names
-the commit it ran on in `runs/`. The top's figures come from T5 on cd6ec0e,
-rebuilt byte for byte on 889d16c and again on e703913 after the reverted
-attempt of T6 (82c812d). The RTL is frozen
-(`rtl/` unchanged since 2e26ac4, see the plan's RTL freeze section).
+Release 1.0 is commit 19b92ac. It holds two steppings of the block,
+each signed off at both levels: A0, built from the frozen RTL (`rtl/`
+unchanged since 2e26ac4, see the plan's RTL freeze section), and B0, a
+metal-only respin made from A0's routed databases by the scripts in `eco/b0/`.
+Later commits change only documents and run records. The figures below come
+from the runs named in the tables, each of which names its commit in `runs/`;
+R1 is `make signoff` on a clean clone of the release commit.
 
-**The slice `lb_slice` is signed off**: the whole `signoff run` on its routed
-database gives SIGNOFF PASS (S5, S6, and S7 on the rebuilt slice).
-`make signoff` on a clean clone of 889d16c rebuilt both levels to the same
-layouts and gave the same verdicts with the record compared (T5).
-**The top level `freeland_lb` is not signed off**: its whole sign-off run gives SIGNOFF OPEN, with 28 checks passed, DRC, LVS and static drop among them (T5). Its one open
-item is the placement check's legality item, where OpenROAD's
-`check_placement` stops with a range error on rows that leave bands of the
-core empty, as the top's do; it stands in `signoff/pending` as a tool row,
-and the project's row check (`make check-rows`) stands in for it and passes.
+| level, stepping | sign-off | run |
+| --- | --- | --- |
+| `lb_slice` A0 | SIGNOFF PASS | S8, R1 |
+| `freeland_lb` A0 | SIGNOFF PASS | T7, R1 |
+| `lb_slice_b0` B0 | SIGNOFF PASS, no cell added, removed, resized or moved | E1, R1 |
+| `freeland_lb_b0` B0 | SIGNOFF PASS, no cell added, removed, resized or moved | E2, R1 |
+
+`signoff/pending` is empty and removed: the placement check's tool row of T5
+went once the top kept rows under its slices (T7).
 
 | item | state |
 | --- | --- |
-| specification, plan, design review, integration notes | written (`doc/`) |
-| RTL, both levels | complete and frozen; `LANES` = 4, set from counted cells (S1) |
-| testbench and reference model | twelve runs pass at both levels; coverage 99.59% of lines and 99.46% of branches at the top, 99.34% and 99.17% in the slice; mutants all caught in the slice, three equivalent survivors at the top (B2) |
-| slice | routed and GDS; whole sign-off PASS (S5, S6, S7) |
-| top level | routed and GDS; whole sign-off OPEN on the placement tool row alone (T5) |
-| the project's own checks | all pass and each fails on its fault input (C1, T4, T5; `make own-checks`) |
-| top spares at 2% | tried and reverted after a failed sign-off (T6) |
-| B0 stepping | not started |
+| specification, plan, design review, integration notes | written (`doc/`), both steppings |
+| RTL | A0 frozen; B0 as a patch in `eco/b0/`, applied by `make b0-sources` to a copy under `build/` |
+| testbench and reference model | twelve runs pass at both levels and steppings; coverage 99.59% of lines and 99.46% of branches at the top; mutants all caught in the slice, three survivors at the top, argued equivalent (B2) |
+| A0 slice and top | routed, GDS, whole sign-off PASS (S8, T7) |
+| B0 slice and top | metal-only ECO on spare cells, layer XOR clean below V1, equivalent to the B0 RTL, whole sign-off (E1, E2) |
+| hand-off views | `make handoff`: GDS, LEF, Liberty and SPEF at three corners, netlist and SDC for each stepping and level, with checksums |
+| the project's own checks | all pass on both steppings, and each fails on its fault input (`make own-checks own-checks-b0`) |
 
 ## Targets and results
 
-| target | specification | measured | run |
-| --- | --- | --- | --- |
-| core clock | 850 MHz (1.176 ns) | slice: setup +55.5 ps, hold +7.5 ps; top: setup +100.9 ps, hold +8.4 ps; flat across the hierarchy: setup +53.5 ps, hold +4.2 ps | S7, T5 |
-| lookups per slice | at least 2.4 G/s | 3.401 G/s (`bench_glookups_per_s`) | B1, S7 |
-| slice cells | about 26,000 (ceiling 52,000 x 1.5) | 26,689 synthesized | S7 |
-| top cells | about 14,000 (ceiling 28,000 x 1.5) | 13,330 synthesized | T5 |
-| outline | 54% utilization of the slices | slice 106.92 x 113.94 um (`die_area_um2` 12,182.46), top 457.704 x 254.34 um (116,412.44) | S2, T5 |
-| clock insertion | every `clk` flop and macro pin 510 to 566 ps from the top's `clk` port, at most 595 ps with the late derate; skew within 100 ps with the derates | 522.6 to 551.5 ps over 56,104 pins, 589.2 ps late-derated, skew 28.8 ps physical and 86.3 ps derated after CRPR (`make clock-window`) | T5 |
-| SLVT share | at most 35% of cells | slice 1.2%, top 10.3%, block 2.0% (`make check-top`) | T5 |
-| spares | about 2% of cell area, every flop within 25 um | slice 2.3%, farthest flop 13.7 um; top 1.63% after the tree and repair, 18.2 um | S2, T5 |
-| static IR drop | 2% per rail, 0.5% in the slice and 1.5% in the top | slice 0.185% `VDD`, 0.231% `VSS`; top 1.169% `VDD`, 1.260% `VSS`; summed 1.354% and 1.491% (`make ir-sum`) | S7, T5 |
-| power | (no limit) | whole block 193.5 mW at the typical corner on the workload, the slices 23.3 mW each (16 mW of it the macros) | S7, T5 |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20, the survivors equivalent | B2 |
-| pointer to pick, each lane | at least 200 ps of setup slack for the B0 change | 449.7 to 492.4 ps (`make paths-slice`) | S7 |
+| target | specification | A0 | B0 | run |
+| --- | --- | --- | --- | --- |
+| core clock | 850 MHz (1.176 ns) | slice: setup +55.5 ps, hold +7.5 ps; top: setup +81.0 ps, hold +8.6 ps; flat: setup +53.5 ps, hold +5.4 ps | slice: setup +54.9 ps, hold +7.5 ps; top: setup +79.1 ps, hold +8.6 ps; flat: setup +52.5 ps, hold +5.4 ps | S8, T7, E1, E2 |
+| lookups per slice | at least 2.4 G/s | 3.401 G/s (`bench_glookups_per_s`) | 3.401 G/s | S8, E1 |
+| slice cells | about 26,000 (ceiling 52,000 x 1.5) | 26,689 synthesized | unchanged (B0 uses spares) | S8 |
+| top cells | about 14,000 (ceiling 28,000 x 1.5) | 13,330 synthesized | unchanged | T7 |
+| outline | at most 12,183 um2 (slice) and 116,413 um2 (top), the locked outline of RTL freeze | slice 106.92 x 113.94 um (12,182.46 um2), top 457.704 x 254.34 um (116,412.44 um2) | unchanged | S8, T7 |
+| clock insertion | every `clk` and `ring_clk` flop and macro pin at most 595 ps from its port with the late derate, `clk` 510 to 566 ps; skew within 100 ps with the derates | `clk` 521.8 to 545.6 ps over 56,120 pins, 583.5 ps late-derated, skew 23.8 ps physical and 82.9 ps derated; `ring_clk` 528.8 to 541.6 ps, 578.2 ps late-derated, 74.3 ps derated (`make clock-window`) | `clk` 583.6 ps and `ring_clk` 578.2 ps late-derated, skew 82.9 and 74.3 ps derated | T7, E2 |
+| SLVT share | at most 35% of cells | slice 1.2%, top 10.8%, block 2.0% (`make check-top`) | unchanged | T7 |
+| spares | about 2% of cell area, every flop within 25 um | slice 2.3%, farthest flop 13.7 um; top 2.05% of the routed top's cells, 17.2 um, 7 groups by the merge's drop logic and 6 by `DROP_COUNT` | slice 60 and top 19 spare cells used | S2, T7, E1, E2 |
+| static IR drop | 2% per rail, 0.5% in the slice and 1.5% in the top | slice 0.185% `VDD`, 0.231% `VSS`; top 1.169% `VDD`, 1.260% `VSS`; summed 1.354% and 1.491% (`make ir-sum`) | slice 0.185% and 0.231%; top 1.173% `VDD`, 1.264% `VSS`; summed 1.358% and 1.495% | S8, T7, E1, E2 |
+| power | (no limit) | whole block 193.5 mW at the typical corner on the workload, each slice 23.3 mW (16 mW of it the macros) | slice 23.36 mW; whole block 194.2 mW | S8, T7, E1, E2 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | the same | S8, T7, E1, E2 |
+| pointer to pick, each lane | at least 200 ps of setup slack for the B0 change | 449.7 to 492.4 ps (`make paths-slice`) | 400.7 to 438.7 ps; the new pointer loop 212.1 to 276.1 ps (`make paths-slice-b0`) | S7, E1 |
+| metal-only change | only V1 and above change; no cell added, removed, resized or moved | - | layer XOR below V1: 0 differences on 39 layers at both levels; `frozen` and the four cell goals met at both levels | E1, E2 |
 
 Weaknesses that the runs show and that stay as they are:
 
-- Hold at the fast corner is thin: 7.5 ps in the slice, 8.4 ps at the top,
-  4.2 ps in flat timing (an input port of the ring stage).
+- Hold at the fast corner is thin: 7.5 ps in the slice, 8.6 ps at the top,
+  5.4 ps in flat timing (an input port of the top's ring stage).
 - The spine's global routing has almost no margin: M2, M4 and M6 go to the
-  router whole.
-- The top's spares are 1.63% of its cell area after the tree and repair
-  added cells, and ``DROP_COUNT`` has exactly the four groups within 25 um
-  that the B0 change needs. Sizing them for 2% of the routed top (T6) passed
-  the project's own checks but failed sign-off on scan-enable slew and one M3
-  spacing marker, and was reverted.
-- The routed slice clock pins land 3 to 17 ps after the tree's aim,
-  depending on the placement, so the late-derated window keeps only 5.8 ps of
-  margin (589.2 ps against 595).
+  router whole, and the first global route of T7 overflowed before its extra
+  iterations cleared it.
+- The routed slice clock pins land 2 to 5 ps after the aim set on the global
+  routes (T7), and the latest `clk` flop keeps 11.5 ps under the 595 ps cap.
 - The merge, counters and register file are not held at the spine's centre.
+  The merge's drop logic and `DROP_COUNT` stand 180 um apart, so B0's flag
+  logic lies by `DROP_COUNT`, where the drop net already runs.
 - The SRAM macro has a typical-corner view only, so its timing at the slow
   and fast corners is derated from it, and its power is the specification's
   2 mW.
-- ``ring_clk`` flops lie up to 607 ps from the port with the late derate; no
-  window is stated for that clock.
+- The DRC deck runs on a sample of windows that each sign-off run draws
+  (240 of 1,196 at the top); the release run adds two further draws.
+- T6's M3 corner-spacing marker at the spine's south edge was not traced to a
+  cause; it has not been seen in T7's, E2's or the release's draws.
+- The top's three surviving mutants (4, 7 and 106, all in the lane's SRAM
+  read enable and write mask) are argued equivalent by reading the RTL and
+  by one simulation with all three applied (B2), not proved.
+- The B0 bench keeps twelve runs, the most that sign-off takes, so the two
+  extra workload seeds of A0 make way for `pointer_rule` and `drop_flag`.
 
 ## Building
 
@@ -91,27 +97,34 @@ tools; `build/` is scratch and never committed.
 | command | result |
 | --- | --- |
 | `make ci` | the test command of continuous integration (below) |
-| `make signoff` | both levels built to GDS, the whole sign-off of the slice and then of the top, then every check of the project's own (`SIGNOFF_FLAGS=--record` records the runs) |
+| `make signoff` | both levels of A0 built to GDS and signed off one whole run at a time, B0 made from them and signed off the same way, then every check of the project's own on both steppings (`SIGNOFF_FLAGS=--record` records the runs) |
 | `make place-slice`, `make place-top` | synthesis, floorplan, grid, scan and placement of each level |
 | `make route-slice`, `make final-slice` | the slice's clock tree, routing, GDS |
 | `make final-top` | the top level's clock tree, routing and GDS with the slices merged |
 | `make own-checks` | the project's own checks below, each with a `-fault` target that must fail |
 | `make paths-slice` | each lane's pointer-to-pick path and the macro write ports, for the records |
+| `make b0-sources` | the B0 RTL and testbench, patched from `eco/b0/` into `build/b0/` |
+| `make b0-slice`, `make b0-top` | the B0 databases, GDS, netlists, parasitics and views, made by the ECO scripts from the routed A0 databases |
+| `make own-checks-b0` | the project's checks on B0, with the layer XOR (`xor-slice-b0`, `xor-top-b0`), the equivalence proofs (`equivalence-slice-b0`, `equivalence-top-b0`) and the paths of the changed logic (`paths-slice-b0`, `paths-top-b0`) |
+| `make handoff`, `make check-handoff` | the hand-off views of both steppings and levels in `build/handoff/`, with their checksums, and their check |
 | `make pictures` | the small layout pictures in `runs/images/` |
 
 The project's own checks: `check-floorplan` (the slice's outline, macros,
 pins, scan chains and spares), `check-top` (the top's slices, channels, spine,
-strips, utilization, SLVT share and spares), `check-rows` (row legality of
-the top, standing in for the placement tool row), `scan-sim-slice` and
+strips, utilization, SLVT share and spares, with the groups by the flag's
+logic), `check-rows` (row legality of the top), `scan-sim-slice` and
 `scan-sim-top` (a shift through every chain), `xcheck` (no control output
 unknown after reset), `flat-timing` (both levels' routed netlists and
 parasitics timed flat at the slow and fast corners), `clock-window` (clock
-insertion and skew from the top's `clk` port) and `ir-sum` (each level's
-worst drop added per rail).
+insertion and skew of `clk` and `ring_clk` from the top's ports), `ir-sum`
+(each level's worst drop added per rail) and, on B0, `xor-slice-b0` and
+`xor-top-b0` (a layer XOR against A0 on every layer below V1). Each B0 check
+has its `-b0` target; `make own-checks-b0` runs them all.
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, the slice's flow through placement with the equivalence proof of its
-placed netlist, the floorplan and scan check, the scan shift simulation of
+levels, `signoff run --only lock,design,bench` on both B0 configurations,
+the slice's flow through placement with the equivalence proof of its placed
+netlist, the floorplan and scan check, the scan shift simulation of
 the slice, the four-state check, and `signoff run --early` on the slice's
 placed DEF and on the top's synthesized netlist. The checks that need routed
 databases run in `make signoff`, not in CI.
@@ -132,7 +145,8 @@ OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Verilator and Yosys.
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and layout scripts of both levels |
 | `tools/` | everything that names a tool |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `signoff/` | sign-off configurations of both steppings and the locked limits |
+| `eco/b0/` | the B0 patches of the RTL and testbench, the ECO scripts and their make rules |
 | `doc/` | plan, interface specification, design review, integration notes |
 | `runs/` | the run table and a record of each run that decided something |
 | `tests/` | inputs of the project's own checks |
