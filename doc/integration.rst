@@ -486,8 +486,9 @@ The runs show these weaknesses, which stay as they are:
 - T6's M3 corner-spacing marker at the spine's south edge was not traced to a
   cause. It has not come back in the windows that T7 and E2 drew.
 - The three mutants that survive at the top (4, 7 and 106, numbered 4, 7 and
-  105 on the B0 sources) are argued equivalent at the ports in B2 and not
-  formally proved.
+  105 on the B0 sources) are proved equal to the lane as written at its
+  ports, from reset and with the macros' model inside, by k-induction (B3).
+  The equivalence tool gave no answer on them.
 - The B0 bench keeps twelve runs, the most that sign-off takes, so the two
   extra workload seeds of A0 make way for ``pointer_rule`` and ``drop_flag``.
 - The top's abstract closes M1 to M9 over the whole outline, so the chip

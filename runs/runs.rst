@@ -185,3 +185,11 @@ the first column. A dash means the stage was not reached.
      - 0
      - 0 judged, two more draws of the top
      - same figures as T7, S8, E1 and E2 within the record's 2%
+   * - B3 (``b3_mutant_proofs.rst``)
+     - the top's three surviving mutants, proof at the lane's ports
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 4, 7 and 106 proved by k-induction; the equivalence tool gave no answer

@@ -22,7 +22,8 @@ Release 1.0 is commit 19b92ac. It holds two steppings of the block,
 each signed off at both levels: A0, built from the frozen RTL (`rtl/`
 unchanged since 2e26ac4, see the plan's RTL freeze section), and B0, a
 metal-only respin made from A0's routed databases by the scripts in `eco/b0/`.
-Later commits change only documents and run records. The figures below come
+Later commits change only documents, run records and the mutant proofs'
+own files (`tests/mutants/` and their tool macro). The figures below come
 from the runs named in the tables, each of which names its commit in `runs/`;
 R1 is `make signoff` on a clean clone of the release commit.
 
@@ -40,7 +41,7 @@ went once the top kept rows under its slices (T7).
 | --- | --- |
 | specification, plan, design review, integration notes | written (`doc/`), both steppings |
 | RTL | A0 frozen; B0 as a patch in `eco/b0/`, applied by `make b0-sources` to a copy under `build/` |
-| testbench and reference model | twelve runs pass at both levels and steppings; coverage 99.59% of lines and 99.46% of branches at the top; mutants all caught in the slice, three survivors at the top, argued equivalent (B2) |
+| testbench and reference model | twelve runs pass at both levels and steppings; coverage 99.59% of lines and 99.46% of branches at the top; mutants all caught in the slice, three survivors at the top, proved equal to the RTL at the lane's ports (B3) |
 | A0 slice and top | routed, GDS, whole sign-off PASS (S8, T7) |
 | B0 slice and top | metal-only ECO on spare cells, layer XOR clean below V1, equivalent to the B0 RTL, whole sign-off (E1, E2) |
 | hand-off views | `make handoff`: GDS, LEF, Liberty and SPEF at three corners, netlist and SDC for each stepping and level, with checksums |
@@ -84,8 +85,10 @@ Weaknesses that the runs show and that stay as they are:
 - T6's M3 corner-spacing marker at the spine's south edge was not traced to a
   cause; it has not been seen in T7's, E2's or the release's draws.
 - The top's three surviving mutants (4, 7 and 106, all in the lane's SRAM
-  read enable and write mask) are argued equivalent by reading the RTL and
-  by one simulation with all three applied (B2), not proved.
+  read enable and write mask) are proved equal to the lane as written, at its
+  ports from reset with the macros' model inside, by k-induction in
+  SymbiYosys (B3, `make mutant-proofs`). The equivalence tool gave no answer
+  on them, and the proofs assume that both designs power up alike.
 - The B0 bench keeps twelve runs, the most that sign-off takes, so the two
   extra workload seeds of A0 make way for `pointer_rule` and `drop_flag`.
 
