@@ -3,10 +3,13 @@ include tools/mutants.mk
 # MUTANT PROOFS
 # Each surviving mutant of the top is applied to its own copy of the RTL, and the mutated lane
 # is proved equal to the lane as written at its ports, with the table macros' model inside the
-# proof. The faults are mutants that the testbench catches, and their check must fail.
-MUTANTS := $(BUILD)/mutants
+# proof. The faults are mutants that the testbench catches, and their check must fail. The B0
+# sources hold the same three survivors on the same lines: after make b0-sources, pass
+# MUTANT_SOURCE=build/b0/rtl with a folder of their own in MUTANTS.
+MUTANTS ?= $(BUILD)/mutants
+MUTANT_SOURCE ?= rtl
 MUTANT_PROOFS := 4 7 106
-MUTANT_RTL := rtl/lb_pkg.sv rtl/sim/fakeregfile_128x64.sv rtl/lb_table_ram.sv rtl/lb_lane.sv
+MUTANT_RTL := $(addprefix $(MUTANT_SOURCE)/,lb_pkg.sv sim/fakeregfile_128x64.sv lb_table_ram.sv lb_lane.sv)
 MUTANT_FORMAL := tests/mutants/lane_miter.sv tests/mutants/lane.sby
 
 .PHONY: mutant-proofs mutant-proofs-fault mutant-equivalence
@@ -15,13 +18,16 @@ MUTANT_FORMAL := tests/mutants/lane_miter.sv tests/mutants/lane.sby
 mutant-proofs: $(foreach number,$(MUTANT_PROOFS),$(MUTANTS)/$(number)/proof.pass)
 
 # Mutated copy
-# The mutated lane is renamed, so that both lanes can stand side by side in one design.
+# The patch must land on its own lines, without fuzz. The mutated lane is renamed, so that both
+# lanes can stand side by side in one design.
 $(MUTANTS)/%/mutant/lb_lane_mutant.sv: tests/mutants/%.patch $(MUTANT_RTL)
 	rm -rf $(MUTANTS)/$*/reference $(MUTANTS)/$*/mutant
 	mkdir -p $(MUTANTS)/$*
-	cp -r rtl $(MUTANTS)/$*/reference
-	cp -r rtl $(MUTANTS)/$*/mutant
-	patch -s -p2 -d $(MUTANTS)/$*/mutant < tests/mutants/$*.patch
+	cp -r $(MUTANT_SOURCE) $(MUTANTS)/$*/reference
+	cp -r $(MUTANT_SOURCE) $(MUTANTS)/$*/mutant
+	grep -q '^@@ ' tests/mutants/$*.patch
+	patch -s -p2 -d $(MUTANTS)/$*/mutant --batch --forward --fuzz=0 --no-backup-if-mismatch \
+	  -i $(abspath tests/mutants/$*.patch) < /dev/null
 	sed 's/^module lb_lane$$/module lb_lane_mutant/' $(MUTANTS)/$*/mutant/lb_lane.sv > $@.next
 	grep -q '^module lb_lane_mutant$$' $@.next
 	mv $@.next $@
