@@ -16,8 +16,8 @@ Mutants
 
 Each mutant is a patch against ``rtl/`` in ``tests/mutants/``, and
 ``make mutant-proofs`` applies it to its own copy under ``build/mutants/``.
-The sign-off command inserts a mutant into one instance of its netlist; the
-patch changes the lane module, which covers every instance.
+The sign-off command inserts a mutant into one instance of its netlist, while
+the patch changes the lane module and so covers every instance.
 
 .. list-table::
    :header-rows: 1
@@ -60,10 +60,10 @@ two stages:
   column chosen freely in the first cycle, and then held, stands for all
   16,384 bits of a lane.
 - The lane stage takes the tables' relation as proved and proves the six
-  ports equal in every cycle. Its invariant: every register other than the
-  read data, ``effective_row``, ``minimum_metric``, ``choice_ties`` and
-  ``choice_stamp`` is equal, and those hold equal or alike data whenever the
-  stage that holds them is valid. A third task covers a decision that leaves
+  ports equal in every cycle. Its invariant holds every register equal but
+  the read data, ``effective_row``, ``minimum_metric``, ``choice_ties`` and
+  ``choice_stamp``, which must be equal or alike whenever the stage that
+  holds them is valid. A third task covers a decision that leaves
   both lanes, so that the assumptions are seen to leave room for lookups.
 
 A field that reads alike reads the same, since a lookup takes an aged field
@@ -76,33 +76,40 @@ as 0. Both stages are 1-inductive (depth 2).
      - table stage
      - lane stage
      - decision covered
-     - time, one job
+     - time, three jobs
    * - 4
      - proved
      - proved
      - step 8
-     - 2 min 13 s
+     - 48 s
    * - 7
      - proved
      - proved
      - step 8
-     - 2 min 27 s
+     - 63 s
    * - 106
      - proved
      - proved
      - step 8
-     - 2 min 57 s
+     - 56 s
 
 ::
 
-    SBY  6:54:10 [lane_table] DONE (PASS, rc=0)
-    SBY  6:54:19 [lane_lane] DONE (PASS, rc=0)
-    SBY  6:54:38 [lane_reach] summary:   reached cover statement lane_miter._witness_.check_5652 at lane_miter.sv:186.5-186.55 step 8
+    SBY  7:42:04 [lane_lane] DONE (PASS, rc=0)
+    SBY  7:42:15 [lane_table] DONE (PASS, rc=0)
+    SBY  7:42:27 [lane_reach] summary:   reached cover statement lane_miter._witness_.check_5655 at lane_miter.sv:186.5-186.55 step 8
+    SBY  7:42:27 [lane_reach] DONE (PASS, rc=0)
 
-A first miter that compared all table rows of both lanes in one induction did
-not finish in 25 minutes, with Yices and with ABC's induction alike. With 32
-rows instead of 128 it took 110 s, about eight times more for each doubling.
-The freely chosen bit takes about 20 s.
+The B0 sources hold the same three survivors on the same lines (numbered 4,
+7 and 105 there), and B0 changes only the lane's pointer update. After
+``make b0-sources``, ``make mutant-proofs MUTANT_SOURCE=build/b0/rtl
+MUTANTS=build/mutants/b0`` proves all three on them as well, in 159 s.
+
+A first miter asserted all table rows of both lanes in one induction. It did
+not finish in 20 minutes, with Yices or with ABC's induction, and a copy of
+the model cut to 32 rows already took 110 s, about eight times more for each
+doubling. The freely chosen bit is proved in about 20 s. With field 4 held to
+equality as well, the table stage fails on mutant 7 at step 1, as it must.
 
 Faults
 ------
@@ -114,17 +121,19 @@ testbench catches, and passes only if both fail:
   ``minimum_metric[u] <= 3'(v)`` inverted, caught by ``test=visibility``).
   The lane stage is not proved (its induction fails), and a bounded run of
   12 cycles on the ports alone finds ``dec_data`` and ``pick_uplink`` apart
-  at step 8.
+  at step 8 (lines 177 and 179 of the miter).
 - Mutant 7 with the sweep arm's bit inverted, as its message reads
   (``7_sweep.patch``), which B2 saw ``test=sweep`` catch. The table stage
   fails at once on the mask relation of the second macro.
 
 ::
 
-    SBY  7:01:07 [lane_lane] DONE (UNKNOWN, rc=4)
-    SBY  7:01:23 [lane_catch] summary:   failed assertion lane_miter._witness_.check_5607 at lane_miter.sv:177.5-177.41 step 8
-    SBY  7:01:23 [lane_catch] summary:   failed assertion lane_miter._witness_.check_5613 at lane_miter.sv:179.5-179.47 step 8
-    SBY  7:01:39 [lane_table] DONE (FAIL, rc=2)
+    SBY  7:43:58 [lane_lane] DONE (UNKNOWN, rc=4)
+    SBY  7:44:09 [lane_catch] summary:   failed assertion lane_miter._witness_.check_5607 at lane_miter.sv:177.5-177.41 step 8
+    SBY  7:44:09 [lane_catch] summary:   failed assertion lane_miter._witness_.check_5613 at lane_miter.sv:179.5-179.47 step 8
+    SBY  7:44:21 [lane_table] DONE (FAIL, rc=2)
+
+The fault target takes 56 s.
 
 The equivalence checker
 -----------------------
@@ -134,43 +143,60 @@ We first put the same question to the equivalence checker
 as written against the mutated lane lowered to generic gates before any
 optimisation, no macro library read, sequential from a reset of two cycles,
 with registers that no reset sets powering up alike in both designs. It
-answered none of the three.
+answered none of the three. Every run below ended without an answer when its
+search for a relation between the registers ran out of time.
 
 .. list-table::
    :header-rows: 1
 
-   * - run
+   * - mutant
+     - threads
      - budget
-     - answer
-   * - mutant 4, four threads
+     - search ended after
+   * - 4, reset of one cycle
+     - 4
      - 600 s
-     - none: no relation between the registers was found
-   * - mutant 4, four threads, with hints naming the relation
+     - 585 s
+   * - 4, with hints that name the relation
+     - 3
      - 3,600 s
-     - none, after 2,871 s
-   * - mutants 4, 7 and 106, one thread each (the make target)
-     - 1,800 s each
-     - none: 7 and 106 refused as unparsable input (an attribute of the
-       generic-gate netlist it does not read); 4 still searching when this
-       record was written
+     - 2,871 s
+   * - 4, with the same hints
+     - 3
+     - 7,200 s
+     - 4,695 s
+   * - 4, the make target
+     - 1
+     - 1,800 s
+     - 1,535 s
+   * - 7, the make target
+     - 1
+     - 1,800 s
+     - 1,259 s
+   * - 106, the make target
+     - 1
+     - 1,800 s
+     - 1,317 s
 
 The checker pairs the registers of the two designs by name, and so takes
 each macro's read register as equal in both, which mutants 4 and 106 break
 outside valid lookups. Hints that mapped every equal register and stated the
 conditional ones as invariants were proved as a step of the induction, but
-the checker only took them once the mutant's read register had been renamed
+the checker only took them once the mutant's read registers had been renamed
 in its copy, and it still ended without an answer. That hint file is not
-kept. The make target fails, as an unanswered check must.
+kept. The first run of the make target was refused at once, because the
+mutant's dump had been written in the wrong form, and commit 29172e7 mended
+the macro. The target fails, as an unanswered check must.
 
 What is not checked
 -------------------
 
 - The claim assumes that both lanes power up alike. A lookup before the
   first write of its row reads whatever the macro holds, in both designs.
-- The lane stage rests on the table stage: it assumes the relation that the
-  table stage proves for every input sequence.
+- The lane stage rests on the table stage, since it assumes the relation
+  that the table stage proves for every input sequence.
 - The proofs trust SymbiYosys, Yosys's reading of the RTL and Yices. The
   covered decision and the two faults show that the miter is not vacuous
   and can fail, not that the tools are right.
-- The sign-off's own mutant check was not run again. It still counts the
-  three as survivors, since it cannot decide them in its own time limit.
+- The sign-off's own mutant check was not run again, and it still lists the
+  three as survivors.
