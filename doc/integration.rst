@@ -24,12 +24,19 @@ writes both steppings. They are packed from the finished databases of each
 level and never start a flow stage, so the databases must be built first.
 A0's views come from the routed slice of S8 and the routed top of T7. B0's
 come from the B0 databases that the ECO scripts make from those (E1, E2).
+No file in a folder reads a file outside it.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - view
+   * - ``<level>.odb``
+     - the finished database that sign-off ran on, a copy of the level's
+       ``final.odb`` (for B0 the ECO scripts' output)
+   * - ``<level>.def``
+     - the routed DEF that sign-off ran on, a copy of the level's
+       ``final.def``
    * - ``<level>.gds``
      - the layout, in the top with the eight slices merged in
    * - ``<level>.lef``
@@ -42,12 +49,14 @@ come from the B0 databases that the ECO scripts make from those (E1, E2).
      - the netlist, with the scan chains and spare cells
    * - ``<level>_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - the parasitics, extracted in the session of each corner
-   * - ``<level>_func.sdc``, ``<level>_shift.sdc``, ``lb_common.sdc``
-     - the constraints of the functional and the shift mode, and the file
-       that both source
+   * - ``<level>_func_ss.sdc``, ``_func_tt.sdc``, ``_func_ff.sdc``
+     - the constraints of the functional mode at each corner
+   * - ``<level>_shift_ss.sdc``, ``_shift_tt.sdc``, ``_shift_ff.sdc``
+     - the constraints of the shift mode at each corner
    * - ``VIEWS``
-     - notes: the source database with its checksum, the commit, and the
-       timing of the database at each corner
+     - notes: the source database and DEF with their checksums, the commit,
+       the committed SDC that each SDC was written from, and the timing of
+       the database in each mode and corner
    * - ``MANIFEST``
      - the SHA-256 of every other file (``sha256sum -c MANIFEST``)
 
@@ -55,25 +64,58 @@ Each timing model is written in a session of its own corner, from the flow's
 final constraints without their port drivers, so that the models carry the
 block's own clock insertion as clock-tree paths on ``clk`` and ``ring_clk``.
 The top's model at a corner is written on the slice's model of the same
-stepping and corner. Once the sums are written, the packing checks that the
-abstract's pins match the DEF's in name, direction and shape, that every
-timing model and the netlist have exactly the DEF's signal pins, and that the
-manifest covers every file with its right sum (``check-handoff``, with its
-fault target).
+stepping and corner.
+
+Each SDC is written from the database in a session of its corner, with the
+folder's parasitics of that corner and the committed constraints of its mode
+read behind the built tree, as our stage reports and sign-off read them. It
+holds those constraints whole: the clocks as propagated, uncertainty,
+derates, port drivers and loads, case analysis, the clock crossings and the
+port budgets. It sources no file and uses SDC commands alone, so
+``lb_common.sdc`` is not part of the hand-off. The committed constraints
+count each port budget from the mean clock arrival at our registers, and on
+a built tree they take the clock pin of the register nearest that mean as
+the budget's reference. The written SDC names that pin with
+``-reference_pin``, one pin for ``clk`` and one for ``ring_clk``.
+
+The register nearest the mean differs between the corners, and a budget
+path's slack depends on the register taken, not only on its mean arrival.
+On release 1.0's layouts, timing a corner with another corner's SDC moved
+the worst setup slack by up to 4.8 ps. Each corner must therefore be timed
+with its own SDC, with the SPEF and models of the same corner. A timer that
+reads the committed constraints itself can take another register at the
+same mean (OpenSTA took another one in the A0 slice at the slow corner,
+0.7 ps apart in setup slack), so the written SDCs are the ones that match
+our figures.
+
+Once the sums are written, the packing checks each folder
+(``check-handoff``, with its fault target):
+
+- The database and DEF have the checksums of the ``final.odb`` and
+  ``final.def`` that the level's sign-off configuration names.
+- The abstract's pins match the DEF's in name, direction and shape, and every
+  timing model and the netlist have exactly the DEF's signal pins.
+- Each SDC holds SDC commands alone and was written from the SDC that
+  sign-off reads in its mode.
+- Each mode and corner is timed in a fresh session from the folder's netlist,
+  parasitics and SDC, with the kit's Liberty and, in the top, the slice's
+  models of the same stepping. It must read no file outside the folder and
+  give the setup and hold slack that ``VIEWS`` states, within 0.5 ps.
+- The manifest covers every file with its right sum.
 
 Note these limits of the views:
 
 - The kit's extraction rules hold one RC corner, so the three SPEF files of a
   level carry the same parasitics.
-- Both mode SDCs source the sign-off installation's ``sdc.tcl``, which gives
-  each port budget its reference pin at the mean clock arrival. It is not
-  part of the hand-off, and the receiver needs it to read the SDCs as they
-  stand.
+- The timing in ``VIEWS`` is the layout tool's. Sign-off extracts afresh and
+  times in OpenROAD, so its slack differs (for the A0 slice, +55.5 ps of
+  setup slack in sign-off against +27.8 ps here at the slow corner).
 - The kit has no layout for the table macro ``fakeregfile_128x64``, so the
   GDS holds empty cells for the block's 64 copies. The chip's DRC and LVS
   must treat the macro as a black box, as ours do.
 - The slice's views are those that our top is built on. The chip needs only
-  the top's.
+  the top's, apart from the slice's timing models, which the top's netlist
+  needs where it is timed with its own parasitics and SDC.
 
 Pins
 ----

@@ -1,9 +1,34 @@
+import argparse
 import hashlib
+import os
 import re
-import sys
+import shlex
+import subprocess
+import tomllib
 from pathlib import Path
 
-CORNERS = ("ss", "tt", "ff")
+CORNERS = {"slow": "ss", "typical": "tt", "fast": "ff"}
+SLACK_TOLERANCE_PS = 0.5
+SESSION_TIMEOUT_S = 1800
+
+# Commands of SDC 2.1 and the Tcl that it allows; none of them reads a file.
+SDC_COMMANDS = {
+    "all_clocks", "all_inputs", "all_outputs", "all_registers", "create_clock", "create_generated_clock",
+    "create_voltage_area", "current_design", "current_instance", "expr", "get_cells", "get_clocks",
+    "get_lib_cells", "get_lib_pins", "get_libs", "get_nets", "get_pins", "get_ports", "group_path", "list",
+    "set", "set_case_analysis", "set_clock_gating_check", "set_clock_groups", "set_clock_latency",
+    "set_clock_sense", "set_clock_transition", "set_clock_uncertainty", "set_data_check",
+    "set_disable_timing", "set_drive", "set_driving_cell", "set_false_path", "set_fanout_load",
+    "set_hierarchy_separator", "set_ideal_latency", "set_ideal_network", "set_ideal_transition",
+    "set_input_delay", "set_input_transition", "set_level_shifter_strategy", "set_level_shifter_threshold",
+    "set_load", "set_logic_dc", "set_logic_one", "set_logic_zero", "set_max_area", "set_max_capacitance",
+    "set_max_delay", "set_max_dynamic_power", "set_max_fanout", "set_max_leakage_power",
+    "set_max_time_borrow", "set_max_transition", "set_min_capacitance", "set_min_delay",
+    "set_min_pulse_width", "set_multicycle_path", "set_operating_conditions", "set_output_delay",
+    "set_port_fanout_number", "set_propagated_clock", "set_resistance", "set_sense", "set_timing_derate",
+    "set_units", "set_voltage", "set_wire_load_min_block_size", "set_wire_load_mode",
+    "set_wire_load_model", "set_wire_load_selection_group",
+}
 
 
 def def_pins(path):
@@ -146,26 +171,123 @@ def difference(expected, found, what):
     return "; ".join(problems)
 
 
-def main(folder, level, def_file):
-    folder = Path(folder)
+TCL_WORD = re.compile(r'[^\s;\[\]{}"]+')
+
+
+def tcl_commands(text):
+    """The command names of a Tcl script, nested ones included, outside braces and comments."""
+    names = []
+    braces = 0
+    start = True
+    index = 0
+    while index < len(text):
+        char = text[index]
+        if char == "\\":
+            index += 2
+            continue
+        if braces:
+            braces += {"{": 1, "}": -1}.get(char, 0)
+        elif start and char == "#":
+            end = text.find("\n", index)
+            index = len(text) if end < 0 else end
+            continue
+        elif char in "\n;[":
+            start = True
+        elif char == "{":
+            braces = 1
+            start = False
+        elif char not in " \t":
+            if start:
+                word = TCL_WORD.match(text, index)
+                if word:
+                    names.append(word.group(0))
+                    index = word.end()
+                    start = False
+                    continue
+            start = False
+        index += 1
+    return names
+
+
+def stated_sources(views):
+    """{sdc: committed sdc} from the lines of VIEWS that say where each SDC was written from."""
+    return dict(re.findall(r"^(\S+\.sdc)\s.*, written from (\S+)$", views, re.M))
+
+
+def stated_timing(views):
+    """{(mode, corner): (setup, hold)} in ps from the timing lines of VIEWS."""
+    found = {}
+    for mode, corner, setup, hold in re.findall(
+            r"^(\w+)\s+(slow|typical|fast)\s+setup_wns_ps (-?[\d.]+) ps, hold_wns_ps (-?[\d.]+) ps$", views, re.M):
+        found[(mode, corner)] = (float(setup), float(hold))
+    return found
+
+
+def inside(path, folder):
+    """Whether a file lies in the folder, the folder's own links aside and links above it followed."""
+    path = Path(os.path.realpath(Path(path).parent)) / Path(path).name
+    return path.parent == Path(os.path.realpath(folder))
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Checks a hand-off folder against its sign-off configuration.")
+    parser.add_argument("folder", type=Path)
+    parser.add_argument("level")
+    parser.add_argument("config", type=Path, help="the sign-off configuration of the level and stepping")
+    parser.add_argument("--session", required=True, help="command that runs the timing script")
+    parser.add_argument("--liberty", nargs=2, action="append", default=[], metavar=("CORNER", "FILES"))
+    parser.add_argument("--logs", type=Path, help="folder of the session logs (FOLDER/work)")
+    args = parser.parse_args()
+    folder, level = args.folder, args.level
+    logs = args.logs or folder / "work"
     results = []
 
     def check(name, test):
         try:
-            problem = test()
+            outcome = test()
         except Exception as error:
-            problem = f"could not be checked: {error}"
+            outcome = f"could not be checked: {error}"
+        problem, note = outcome if isinstance(outcome, tuple) else (outcome, "")
         results.append((name, problem))
-        print(f"FAIL {name}: {problem}" if problem else f"PASS {name}")
+        if problem:
+            print(f"FAIL {name}: {problem}")
+        else:
+            print(f"PASS {name}{': ' + note if note else ''}")
 
-    views = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}_func.sdc", f"{level}_shift.sdc",
-             "lb_common.sdc", "VIEWS"]
-    views += [f"{level}_{corner}.{kind}" for kind in ("lib", "spef") for corner in CORNERS]
+    # Sign-off's files: the DEF that it names, the database beside it and each mode's SDC
+    root = args.config.resolve().parent.parent
+    config = tomllib.loads(args.config.read_text())
+    def_file = root / config["files"]["def"]
+    odb_file = def_file.with_suffix(".odb")
+    modes = {mode["name"]: mode["sdc"] for mode in config["mode"]}
+    sdc_files = [f"{level}_{mode}_{corner}.sdc" for mode in modes for corner in CORNERS.values()]
+
+    views = [f"{level}.odb", f"{level}.def", f"{level}.gds", f"{level}.lef", f"{level}.v", "VIEWS"] + sdc_files
+    views += [f"{level}_{corner}.{kind}" for kind in ("lib", "spef") for corner in CORNERS.values()]
     check("views present", lambda: ", ".join(name for name in views if not (folder / name).is_file()))
+
+    def signed_off():
+        problems = []
+        for name, signed in ((f"{level}.odb", odb_file), (f"{level}.def", def_file)):
+            if not (folder / name).is_file():
+                problems.append(f"{name} is missing")
+            elif sha256(folder / name) != sha256(signed):
+                problems.append(f"{name} differs from {signed.relative_to(root)}")
+        return "; ".join(problems)
+
+    check("signed-off layout", signed_off)
 
     pins = def_pins(def_file)
     signals = {name: direction for name, (direction, use, _) in pins.items() if use not in ("power", "ground")}
-    dbu = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", Path(def_file).read_text(), re.M).group(1))
+    dbu = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", def_file.read_text(), re.M).group(1))
 
     def abstract():
         found = lef_pins(folder / f"{level}.lef", level, dbu)
@@ -173,7 +295,7 @@ def main(folder, level, def_file):
         return difference(expected, found, "LEF")
 
     check("lef pins", abstract)
-    for corner in CORNERS:
+    for corner in CORNERS.values():
         library = f"{level}_{corner}.lib"
         check(f"liberty pins {library}",
               lambda library=library: difference(signals, liberty_pins(folder / library, level), "Liberty"))
@@ -181,7 +303,7 @@ def main(folder, level, def_file):
 
     def parasitics():
         wrong = []
-        for corner in CORNERS:
+        for corner in CORNERS.values():
             with open(folder / f"{level}_{corner}.spef") as spef:
                 head = "".join(spef.readline() for _ in range(40))
             if not re.search(rf'^\*DESIGN "?{re.escape(level)}"?\s*$', head, re.M):
@@ -199,6 +321,78 @@ def main(folder, level, def_file):
 
     check("gds top cell", layout)
 
+    # CONSTRAINTS
+    # Each SDC may hold SDC commands alone, so that it reads no file, and must come from the
+    # constraints that sign-off reads in its mode.
+    def commands():
+        problems = []
+        for name in sdc_files:
+            others = [word for word in tcl_commands((folder / name).read_text()) if word not in SDC_COMMANDS]
+            if others:
+                problems.append(f"{name}: {len(others)} not of SDC ({', '.join(sorted(set(others)))})")
+        return "; ".join(problems)
+
+    check("sdc commands", commands)
+
+    def sources():
+        stated = stated_sources((folder / "VIEWS").read_text())
+        problems = []
+        for mode, committed in modes.items():
+            if len(committed) != 1:
+                problems.append(f"sign-off reads {len(committed)} files in mode {mode}, the hand-off one")
+                continue
+            for corner in CORNERS.values():
+                name = f"{level}_{mode}_{corner}.sdc"
+                if stated.get(name) != committed[0]:
+                    problems.append(f"{name} is written from {stated.get(name, 'nothing that VIEWS states')}, "
+                                    f"sign-off reads {committed[0]}")
+        return "; ".join(problems)
+
+    check("sdc sources", sources)
+
+    # TIMING
+    # Each mode and corner is timed in a fresh session from the folder's netlist, parasitics
+    # and SDC alone, and must give the figures that VIEWS states.
+    libraries = dict(args.liberty)
+    logs.mkdir(parents=True, exist_ok=True)
+
+    def timing(mode, corner):
+        stated = stated_timing((folder / "VIEWS").read_text())
+        if (mode, corner) not in stated:
+            return f"VIEWS states no figures of mode {mode} at the {corner} corner"
+        if corner not in libraries:
+            return f"no Liberty is given for the {corner} corner"
+        suffix = CORNERS[corner]
+        environment = dict(os.environ, HANDOFF_LIBS=libraries[corner], HANDOFF_LEVEL=level,
+                           HANDOFF_NETLIST=str(folder / f"{level}.v"),
+                           HANDOFF_SPEF=str(folder / f"{level}_{suffix}.spef"),
+                           HANDOFF_SDC=str(folder / f"{level}_{mode}_{suffix}.sdc"))
+        log = logs / f"timing_{mode}_{corner}.log"
+        with open(log, "w") as output:
+            session = subprocess.run(shlex.split(args.session), env=environment, stdout=output,
+                                     stderr=subprocess.STDOUT, timeout=SESSION_TIMEOUT_S)
+        text = log.read_text()
+        if session.returncode:
+            last = text.strip().splitlines()[-1:] or ["no output"]
+            return f"the session ended with {session.returncode} ({last[0]}), see {log}"
+        outside = [path for path in re.findall(r"^handoff_timing read (.+)$", text, re.M)
+                   if not inside(path, folder)]
+        if outside:
+            return f"the SDC read {', '.join(outside)}, outside the folder"
+        figures = dict(re.findall(r"^handoff_timing (setup|hold)_wns_ps (-?[\d.]+)$", text, re.M))
+        if set(figures) != {"setup", "hold"}:
+            return f"the session gave no setup and hold figures, see {log}"
+        setup, hold = float(figures["setup"]), float(figures["hold"])
+        want_setup, want_hold = stated[(mode, corner)]
+        note = f"setup {setup:.2f} ps, hold {hold:.2f} ps (VIEWS {want_setup}, {want_hold})"
+        if abs(setup - want_setup) > SLACK_TOLERANCE_PS or abs(hold - want_hold) > SLACK_TOLERANCE_PS:
+            return f"{note}, more than {SLACK_TOLERANCE_PS} ps apart"
+        return "", note
+
+    for mode in modes:
+        for corner in CORNERS:
+            check(f"timing {mode} {corner}", lambda mode=mode, corner=corner: timing(mode, corner))
+
     def manifest():
         listed = {}
         for line in (folder / "MANIFEST").read_text().splitlines():
@@ -212,8 +406,7 @@ def main(folder, level, def_file):
             problems.append(f"not listed: {', '.join(sorted(present - set(listed)))}")
         if set(listed) - present:
             problems.append(f"listed but absent: {', '.join(sorted(set(listed) - present))}")
-        differ = sorted(name for name in set(listed) & present
-                        if hashlib.sha256((folder / name).read_bytes()).hexdigest() != listed[name])
+        differ = sorted(name for name in set(listed) & present if sha256(folder / name) != listed[name])
         if differ:
             problems.append(f"{len(differ)} sums differ ({', '.join(differ)})")
         return "; ".join(problems)
@@ -226,6 +419,4 @@ def main(folder, level, def_file):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 4:
-        sys.exit("usage: check_handoff.py FOLDER LEVEL DEF")
-    sys.exit(main(*sys.argv[1:]))
+    raise SystemExit(main())

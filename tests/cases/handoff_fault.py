@@ -3,6 +3,8 @@ import shutil
 import sys
 from pathlib import Path
 
+OUTSIDE = "/opt/signoff/sdc.tcl"
+
 
 def main(source, target, level):
     source, target = Path(source), Path(target)
@@ -28,10 +30,23 @@ def main(source, target, level):
     (target / f"{level}_ff.lib").unlink()
     (target / f"{level}_ff.lib").write_text(renamed)
 
+    # The database differs from the signed-off one in one byte, and the DEF is left out.
+    database = bytearray((source / f"{level}.odb").read_bytes())
+    database[len(database) // 2] ^= 0xFF
+    (target / f"{level}.odb").unlink()
+    (target / f"{level}.odb").write_bytes(database)
+    (target / f"{level}.def").unlink()
+
+    # The slow functional SDC sources the sign-off helper again.
+    constraints = (source / f"{level}_func_ss.sdc").read_text()
+    (target / f"{level}_func_ss.sdc").unlink()
+    (target / f"{level}_func_ss.sdc").write_text(constraints + f"source {OUTSIDE}\n")
+
     # The sums stay those of the good folder.
     (target / "MANIFEST").unlink()
     shutil.copyfile(source / "MANIFEST", target / "MANIFEST")
-    print(f"handoff_fault: pin {pin.group(1)} left out of the LEF, pin {first.group(1)} renamed in the fast model")
+    print(f"handoff_fault: pin {pin.group(1)} left out of the LEF, pin {first.group(1)} renamed in the fast model, "
+          f"one byte of {level}.odb changed, {level}.def left out, {OUTSIDE} sourced by {level}_func_ss.sdc")
 
 
 if __name__ == "__main__":
