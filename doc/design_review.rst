@@ -7,7 +7,8 @@ corners, the clock and power plans, and the design's own hazards). Each
 finding below has a case that fails under the plan as first written, and the
 plan or the Freeland-LB interface specification now carries the fix. R1 to R13
 come from the first review and R14 to R16 from a second review of the fixed
-plan.
+plan. R17 to R21 come from a review of the plan's C0 section and have a part of
+their own below.
 
 The fifth column names the testbench run, by its plusarg, or the project's run
 that covers the finding, and the last gives its result from the run records
@@ -181,3 +182,96 @@ that covers the finding, and the last gives its result from the run records
        states the rule under Register ring, and the testbench asserts it.
      - ``test=ring_access``, and the assertion in all runs
      - Passes, and the assertion holds in all twelve runs (B1)
+
+Review of the C0 stepping
+-------------------------
+
+The plan's C0 section was checked the same way, against the requirements of
+the 1 GHz speed grade and the measured figures of A0 and B0. Each finding has
+a case that fails under the section as first written, and the section now
+carries the fix. No run of C0 has been made yet. The fifth column names the
+check that covers each finding, and the last column will name its run once it
+is made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 14 14
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - R17
+     - ``dec_valid`` is the head register ANDed with the slice's ``rst_n``,
+       which comes from the top's reset register at the die centre, across
+       the spine and a whole slice, to the top's port. With the decision
+       budget kept at 530 ps the path has 1,000 - 35 - 530 = 435 ps at
+       1 GHz. A0 took about 490 ps on it (flat +120.7 ps at 1.176 ns, T5)
+       and 564 ps (T6), a miss of 55 to 129 ps. A new ``rst_n`` budget alone
+       cannot close it, because crossing the slice took about 165 ps (S2).
+     - serious
+     - Each slice takes its core reset from a register of its own in the
+       spine beside its ``rst_n`` pin, fed from the second synchronizer
+       stage, so reset still takes three cycles. ``desc_ready``,
+       ``dec_valid`` and ``load_valid`` are no longer gated by a reset that
+       crosses the spine, and the slice's ``rst_n`` budget covers only that
+       register.
+     - flat timing of the routed C0 block at the slow corner;
+       ``test=core_reset`` on C0's RTL and netlists
+     - Not run yet
+   * - R18
+     - The reference model holds decision 6, load 9, report 2, metric 4,
+       grant 2 and reset 3 cycles. A register added before
+       ``u_load.lead_bytes`` to close the load report's adders moves every
+       report by a cycle, and the first ``UTIL_COUNT`` read of the workload
+       run then differs from the model.
+     - serious
+     - C0 moves no cycle of B0, and each path closes inside its own stages.
+       The reset clears the registers behind the gate, the load report and
+       the counter loop use carry-save sums, and the slices' reset registers
+       take the place of the one at the die centre.
+     - the locked testbench's twelve runs on C0's RTL and netlists
+       (sign-off's bench and gatesim items of ``lb_slice_c0`` and
+       ``freeland_lb_c0``)
+     - Not run yet
+   * - R19
+     - The floorplan sized the slice's height from the synthesized area at
+       54%, in row pairs of 0.54 um. A0's 113.94 um holds at most about
+       4,331 um2 of cells at that sizing and A0 uses 4,316 um2, so one more
+       register of 4 x 21 bits adds a row pair. The slice then reads
+       12,240 um2 against the 12,183 um2 goal, the top grows to 255.42 um
+       and its north pins move.
+     - serious
+     - C0 holds each slice at 106.92 x 113.94 um with A0's macro row and
+       pins, and the top at A0's outline and pins. The floorplan takes the
+       outline as given, and the slice's synthesized cell area may grow by
+       at most about 1.7% (4,389 um2, 55% at the floorplan).
+     - the die-area goals of ``lb_slice_c0`` and ``freeland_lb_c0``; the
+       frozen table of the C0 top against A0's ports, pins, pin order and
+       outline; the floorplan check's utilization
+     - Not run yet
+   * - R20
+     - Every port path keeps its budget in ps while the cycle loses 176 ps.
+       Flat timing of T5 has ``dec2_ready[3]`` to ``store_count`` at
+       +96.8 ps and ``u_update.init_done_q`` to ``desc0_ready[2]`` at
+       +97.2 ps, so both read about -79 ps at 1 GHz.
+     - minor
+     - The plan lists both among C0's RTL changes. The queue's next state is
+       decoded ahead for both values of ``dec_ready``, and ``init_done`` is
+       folded into the lane's ready register.
+     - sign-off timing of ``lb_slice_c0`` and ``freeland_lb_c0``; flat timing
+       of the routed C0 block
+     - Not run yet
+   * - R21
+     - The read stage's budget gave the SRAM read as 240 ps typical and
+       264 ps with the derate, which counts the 10% derate twice. The macro's
+       Liberty gives 218 ps, and the derate in the constraints makes it
+       240 ps.
+     - minor
+     - The plan uses 218 ps and 240 ps. Nothing failed, since the read stage
+       keeps about 554 ps at 1 GHz (estimate).
+     - the stage budgets of the plan's C0 section; sign-off timing of
+       ``lb_slice_c0``
+     - Corrected in the plan; not timed on C0 yet

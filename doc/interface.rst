@@ -10,13 +10,14 @@ The top merges congestion feedback from the eight receive paths, keeps the
 local utilization of the 16 uplinks, and broadcasts both to every slice.
 
 This page states what is seen at the ports and registers. Cycle numbers count
-rising edges of ``clk`` (850 MHz). "At the end of cycle c" means at the rising
-edge that ends cycle c. The reference model in the testbench follows this
-page, and so does the RTL.
+rising edges of ``clk`` (850 MHz, 1 GHz in C0). "At the end of cycle c" means
+at the rising edge that ends cycle c. The reference model in the testbench
+follows this page, and so does the RTL.
 
-The block has two steppings, A0 and B0. They differ only in the tie-break
-pointer and in bit 31 of ``DROP_COUNT`` (see Steppings). Every rule that does
-not name a stepping holds for both.
+The block has three steppings, A0, B0 and C0. A0 and B0 differ only in the
+tie-break pointer and in bit 31 of ``DROP_COUNT``, and C0 has B0's function
+and every cycle of B0 at a faster clock (see Steppings). Every rule that does
+not name a stepping holds for all three.
 
 Ports of the top level
 ----------------------
@@ -36,7 +37,7 @@ Ports of the top level
      - in
      - 1
      -
-     - core clock, 850 MHz
+     - core clock, 850 MHz (1 GHz in C0)
    * - ``ring_clk``
      - in
      - 1
@@ -203,14 +204,14 @@ which depends on the stepping:
      - ``ptr`` after a lookup
    * - A0
      - ``ptr + 1``
-   * - B0
+   * - B0, C0
      - the chosen uplink + 1
 
 The pointer is 0 after a core reset and holds in cycles without a lookup.
-Each lane has its own pointer and its own order. In B0 a lane therefore
-rotates through a tie set that stays the same (with ties on uplinks 3 and 9
-and ``ptr = 0``, lookups choose 3, 9, 3, 9), where A0 chooses 3 until the
-pointer has passed it.
+Each lane has its own pointer and its own order. In B0 and C0 a lane
+therefore rotates through a tie set that stays the same (with ties on uplinks
+3 and 9 and ``ptr = 0``, lookups choose 3, 9, 3, 9), where A0 chooses 3 until
+the pointer has passed it.
 
 The decision ``{stamp, uplink}`` is offered on ``dec_valid`` in cycle ``t+6``
 when the lane's decision queue is empty and ``dec_ready`` is high in the cycles
@@ -336,9 +337,10 @@ Initialization and resets
 
 The top synchronizes ``rst_n`` in two ``clk`` stages and registers the result
 once. That registered reset goes to every slice and to the top's own logic,
-so the whole core domain enters and leaves reset in the same cycle. The same
-holds for ``ring_rst_n`` on ``ring_clk``. At the slice, ``rst_n`` and
-``ring_rst_n`` are synchronous inputs.
+so the whole core domain enters and leaves reset in the same cycle. In C0
+each slice and the top's own logic take it from a register of their own, all
+loaded in the same cycle. The same holds for ``ring_rst_n`` on ``ring_clk``.
+At the slice, ``rst_n`` and ``ring_rst_n`` are synchronous inputs.
 
 Cycle 0 is the first cycle in which the slice's reset input is high after a
 core reset. The slice writes rows 0 to 127 of both halves of every copy in
@@ -452,7 +454,7 @@ Top registers (hop 0):
      - ``DROP_COUNT``
      - read, write clears
      - 0
-     - drop count and, in B0, drop flag (see below)
+     - drop count and, in B0 and C0, drop flag (see below)
    * - 0x01
      - ``DECAY_INTERVAL``
      - read/write
@@ -484,7 +486,7 @@ performs it.
 
    * - bits
      - A0
-     - B0
+     - B0, C0
    * - ``[15:0]``
      - count of cycles with at least one dropped feedback word, saturating at
        0xffff
@@ -517,7 +519,7 @@ Initialization and resets), and acts as the table says if it is.
      - drop
      - write
      - count
-     - flag (B0)
+     - flag (B0, C0)
    * - asserted
      - any
      - any
@@ -557,19 +559,44 @@ Steppings
 B0 is a metal-only respin of A0. Its ports, word formats, timing and every
 other register are those of A0.
 
+C0 is a new layout of B0's function for a 1 GHz speed grade, with A0's ports
+and pins. Only the period of ``clk`` changes. C0 moves no cycle, so the
+reference model holds the same latencies in all three steppings:
+
+- decision, 6 cycles: a descriptor accepted in cycle ``t`` is decided in
+  ``t+6`` (Lookup)
+- load, 9 cycles: its length goes into the first report of its uplink in
+  ``t+9`` or later (Local metrics)
+- report, 2 cycles: the reports of cycle ``d`` are added to their counter at
+  the end of ``d+2`` (Local metrics)
+- metric, 4 cycles: a counter written at the end of ``c`` shows at
+  ``bc_local`` in ``c+4`` (Local metrics)
+- grant, 2 cycles: an update granted in ``G`` reaches the slices in ``G+2``
+  (Feedback and merge)
+- reset, 3 cycles: ``rst_n`` passes two synchronizer stages and a register
+  before it reaches the slices (Initialization and resets)
+
 .. list-table::
    :header-rows: 1
 
    * - item
      - A0
      - B0
+     - C0
      - rule
+   * - ``clk``
+     - 850 MHz
+     - 850 MHz
+     - 1 GHz
+     - Ports of the top level
    * - tie-break pointer after a lookup
      - ``ptr + 1``
+     - chosen uplink + 1
      - chosen uplink + 1
      - Lookup
    * - ``DROP_COUNT`` bit 31
      - reserved, reads 0
+     - drop flag, sticky
      - drop flag, sticky
      - Registers
 

@@ -33,6 +33,10 @@ Names
    * - B0 stepping
      - configurations ``freeland_lb_b0`` and ``lb_slice_b0``, with the same
        limits
+   * - C0 stepping
+     - configurations ``freeland_lb_c0`` and ``lb_slice_c0``, each with
+       locked limits of its own, ``clk`` at 1 GHz (1.000 ns), RTL in
+       ``c0/rtl/``
    * - clocks
      - ``clk`` (850 MHz, 1.176 ns) and ``ring_clk`` (125 MHz, 8 ns),
        asynchronous to each other
@@ -1007,6 +1011,415 @@ against the stepping's truth table in all 384 cases (E2).
      - SIGNOFF PASS
      - SIGNOFF PASS
 
+C0 stepping
+-----------
+
+C0 re-implements the block in all layers for a 1 GHz speed grade of the
+switch. It carries B0's function as ordinary RTL and takes A0's place in the
+chip. Each slice is 106.92 x 113.94 um with A0's macro row and pins, and the
+top is 457.704 x 254.34 um with A0's pins, channels and strips. The core
+clock runs at 1.000 ns, and the other targets of the specification stay as
+they were. No cycle of B0 moves (decision 6, load 9, report 2, metric 4,
+grant 2 and reset 3 cycles), because the locked testbench compares each
+decision, load report, metric and register read with its model cycle by
+cycle.
+
+C0's RTL is kept as whole-module files in ``c0/rtl/``, which C0's file lists
+take in place of A0's. ``rtl/`` and the B0 patches stay as released, so A0
+and B0 still rebuild byte for byte from the same checkout. C0 is signed off
+by ``lb_slice_c0`` and ``freeland_lb_c0``, each with locked limits of its
+own, and the top's frozen table holds its ports, pins, pin order and outline
+to A0's routed top. C0's runs are named CS1, CS2 and so on for the slice
+and CT1, CT2 and so on for the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - A0
+     - C0
+   * - core clock
+     - 850 MHz (1.176 ns)
+     - 1 GHz (1.000 ns)
+   * - ``ring_clk``, shift mode
+     - 125 MHz, both clocks at 100 MHz
+     - as A0
+   * - function
+     - A0's
+     - B0's, in RTL
+   * - outline and pins
+     - slice 106.92 x 113.94 um, top 457.704 x 254.34 um
+     - A0's at both levels
+   * - top port budgets
+     - 470, 530 and 590 ps, ring and scan 40%
+     - as A0, in ps
+   * - lookups per slice
+     - at least 2.4 G/s
+     - at least 2.83 G/s (2.4 G/s x 1,000/850)
+   * - insertion, skew, SLVT, spares, drop, layers
+     - see Budgets
+     - as A0
+
+Clocks at 1 GHz
+~~~~~~~~~~~~~~~
+
+``clk`` runs at 1 GHz (1.000 ns). Setup is timed at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV derates and 35 ps of uncertainty, and hold at the
+slow and the fast (FF) corner with 8 ps. ``ring_clk`` stays at 125 MHz, and
+both clocks run at 100 MHz in the shift mode. Paths between the two clocks,
+and the reset ports into their synchronizers, are bounded by the shorter
+period, which becomes 1.000 ns.
+
+A cycle leaves 965 ps between edges for clock to output, logic, wire and
+setup, 176 ps less than in A0. A path of A0 with less than 176 ps of slack
+therefore misses at 1 GHz unless synthesis and repair at the new period win
+the difference back. Hold does not depend on the period, and the thin hold of
+A0 at the fast corner (7.5 ps in the slice and 5.4 ps flat, S8 and T7) stays
+a risk of the new layout.
+
+With the cycles unchanged, the testbench's workload should read about 4.0 G
+lookups per second per slice (3.401 G/s x 1,000/850, B1) against the
+specification's 2.83 G/s (estimate).
+
+Lookup pipeline at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The six-cycle lookup keeps its stages. The table gives what each stage has at
+1.000 ns. Where A0 measured a path, its slack less 176 ps stands for the path
+as A0 built it. The other stages are counted at about 40 ps a gate level with
+its wire, the figure of the B0 estimate, against the 965 ps of the cycle less
+about 62 ps of clock to output and 25 ps of setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - A0 at 1.176 ns
+     - C0 at 1.000 ns
+   * - t
+     - accept
+     - 611 ps left from the descriptor pins to the input register by the
+       530 ps budget
+     - 435 ps left. The word goes straight into the input register, and
+       ``desc_valid`` passes the accept gate into the credit logic.
+   * - t+1
+     - address
+     - not reported apart. The macros' write ports, fed from the staging
+       registers, keep 429.5 ps of slack (T5).
+     - about 254 ps of slack on the write ports. The read address and
+       enable leave the input register through one gate (estimate).
+   * - t+2
+     - read
+     - 730 ps to spare at placement (S2)
+     - 240 ps of read (218 ps typical with the 10% derate), then half select
+       and merge, with about 554 ps to spare (estimate)
+   * - t+3
+     - effective
+     - not reported apart
+     - age mask and a 3-bit maximum per uplink, about 5 levels or 200 ps
+       (estimate)
+   * - t+4
+     - minimum
+     - not reported apart
+     - threshold ORs, stamp and tie mask, about 10 levels or 400 ps
+       (estimate)
+   * - t+5
+     - pick
+     - pointer to pick 449.7 to 492.4 ps of slack (S7). B0's pointer loop,
+       built from spares, 212.1 to 276.1 ps (E1).
+     - pointer to pick about 274 to 316 ps of slack, and the pointer loop
+       about 36 to 100 ps before synthesis improves it (estimate)
+   * - t+6
+     - decision
+     - 551 ps left from the head register to the pins by the 590 ps budget
+     - 375 ps left
+
+The read figures rest on the macro's typical-only view. None of the stages
+needs a new register. The paths that miss at 1.000 ns lie at the lane's
+ports, in the core reset, in the load report and in the top's counters, and
+are taken up under RTL changes below.
+
+Insertion and skew at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The neighbouring blocks stay balanced to 595 ps, so C0 keeps A0's insertion
+targets for ``clk`` and ``ring_clk``:
+
+- every flop and macro clock pin at most 595 ps from its port with the late
+  derate, and ``clk`` pins 510 to 566 ps from the port at the slow corner
+- at most 100 ps of skew with the derates after common-path pessimism
+  removal, which holds the physical skew to 50 ps (15 ps across the slice
+  pins, 25 ps inside a slice, 10 ps from the top's registers to the slices'
+  mean)
+
+``ring_clk`` is held to the same cap and skew limit as in A0, and its flops
+lay inside the window as well (528.8 to 541.6 ps, T7). The top aims each
+clock's slice pins on the global routes, as in T7, so that the slices' flops
+land at 532 ps on average with the C0 slice's own latency.
+
+The cap is now about 60% of a cycle (A0's ``clk`` pins lay at a mean of
+533.1 ps, T7). Port budgets count from the mean arrival, so the latency
+itself costs no budget. The derates on two branches of about 450 ps still
+take about 45 ps from each path between slices, which is now 4.5% of the
+cycle, and the window leaves no room to borrow skew for a late path.
+
+Port budgets at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's budgets are locked at A0's values in ps (470, 530 and 590 ps, ring
+and scan 40%), because they follow from the neighbours' logic and not from
+the period. The slice's descriptor and
+decision budgets follow from them as in A0. The broadcast, load and reset
+budgets are derived again for 1.000 ns:
+
+- The top's part of a path is its register's clock to output (or the
+  receiving register's setup), the buffers and wire between that register and
+  the slice pin at their placed positions, the 5% derate, and the clock
+  offsets (7.5 ps for the slice pin, 10 ps for the top's registers).
+- The budget is the top's part with some margin, and the slice keeps the
+  965 ps of the cycle less the budget.
+
+The C0 top has not been placed, so the top's parts below are first estimates
+from A0's placement and the changes planned in this section. The top's placed
+figures (CT1) replace them, and a budget that the placed top exceeds is
+raised before the slice is signed off.
+
+- Broadcast. Nothing changes from A0. A column repeater drives both slices of
+  its column through one buffer, about 130 ps.
+- Load report. With the counters held at the spine centre (see Spine routing
+  at 1 GHz), the longest report runs about 200 um, from slices 3 and 7,
+  against 260 um in A0. Scaled from 125 ps for 190 um, wire and buffers take
+  about 130 ps, and with the register's 25 ps of setup, the derate and
+  17.5 ps of clock offsets that is about 180 ps. At A0's positions it stays
+  about 225 ps.
+- Core reset. Each slice takes its reset from a register of its own
+  beside its ``rst_n`` pin (see RTL changes). The budget covers that
+  register's 62 ps from clock to output and a few um of wire to one pin,
+  about 75 ps with the derate, and 17.5 ps of clock offsets, which is about
+  95 ps. In A0 it covered the reset register at the die centre and the
+  three-level tree across the spine to eight slices (about 240 ps). That
+  crossing becomes a path from the second synchronizer stage to the eight
+  slice registers, which has a whole cycle and takes about 250 ps of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice ports
+     - budget
+     - derivation
+   * - ``desc_valid``, ``desc_data`` (in), ``desc_ready`` (out)
+     - 530 ps
+     - 470 ps + 42 ps of strip + 18 ps of clock offsets, as A0
+   * - ``dec_ready`` (in), ``dec_valid``, ``dec_data`` (out)
+     - 590 ps
+     - 530 ps + 42 ps of strip + 18 ps of clock offsets, as A0
+   * - ``bc_*`` (in)
+     - 300 ps (estimate)
+     - The top's part takes about 130 ps. The slice needs about 50 ps from
+       pin to register and keeps 665 ps.
+   * - ``load_*`` (out)
+     - 400 ps (estimate)
+     - The top's part takes about 180 ps with the counters at the spine
+       centre, and 225 ps at A0's positions. The slice keeps 565 ps for its
+       report registers and the gate of ``load_valid``.
+   * - ``rst_n`` (in)
+     - 150 ps (estimate)
+     - The top's part, the slice's own reset register beside the pin, takes
+       about 95 ps. A0's 350 ps covered the tree across the spine.
+   * - ``ring_*``, ``ring_rst_n``, scan ports
+     - 40% of their clock
+     - as A0
+
+With these budgets the slice's reset reaches ``desc_ready`` with
+1,000 - 35 - 150 - 530 = 285 ps and ``dec_valid`` with
+1,000 - 35 - 150 - 590 = 225 ps. The placed A0 slice took about 165 ps from
+its ``rst_n`` pin to ``dec_valid`` (S2), which leaves about 60 ps. In flat
+timing, the path from a slice's reset register through the slice to a top
+``dec<p>_valid`` port should take about 300 ps of its 435 ps (estimate),
+where A0's path from the die centre took about 490 ps (T5).
+
+The feedback ports keep their 590 ps and end in the top's input registers at
+the spine ends, which leaves 375 ps for a port buffer and a few um of wire
+(about 40 ps, as in A0).
+
+Power and IR drop at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros stay at the locked 2 mW each, read from the copy of their Liberty
+without power tables as in A0. The cells' power grows with the clock. We
+scale the cells' share of A0's measured figures by 1,000/850 and keep the
+128 mW of the 64 macros, which gives about 205 mW for the block at the
+typical corner. The drops scale with the current of their level on A0's grid
+and bump pitch (about 32.4 x 36.3 um per rail), which C0 keeps. The shares
+stay 0.5% in the slice and 1.5% in the top, 2% summed per rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A0 (S8, T7)
+     - C0 (estimate)
+   * - power of a slice (16 mW of it the macros)
+     - 23.3 mW
+     - 24.6 mW
+   * - power of the top's own logic
+     - 7.2 mW (the block less eight slices)
+     - 8.5 mW
+   * - power of the block
+     - 193.5 mW
+     - 205 mW
+   * - slice drop, ``VDD`` / ``VSS`` (limit 0.5%)
+     - 0.185% / 0.231%
+     - 0.195% / 0.244%
+   * - top drop, ``VDD`` / ``VSS`` (limit 1.5%)
+     - 1.169% / 1.260%
+     - 1.24% / 1.34%
+   * - summed, ``VDD`` / ``VSS`` (limit 2%)
+     - 1.354% / 1.491%
+     - 1.43% / 1.58%
+
+The top's ``VSS`` keeps the least margin, about 0.16% of its 1.5%. The
+figures leave out the logic that C0 adds, which is at most 1.7% of the
+slice's cell area (see Cell area at 1 GHz).
+
+Spine routing at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+A0's spine kept almost no routing margin. M2, M4 and M6 went to the router
+whole, and the first global route of T7 overflowed until the router's extra
+iterations cleared it. A trial route of the placed top had found 1,210 gcell
+edges over the derated capacity, all beside the counters (T1). C0 keeps the
+74 rows (19.98 um) of A0's spine, because the outline is held, so the margin
+must come from the spine's contents:
+
+- Fewer nets at the centre. The top's ring node is held at the spine's west
+  end beside the ring ports, which takes the 100 or so ring nets between the
+  ports, the node and slice 0 out of the spine's middle. Just west of the centre the spine then carries
+  about 370 nets in place of 470, about 51% of the M4 and M6 tracks
+  (estimate). The slices' reset registers are fed by a tree like A0's reset,
+  so the reset adds no nets to the spine.
+- Units at the centre. The merge, the counters and the broadcast register
+  are held at the spine centre, where A0's placer had put the counters at
+  166 um and the merge at 311 um (T1). The load reports then reach the
+  counters from four slices on each side, where six came from the east in
+  A0, and the west feedback ends at the centre instead of running on to the
+  merge. A region acts as a fence and pushed spares and buffers out of place
+  in T1, so we place these units' registers ahead of global placement and
+  leave their logic, the spares and the repair buffers to the placer.
+- Layer assignment. The spine's long buses (broadcast, load reports,
+  feedback and the ring links) are routed on M4 and M6, and the local nets of
+  the spine's cells are kept to M2 and M3.
+
+The first global route of the C0 top must be free of overflow without extra
+iterations. A trial global route of the placed top, as in T1, checks this
+before the clock tree is built.
+
+Cell area at 1 GHz
+~~~~~~~~~~~~~~~~~~
+
+With the outline held, the slice's cell area is held too. The floorplan takes
+A0's outline, macro row and pins as given and no longer sizes the height from
+the netlist. Sized at 54% as in A0, the slice would gain a row pair above
+about 4,331 um2 of cells, which makes it 114.48 um high, over its die-area
+goal, and moves the top's north pins. A0's 4,316 um2 of cells fill 54.4% of
+the outline with the macros and taps (S2). We hold the floorplan to 55%,
+which leaves the slice at most 4,389 um2 of synthesized cells, about 1.7%
+more than A0, counted as the floorplan check counts them. The synthesized
+area and count are reported against A0's 4,316 um2 and 26,697 cells, and are
+not padded or cut to fit.
+
+RTL changes
+~~~~~~~~~~~
+
+These changes follow from A0's closed timing, and C0's first synthesis and
+placement at 1.000 ns will confirm them. Each closes its path inside its own
+stages, because a register added on a path would move a decision, a report
+or a metric, and the locked testbench compares every cycle. Two of them come
+from the design review's C0 findings (R17, the reset, and R20, the lane's
+ports). The RTL as written will be recorded with its runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - A0 at 1.176 ns
+     - at 1.000 ns (estimate)
+     - change
+   * - ``u_reset_sync.core_rst_n`` through a slice to ``dec7_valid`` (flat)
+     - +120.7 ps (T5), +47.5 ps (T6)
+     - -55 to -129 ps
+     - a reset register for each slice
+   * - slice ``rst_n`` into the load report's adders at ``u_load.lead_bytes``
+     - +55.5 ps (S8)
+     - about -120 ps
+     - reset on the lead registers
+   * - pick registers through the load report's adders to
+       ``u_load.lead_bytes`` (flat)
+     - +53.5 ps (T5)
+     - about -122 ps
+     - carry-save or split sums
+   * - utilization counter loop in ``u_util``
+     - +59.3 ps at placement (T1)
+     - about -117 ps
+     - carry-save form with one adder
+   * - ``dec<p>_ready`` to ``store_count`` (flat)
+     - +96.8 ps (T5)
+     - about -79 ps
+     - next state decoded ahead
+   * - ``u_update.init_done_q`` to ``desc<p>_ready`` (flat)
+     - +97.2 ps (T5)
+     - about -79 ps
+     - ``init_done`` folded into the ready register
+   * - B0's pointer loop
+     - +212.1 to +276.1 ps, from spares (E1)
+     - about +36 to +100 ps
+     - ordinary RTL
+
+- B0's function. The pointer loads the chosen uplink plus one, and bit 31 of
+  ``DROP_COUNT`` is the sticky drop flag, set in a cycle with a dropped
+  feedback word and cleared by a write to the register and by the core
+  reset, as the interface specification states under Registers. Both are
+  written as ordinary logic in the lane and in the top's register file. The
+  pointer, the rotating pick and the increment stay together in the pick
+  stage, and synthesis builds the loop with the rest of the lane from the
+  first run.
+- Core reset. The second synchronizer stage of ``lb_reset_sync`` feeds a
+  reset register for each slice, placed in the spine beside that slice's
+  ``rst_n`` pin, and one for the top's own logic in the box at the die
+  centre. Reset still takes three cycles (two synchronizer stages and one
+  register), and the whole core domain still enters and leaves it in one
+  cycle. ``desc_ready``, ``dec_valid`` and ``load_valid`` stay low from the
+  first cycle of a slice's reset. Their gate is then driven by a register
+  beside the slice, so the reset behind it crosses one slice and no longer
+  the spine.
+- Reset into the load report. A0 gates each lane's pick with ``rst_n`` ahead
+  of the lane merge (``pick_live``), so the reset runs through the adders.
+  The lead registers behind the adders take the reset instead, which drops
+  the same lookups in the same cycle.
+- The load report's adders. The lane merge sums up to four 14-bit lengths in
+  ripple adders, about 1.0 ns from the pick registers to ``lead_bytes``. We
+  keep the sums in carry-save form up to ``lead_bytes`` and let the
+  accumulator's adder finish them, or split each sum and finish the upper
+  half's carry in the accumulator's stage. The first synthesis at 1.000 ns
+  decides between the two.
+- The top's counter loop. Each counter takes ``C - (C >> S)`` plus the
+  reports' sum in one cycle, about 30 gate levels of decode, 24-bit add and
+  saturation (T1). The interface fixes the cycle in which a report lands, so
+  no register may be added. ``DECAY_SHIFT`` and the reported uplink come from
+  registers. We form ``C + ~(C >> S) + 1 + sum`` with one row of 3:2
+  compressors and one parallel-prefix adder, clear the shifted term in
+  cycles without a decay step, and take saturation from the adder's carry
+  out.
+- ``dec<p>_ready`` to the queue. The queue's next count, read index and head
+  are decoded ahead for both values of ``dec_ready``, which selects among
+  them last, as the credit logic already does for ``ready``.
+- ``init_done`` to ``desc<p>_ready``. In A0, ``desc_ready`` is the lane's
+  ready register ANDed with ``init_done`` from ``u_update`` and with the
+  reset, so the path runs from the band at the spine edge to the outer edge.
+  The ready register takes the next value of ``init_done`` instead, and only
+  the reset gates it at the pin.
+
 Estimates and measured figures
 ------------------------------
 
@@ -1084,3 +1497,27 @@ Estimates and measured figures
    * - macro timing and power
      - 240 ps read, 2 mW
      - none, because the kit has no other view of the macro
+   * - C0 read stage at 1.000 ns
+     - about 554 ps to spare
+     - timing of the placed C0 slice
+   * - C0 pointer loop
+     - +36 to +100 ps of setup slack
+     - the C0 slice's synthesis and sign-off timing
+   * - C0 slice cell area
+     - at most 4,389 um2, 55% at the floorplan
+     - the C0 slice's synthesis and floorplan check
+   * - C0 slice budgets for broadcast, load and reset
+     - 300, 400 and 150 ps
+     - the top's placed figures (CT1)
+   * - C0 spine nets just west of the centre
+     - about 370
+     - the C0 top's placement and its first global route
+   * - C0 power
+     - about 205 mW for the block
+     - C0's sign-off at both levels
+   * - C0 drop summed per rail
+     - 1.43% ``VDD``, 1.58% ``VSS``
+     - C0's sign-off and the drop summation
+   * - C0 lookups per second per slice
+     - about 4.0 G
+     - the testbench's workload on C0
