@@ -193,3 +193,11 @@ the first column. A dash means the stage was not reached.
      - -
      - -
      - 4, 7 and 106 proved by k-induction; the equivalence tool gave no answer
+   * - H1 (``h1_handoff.rst``)
+     - hand-off folders of release 1.0.1 on a clean clone of ed909c9
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 18 of 18 checks in each of four folders; GDS sums of release 1.0

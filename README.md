@@ -37,6 +37,17 @@ R1 is `make signoff` on a clean clone of the release commit.
 `signoff/pending` is empty and removed: the placement check's tool row of T5
 went once the top kept rows under its slices (T7).
 
+Release 1.0.1 is commit ed909c9. It changes only the hand-off folders of
+`make handoff`: each folder now holds its level's finished database and
+routed DEF as files, and its constraints are written from that database, one
+SDC per mode and corner with every port budget's reference pin spelled out,
+so that a folder reads nothing outside itself. `make check-handoff` checks
+both against the files that sign-off ran on and times every mode and corner
+from the folder alone (H1, on a clean clone). The layouts, their GDS sums and
+every sign-off figure below are release 1.0's.
+
+The C0 stepping, at a 1 GHz speed grade, is under way and is not signed off.
+
 | item | state |
 | --- | --- |
 | specification, plan, design review, integration notes | written (`doc/`), both steppings |
@@ -44,7 +55,7 @@ went once the top kept rows under its slices (T7).
 | testbench and reference model | twelve runs pass at both levels and steppings; coverage 99.59% of lines and 99.46% of branches at the top; mutants all caught in the slice, three survivors at the top, proved equal to the RTL at the lane's ports (B3) |
 | A0 slice and top | routed, GDS, whole sign-off PASS (S8, T7) |
 | B0 slice and top | metal-only ECO on spare cells, layer XOR clean below V1, equivalent to the B0 RTL, whole sign-off (E1, E2) |
-| hand-off views | `make handoff`: GDS, LEF, Liberty and SPEF at three corners, netlist and SDC for each stepping and level, with checksums |
+| hand-off views | `make handoff`: database, routed DEF, GDS, LEF, Liberty, SPEF and SDC at three corners, and netlist, for each stepping and level, with checksums and a check that times each folder alone (H1) |
 | the project's own checks | all pass on both steppings, and each fails on its fault input (`make own-checks own-checks-b0`) |
 
 ## Targets and results
