@@ -7,6 +7,14 @@ KIT := $(BUILD)/kit
 MACRO_LIB := $(KIT)/fakeregfile_128x64.lib
 MACRO_KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 
+# STEPPINGS
+# A0 is built by default. STEPPING=c0 builds the 1 GHz stepping with the same rules and scripts,
+# from its own file lists, constraints and settings, into folders of its own. B0 is made from
+# A0's databases by the rules in eco/b0.
+STEPPING ?= a0
+$(if $(filter a0 c0,$(STEPPING)),,$(error STEPPING must be a0 or c0, not $(STEPPING)))
+STEP := $(if $(filter c0,$(STEPPING)),_c0)
+
 include tools/flow.mk
 -include flow/lb_slice/backend.mk
 -include flow/freeland_lb/rules.mk
@@ -34,14 +42,10 @@ $(MACRO_LIB): $(KIT)/macro_lib.stamp
 	$(PYTHON_EXE) scripts/macro_lib.py $(MACRO_KIT_LIB) $@
 
 # SLICE
-SLICE := $(BUILD)/lb_slice
-SLICE_CONFIG := flow/lb_slice/config.mk
 SLICE_FLOW := $(SLICE)/flow
 SLICE_RESULTS := $(call layout_results,$(SLICE_FLOW),lb_slice)
-SLICE_SDC := constraints/lb_slice_func.sdc
-SLICE_RTL := $(shell $(PYTHON_EXE) -c 'import json; print(*json.load(open("designs/lb_slice.json"))["files"])')
-$(if $(SLICE_RTL),,$(error no RTL files listed in designs/lb_slice.json))
-SLICE_CONSTRAINTS := $(SLICE_SDC) constraints/lb_common.sdc
+SLICE_RTL := $(shell $(PYTHON_EXE) -c 'import json; print(*json.load(open("designs/lb_slice$(STEP).json"))["files"])')
+$(if $(SLICE_RTL),,$(error no RTL files listed in designs/lb_slice$(STEP).json))
 
 synth-slice: $(SLICE)/synth.v
 place-slice: $(SLICE)/place.odb $(SLICE)/place.rpt $(SLICE)/place.png
@@ -55,7 +59,7 @@ $(SLICE)/synth.v: $(SLICE)/synth.stamp
 # Floorplan, power grid and scan flops
 # The flow reads the committed constraints where they lie, through a one-line file, so that
 # files which they source are found beside them.
-$(SLICE)/floorplan.stamp: STAMP_INPUTS = $(SLICE)/synth.v $(SLICE_CONSTRAINTS) $(SLICE_CONFIG) \
+$(SLICE)/floorplan.stamp: STAMP_INPUTS = $(SLICE)/synth.v $(SLICE_CONSTRAINTS) $(SLICE_SETTINGS) \
   flow/scripts/floorplan.tcl flow/scripts/pins.tcl flow/scripts/pdn.tcl flow/scripts/scan.tcl tools/flow.mk
 $(SLICE)/floorplan.stamp: $(SLICE)/synth.v
 $(SLICE)/floorplan.odb: $(SLICE)/floorplan.stamp
@@ -68,7 +72,7 @@ $(SLICE)/floorplan.odb: $(SLICE)/floorplan.stamp
 	cp $(SLICE_RESULTS)/2_floorplan.odb $@
 
 # Placement: spares, scan chains, global and detailed placement
-$(SLICE)/place.stamp: STAMP_INPUTS = $(SLICE)/floorplan.odb $(SLICE)/floorplan.sdc $(SLICE_CONFIG) \
+$(SLICE)/place.stamp: STAMP_INPUTS = $(SLICE)/floorplan.odb $(SLICE)/floorplan.sdc $(SLICE_SETTINGS) \
   flow/scripts/spares.tcl flow/scripts/scan.tcl tools/flow.mk
 $(SLICE)/place.stamp: $(SLICE)/floorplan.odb
 $(SLICE)/place.odb: $(SLICE)/place.stamp
@@ -101,20 +105,25 @@ include flow/top_checks.mk
 include flow/timing_checks.mk
 
 # B0 STEPPING AND MUTANT PROOFS
+# B0's rules and checks read A0's folders, so they stand only in a make of A0. C0 takes the
+# B0 testbench from the patched sources.
 -include eco/b0/sources.mk
+ifeq ($(STEPPING),a0)
 -include eco/b0/slice.mk
 -include eco/b0/top.mk
 -include tests/mutants/proof.mk
 -include flow/handoff.mk
 -include flow/b0_checks.mk
+endif
 
 # CONTINUOUS INTEGRATION
 # Every landing runs the testbench, its coverage and mutants and the design rules at both
-# levels of A0, and the design rules and testbench of B0, side by side with the slice's flow
-# through placement, its equivalence proof and the project's own checks, and then the early
-# sign-off of both levels. Sign-off runs write to their own folders.
+# levels of A0, and the design rules and testbench of B0 and C0, side by side with the slice's
+# flow through placement, its equivalence proof and the project's own checks, and then the
+# early sign-off of both levels, for A0 and then for C0. Sign-off runs write to their own
+# folders.
 SIGNOFF := signoff
-CI := $(BUILD)/ci
+CI := $(BUILD)/ci$(STEP)
 CI_CORES ?= 5
 
 .PHONY: ci ci-function ci-flow ci-early
@@ -122,15 +131,16 @@ ci: kit-views
 	mkdir -p $(CI)
 	$(MAKE) --no-print-directory ci-function > $(CI)/function.log 2>&1 & function=$$!; \
 	  $(MAKE) --no-print-directory ci-flow ci-early; flow=$$?; \
+	  $(MAKE) --no-print-directory STEPPING=c0 ci-flow ci-early; flow_c0=$$?; \
 	  wait $$function; status=$$?; cat $(CI)/function.log; \
-	  test $$flow -eq 0 && test $$status -eq 0
+	  test $$flow -eq 0 && test $$flow_c0 -eq 0 && test $$status -eq 0
 
 # $(call signoff_function,LEVEL) runs the checks that need only the sources.
 signoff_function = $(SIGNOFF) run signoff/$(1).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
   --out $(CI)/$(1) > $(CI)/$(1).log 2>&1
 
-# The B0 configurations read the patched copies of the RTL and the bench, so only their sources
-# and bench are checked here.
+# The B0 configurations read the patched copies of the RTL and the bench, and C0 reads the patched
+# bench, so only their sources and bench are checked here.
 signoff_function_b0 = $(SIGNOFF) run signoff/$(1).toml --only lock,design,bench -j $(CI_CORES) \
   --out $(CI)/$(1) > $(CI)/$(1).log 2>&1
 
@@ -142,7 +152,11 @@ ci-function: kit-views b0-sources
 	  $(call signoff_function_b0,lb_slice_b0) & slice_b0=$$!; \
 	  $(call signoff_function_b0,freeland_lb_b0); top_b0=$$?; \
 	  wait $$slice_b0; slice_b0=$$?; cat $(CI)/lb_slice_b0.log $(CI)/freeland_lb_b0.log; \
-	  test $$slice -eq 0 && test $$top -eq 0 && test $$slice_b0 -eq 0 && test $$top_b0 -eq 0
+	  $(call signoff_function_b0,lb_slice_c0) & slice_c0=$$!; \
+	  $(call signoff_function_b0,freeland_lb_c0); top_c0=$$?; \
+	  wait $$slice_c0; slice_c0=$$?; cat $(CI)/lb_slice_c0.log $(CI)/freeland_lb_c0.log; \
+	  test $$slice -eq 0 && test $$top -eq 0 && test $$slice_b0 -eq 0 && test $$top_b0 -eq 0 \
+	    && test $$slice_c0 -eq 0 && test $$top_c0 -eq 0
 
 ci-flow: place-slice
 	$(MAKE) --no-print-directory equivalence-slice
@@ -158,31 +172,39 @@ ci-flow: place-slice
 ci-early: place-slice
 	mkdir -p $(CI)
 	$(MAKE) --no-print-directory views-slice synth-top SLICE_VIEW_STAGE=place
-	$(SIGNOFF) run signoff/lb_slice.toml --early $(SLICE)/place.def --out $(CI)/lb_slice_early
-	$(SIGNOFF) run signoff/freeland_lb.toml --early $(TOP)/synth.v --out $(CI)/freeland_lb_early
+	$(SIGNOFF) run signoff/lb_slice$(STEP).toml --early $(SLICE)/place.def --out $(CI)/lb_slice_early
+	$(SIGNOFF) run signoff/freeland_lb$(STEP).toml --early $(TOP)/synth.v --out $(CI)/freeland_lb_early
 
 # SIGN-OFF
 # Both levels of A0 are built to GDS from the committed files, and the sign-off command runs
 # on the slice and then on the top, one whole run at a time. B0 is then made from the routed
-# A0 databases and signed off the same way, and the project's own checks of both steppings
-# follow. Every step runs even after a failure, and the target fails if any of them did. Pass
-# SIGNOFF_FLAGS=--record to add the runs to runs/signoff.csv.
+# A0 databases and signed off the same way, C0 is built to GDS and signed off, and the project's
+# own checks of the three steppings follow. Every step runs even after a failure, and the
+# target fails if any of them did. Pass SIGNOFF_FLAGS=--record to add the runs to
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := $(BUILD)/signoff
 OWN_CHECKS := check-floorplan check-floorplan-fault scan-sim-slice scan-sim-slice-fault xcheck xcheck-fault \
   check-rows check-rows-fault ir-sum ir-sum-fault check-top check-top-fault scan-sim-top scan-sim-top-fault \
   flat-timing flat-timing-fault clock-window clock-window-fault
 
+# $(call signoff_run,CONFIGURATION) runs one whole sign-off into its own folder.
+signoff_run = $(SIGNOFF) run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) $(SIGNOFF_FLAGS)
+
 .PHONY: signoff own-checks
 signoff:
 	$(MAKE) --no-print-directory final-slice views-slice final-top
 	status=0; \
-	  $(SIGNOFF) run signoff/lb_slice.toml --out $(SIGNOFF_OUT)/lb_slice $(SIGNOFF_FLAGS) || status=1; \
-	  $(SIGNOFF) run signoff/freeland_lb.toml --out $(SIGNOFF_OUT)/freeland_lb $(SIGNOFF_FLAGS) || status=1; \
+	  $(call signoff_run,lb_slice) || status=1; \
+	  $(call signoff_run,freeland_lb) || status=1; \
 	  $(MAKE) --no-print-directory b0-slice b0-top || status=1; \
-	  $(SIGNOFF) run signoff/lb_slice_b0.toml --out $(SIGNOFF_OUT)/lb_slice_b0 $(SIGNOFF_FLAGS) || status=1; \
-	  $(SIGNOFF) run signoff/freeland_lb_b0.toml --out $(SIGNOFF_OUT)/freeland_lb_b0 $(SIGNOFF_FLAGS) || status=1; \
+	  $(call signoff_run,lb_slice_b0) || status=1; \
+	  $(call signoff_run,freeland_lb_b0) || status=1; \
+	  $(MAKE) --no-print-directory STEPPING=c0 final-slice views-slice final-top || status=1; \
+	  $(call signoff_run,lb_slice_c0) || status=1; \
+	  $(call signoff_run,freeland_lb_c0) || status=1; \
 	  $(MAKE) --no-print-directory -k own-checks own-checks-b0 || status=1; \
+	  $(MAKE) --no-print-directory -k STEPPING=c0 own-checks || status=1; \
 	  exit $$status
 
 own-checks: $(OWN_CHECKS)

@@ -1,7 +1,7 @@
 # FLOORPLAN AND SCAN CHECK
 # The check runs in the layout tool with the slice's flow settings in its environment, once on
 # the floorplan for the outline and once on the placed design for the chains and spares.
-CHECKS := $(BUILD)/checks
+CHECKS := $(BUILD)/checks$(STEP)
 CHECK_FLOW := $(CHECKS)/flow
 FLOORPLAN_CHECK := $(CHECKS)/floorplan
 
@@ -74,8 +74,8 @@ scan-sim-slice-fault: $(SCAN_SIM)/netlist.v $(SCAN_SIM)/chains.svh tests/scan/sc
 
 # FOUR-STATE CHECK
 XCHECK := $(CHECKS)/xcheck
-XCHECK_TOP_RTL := rtl/lb_reset_sync.sv rtl/lb_fb_in.sv rtl/lb_merge.sv rtl/lb_util.sv rtl/lb_bcast.sv \
-  rtl/lb_top_regs.sv rtl/freeland_lb.sv
+XCHECK_TOP_RTL := $(filter-out $(SLICE_RTL),$(TOP_RTL))
+XCHECK_LANE := $(filter %/lb_lane.sv,$(SLICE_RTL))
 XCHECK_SOURCES := $(SLICE_RTL) $(XCHECK_TOP_RTL) rtl/sim/ICGx1_ASAP7_75t_L.sv rtl/sim/fakeregfile_128x64.sv \
   tests/xcheck/xcheck_tb.sv
 
@@ -92,9 +92,9 @@ xcheck:
 # The fault removes the reset of a lane's credit count, which must leave desc_ready unknown.
 xcheck-fault:
 	mkdir -p $(XCHECK)/fault
-	sed '/in_flight <= 4.d0;/d' rtl/lb_lane.sv > $(XCHECK)/fault/lb_lane.sv
-	! cmp -s rtl/lb_lane.sv $(XCHECK)/fault/lb_lane.sv
-	$(call xcheck_run,$(patsubst rtl/lb_lane.sv,$(XCHECK)/fault/lb_lane.sv,$(XCHECK_SOURCES)),$(XCHECK)/fault); \
+	sed '/in_flight <= 4.d0;/d' $(XCHECK_LANE) > $(XCHECK)/fault/lb_lane.sv
+	! cmp -s $(XCHECK_LANE) $(XCHECK)/fault/lb_lane.sv
+	$(call xcheck_run,$(patsubst $(XCHECK_LANE),$(XCHECK)/fault/lb_lane.sv,$(XCHECK_SOURCES)),$(XCHECK)/fault); \
 	  test $$status -ne 0 && grep -q '^desc_ready: [0-9]* samples, [1-9][0-9]* unknown$$' $(XCHECK)/fault/sim.log
 
 # ROW LEGALITY OF THE TOP
@@ -134,13 +134,13 @@ SIGNOFF_REPORTS ?= $(BUILD)/signoff
 .PHONY: ir-sum ir-sum-fault
 ir-sum: scripts/ir_sum.py
 	mkdir -p $(IR_SUM)
-	$(PYTHON_EXE) scripts/ir_sum.py $(SIGNOFF_REPORTS)/lb_slice/report.json \
-	  $(SIGNOFF_REPORTS)/freeland_lb/report.json > $(IR_SUM)/sum.log; status=$$?; cat $(IR_SUM)/sum.log; \
+	$(PYTHON_EXE) scripts/ir_sum.py $(SIGNOFF_REPORTS)/lb_slice$(STEP)/report.json \
+	  $(SIGNOFF_REPORTS)/freeland_lb$(STEP)/report.json > $(IR_SUM)/sum.log; status=$$?; cat $(IR_SUM)/sum.log; \
 	  test $$status -eq 0
 
 ir-sum-fault: scripts/ir_sum.py tests/cases/ir_fault.py
 	mkdir -p $(IR_SUM)/fault
-	$(PYTHON_EXE) tests/cases/ir_fault.py $(SIGNOFF_REPORTS)/freeland_lb/report.json $(IR_SUM)/fault/report.json
-	$(PYTHON_EXE) scripts/ir_sum.py $(SIGNOFF_REPORTS)/lb_slice/report.json $(IR_SUM)/fault/report.json \
+	$(PYTHON_EXE) tests/cases/ir_fault.py $(SIGNOFF_REPORTS)/freeland_lb$(STEP)/report.json $(IR_SUM)/fault/report.json
+	$(PYTHON_EXE) scripts/ir_sum.py $(SIGNOFF_REPORTS)/lb_slice$(STEP)/report.json $(IR_SUM)/fault/report.json \
 	  > $(IR_SUM)/fault/sum.log; status=$$?; cat $(IR_SUM)/fault/sum.log; \
 	  test $$status -ne 0 && grep -q '^FAIL VDD ' $(IR_SUM)/fault/sum.log && grep -q '^ir_sum: 2 rails, 1 failed$$' $(IR_SUM)/fault/sum.log

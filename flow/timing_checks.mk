@@ -2,7 +2,7 @@
 # Both scripts time the whole block flat at one corner. The top's routed netlist takes the
 # routed slice netlist as the module of its eight instances, and each instance takes the
 # slice's own parasitics. The table macro has a typical view only, so both corners read it.
-TIMING_CHECK := $(BUILD)/checks/timing
+TIMING_CHECK := $(CHECKS)/timing
 FAST_KIT_LIBS := $(subst _SS_nldm_,_FF_nldm_,$(KIT_LIBS))
 FLAT_INPUTS := $(TOP)/final.v $(TOP)/final.rpt $(SLICE)/final.v $(SLICE)/final.spef $(MACRO_LIB)
 
@@ -35,14 +35,18 @@ clock-window: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/clock_window.tcl fl
 	$(call clock_window,$(TOP)/final.slow.spef,$(TIMING_CHECK)/clock_window.log); \
 	  test $$status -eq 0 && grep -q '^clock_window PASS$$' $(TIMING_CHECK)/clock_window.log
 
-# The constraints are copied with the core clock at 1,100 ps in place of 1,176 ps, which must
-# leave negative setup slack at the slow corner while every net stays annotated.
+# The constraints are copied with the core clock cut by about 7% (A0 at 1,100 ps in place of
+# 1,176 ps, C0 at 900 ps in place of 1,000 ps), which must leave negative setup slack at the
+# slow corner while every net stays annotated.
+FLAT_FAULT_PERIOD := $(if $(STEP),900,1100)
+FLAT_FAULT_SDC := $(TIMING_CHECK)/fault/$(notdir $(TOP_SDC))
+
 flat-timing-fault: $(FLAT_INPUTS) scripts/flat_timing.tcl
 	mkdir -p $(TIMING_CHECK)/fault
 	cp constraints/lb_common.sdc $(TIMING_CHECK)/fault/
-	sed 's/^set core_period 1176$$/set core_period 1100/' $(TOP_SDC) > $(TIMING_CHECK)/fault/freeland_lb_func.sdc
-	! cmp -s $(TOP_SDC) $(TIMING_CHECK)/fault/freeland_lb_func.sdc
-	$(call flat_timing,slow,$(TIMING_CHECK)/fault/freeland_lb_func.sdc,$(TOP)/final.slow.spef, \
+	sed 's/^set core_period [0-9]*$$/set core_period $(FLAT_FAULT_PERIOD)/' $(TOP_SDC) > $(FLAT_FAULT_SDC)
+	! cmp -s $(TOP_SDC) $(FLAT_FAULT_SDC)
+	$(call flat_timing,slow,$(FLAT_FAULT_SDC),$(TOP)/final.slow.spef, \
 	  $(TIMING_CHECK)/fault/flat_slow.log); \
 	  test $$status -ne 0 && grep -q '^flat_timing slow parasitics .* loaded 0 limit 0$$' $(TIMING_CHECK)/fault/flat_slow.log \
 	    && grep -q '^flat_timing slow setup wns_ps -[0-9.]* tns_ps -[0-9.]* paths [1-9][0-9]*$$' \

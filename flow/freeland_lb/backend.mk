@@ -26,7 +26,7 @@ top_report = $(call layout,$(TOP_CONFIG),$(TOP_BACKEND),run RUN_SCRIPT=$(abspath
   > $(basename $(1)).$(3).rpt
 
 # Clock tree, timing repair at both corners
-$(TOP)/cts.stamp: STAMP_INPUTS = $(TOP)/place.odb $(TOP)/place.sdc $(TOP_CONFIG) $(TOP_CONSTRAINTS) $(SLICE_LIBS) \
+$(TOP)/cts.stamp: STAMP_INPUTS = $(TOP)/place.odb $(TOP)/place.sdc $(TOP_SETTINGS) $(TOP_CONSTRAINTS) $(SLICE_LIBS) \
   $(SLICE_FINAL).slow.rpt flow/scripts/top_cts.tcl flow/scripts/top_post_cts.tcl flow/scripts/clock_arrival.tcl flow/scripts/port_buffers.tcl \
   tools/route_limits.tcl tools/flow.mk
 $(TOP)/cts.stamp: $(TOP)/place.odb $(SLICE_FINAL).rpt
@@ -49,7 +49,7 @@ $(TOP)/cts.rpt: $(TOP)/cts.odb $(SLICE_FINAL).rpt $(TOP_REPORT_SCRIPTS)
 
 # Global route, judged by its own hook before detailed routing, then filler cells
 # The reports of an earlier global route are removed, because the judging hook reads them all.
-$(TOP)/route.stamp: STAMP_INPUTS = $(TOP)/cts.odb $(TOP)/cts.sdc $(TOP_CONFIG) $(SLICE_LIBS) \
+$(TOP)/route.stamp: STAMP_INPUTS = $(TOP)/cts.odb $(TOP)/cts.sdc $(TOP_SETTINGS) $(SLICE_LIBS) \
   flow/scripts/top_grt.tcl flow/scripts/top_post_grt.tcl flow/scripts/clock_arrival.tcl flow/scripts/port_buffers.tcl \
   $(SLICE_FINAL).slow.rpt tools/flow.mk
 $(TOP)/route.stamp: $(TOP)/cts.odb
@@ -84,7 +84,7 @@ $(TOP)/route.png: $(TOP)/route.def flow/scripts/top_picture.tcl
 	  $(call picture,flow/scripts/top_picture.tcl,$(TOP)/route_picture.log)
 
 # Final database, DEF, netlist, parasitics and GDS with the slices' own GDS merged in
-$(TOP)/final.stamp: STAMP_INPUTS = $(TOP)/route.odb $(TOP)/route.sdc $(TOP_CONFIG) $(VIEW_SLICE)/final.gds \
+$(TOP)/final.stamp: STAMP_INPUTS = $(TOP)/route.odb $(TOP)/route.sdc $(TOP_SETTINGS) $(VIEW_SLICE)/final.gds \
   flow/scripts/top_final_report.tcl flow/scripts/gds_plain.py tools/flow.mk
 $(TOP)/final.stamp: $(TOP)/route.odb $(VIEW_SLICE)/final.gds
 $(TOP)/final.odb $(TOP)/final.sdc $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.gds &: $(TOP)/final.stamp

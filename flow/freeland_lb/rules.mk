@@ -7,8 +7,8 @@
 # so the models carry the slice's own clock latency. SLICE_VIEW_STAGE=place gives views of
 # the placed slice, without parasitics, for a quick start of the top.
 SLICE_VIEW_STAGE ?= final
-SLICE_VIEW_SPEF ?= $(if $(filter final,$(SLICE_VIEW_STAGE)),$(BUILD)/lb_slice/final.spef)
-VIEW_SLICE := $(BUILD)/lb_slice
+SLICE_VIEW_SPEF ?= $(if $(filter final,$(SLICE_VIEW_STAGE)),$(SLICE)/final.spef)
+VIEW_SLICE := $(SLICE)
 VIEW_FOLDER := $(VIEW_SLICE)/views
 VIEW_SOURCE := $(VIEW_SLICE)/$(SLICE_VIEW_STAGE)
 SLICE_LEF := $(VIEW_SLICE)/lb_slice.lef
@@ -18,14 +18,14 @@ SLICE_LIBS := $(VIEW_SLICE)/lb_slice_ss.lib $(VIEW_SLICE)/lb_slice_ff.lib
 views-slice: $(SLICE_LEF) $(SLICE_LIBS) $(VIEW_SLICE)/lb_slice_tt.lib
 
 $(VIEW_FOLDER)/views.stamp: STAMP_INPUTS = $(VIEW_SOURCE).odb $(VIEW_SOURCE).sdc $(SLICE_VIEW_SPEF) \
-  flow/scripts/views.tcl flow/lb_slice/config.mk tools/flow.mk
+  flow/scripts/views.tcl $(SLICE_SETTINGS) tools/flow.mk
 $(VIEW_FOLDER)/views.stamp: $(VIEW_SOURCE).odb
 
 $(VIEW_FOLDER)/lb_slice.sdc: $(VIEW_FOLDER)/views.stamp
 	grep -v '^set_driving_cell' $(VIEW_SOURCE).sdc > $@
 
 # $(call slice_view,CORNER,LIBERTY,LEF)
-slice_view = $(call layout,flow/lb_slice/config.mk,$(VIEW_FOLDER)/flow,run \
+slice_view = $(call layout,$(SLICE_CONFIG),$(VIEW_FOLDER)/flow,run \
   RUN_SCRIPT=$(abspath flow/scripts/views.tcl) RUN_LOG_NAME_STEM=views_$(1) VIEW_CORNER=$(1) \
   VIEW_DB=$(abspath $(VIEW_SOURCE).odb) VIEW_SDC=$(abspath $(VIEW_FOLDER)/lb_slice.sdc) \
   VIEW_SPEF=$(if $(SLICE_VIEW_SPEF),$(abspath $(SLICE_VIEW_SPEF))) \
@@ -45,14 +45,16 @@ $(VIEW_SLICE)/lb_slice_tt.lib: $(VIEW_FOLDER)/lb_slice.sdc flow/scripts/views.tc
 	$(call slice_view,typical,$@)
 
 # TOP
-TOP := $(BUILD)/freeland_lb
-TOP_CONFIG := flow/freeland_lb/config.mk
+TOP := $(BUILD)/freeland_lb$(STEP)
+TOP_CONFIG := flow/freeland_lb/config$(STEP).mk
+TOP_SETTINGS := $(sort flow/freeland_lb/config.mk $(TOP_CONFIG))
 TOP_FLOW := $(TOP)/flow
 TOP_RESULTS := $(call layout_results,$(TOP_FLOW),freeland_lb)
-TOP_SDC := constraints/freeland_lb_func.sdc
+TOP_SDC := constraints/freeland_lb$(STEP)_func.sdc
 TOP_CONSTRAINTS := $(TOP_SDC) constraints/lb_common.sdc
-TOP_RTL := $(shell $(PYTHON_EXE) -c 'import json; print(*json.load(open("design.json"))["files"])')
-$(if $(TOP_RTL),,$(error no RTL files listed in design.json))
+TOP_DESIGN := $(if $(STEP),designs/freeland_lb$(STEP).json,design.json)
+TOP_RTL := $(shell $(PYTHON_EXE) -c 'import json; print(*json.load(open("$(TOP_DESIGN)"))["files"])')
+$(if $(TOP_RTL),,$(error no RTL files listed in $(TOP_DESIGN)))
 
 synth-top: $(TOP)/synth.v
 
@@ -64,7 +66,7 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 	$(call synthesize_with_blocks,freeland_lb,$(TOP_SDC),$(TOP),$(TOP_RTL),lb_slice,$(VIEW_SLICE)/lb_slice_ss.lib,$(SLICE_LEF))
 
 # Floorplan, power grid and scan flops
-$(TOP)/floorplan.stamp: STAMP_INPUTS = $(TOP)/synth.v $(TOP_CONSTRAINTS) $(TOP_CONFIG) $(SLICE_LEF) $(SLICE_LIBS) \
+$(TOP)/floorplan.stamp: STAMP_INPUTS = $(TOP)/synth.v $(TOP_CONSTRAINTS) $(TOP_SETTINGS) $(SLICE_LEF) $(SLICE_LIBS) \
   flow/scripts/top_floorplan.tcl flow/scripts/scan.tcl flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl \
   flow/scripts/top_bumps.tcl tools/flow.mk
 $(TOP)/floorplan.stamp: $(TOP)/synth.v $(SLICE_LIBS)
@@ -78,7 +80,7 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	cp $(TOP_RESULTS)/2_floorplan.odb $@
 
 # Placement: spares, scan chains, global and detailed placement
-$(TOP)/place.stamp: STAMP_INPUTS = $(TOP)/floorplan.odb $(TOP)/floorplan.sdc $(TOP_CONFIG) $(SLICE_LIBS) \
+$(TOP)/place.stamp: STAMP_INPUTS = $(TOP)/floorplan.odb $(TOP)/floorplan.sdc $(TOP_SETTINGS) $(SLICE_LIBS) \
   flow/scripts/top_spares.tcl flow/scripts/drop_logic.tcl flow/scripts/top_scan.tcl tools/flow.mk
 $(TOP)/place.stamp: $(TOP)/floorplan.odb
 $(TOP)/place.odb: $(TOP)/place.stamp

@@ -1,9 +1,11 @@
 # SLICE: CLOCK TREE, ROUTING AND FINISHING
 # The Makefile includes this file ahead of its own slice section, so the names that both
 # use are set here as well.
-SLICE := $(BUILD)/lb_slice
-SLICE_CONFIG := flow/lb_slice/config.mk
-SLICE_SDC := constraints/lb_slice_func.sdc
+# A stepping other than A0 reads its own settings on top of A0's, so its stamps take both.
+SLICE := $(BUILD)/lb_slice$(STEP)
+SLICE_CONFIG := flow/lb_slice/config$(STEP).mk
+SLICE_SETTINGS := $(sort flow/lb_slice/config.mk $(SLICE_CONFIG))
+SLICE_SDC := constraints/lb_slice$(STEP)_func.sdc
 SLICE_CONSTRAINTS := $(SLICE_SDC) constraints/lb_common.sdc
 
 # These stages run in a flow folder of their own, which the floorplan rule leaves alone.
@@ -24,7 +26,7 @@ slice_report = $(call layout,$(SLICE_CONFIG),$(SLICE_BACKEND),run RUN_SCRIPT=$(a
   REPORT_SDC=$(abspath $(SLICE_SDC)) REPORT_PARASITICS=$(2) $(4)) > $(basename $(1)).$(3).rpt
 
 # Clock tree, timing repair at both corners
-$(SLICE)/cts.stamp: STAMP_INPUTS = $(SLICE)/place.odb $(SLICE)/place.sdc $(SLICE_CONFIG) $(SLICE_CONSTRAINTS) \
+$(SLICE)/cts.stamp: STAMP_INPUTS = $(SLICE)/place.odb $(SLICE)/place.sdc $(SLICE_SETTINGS) $(SLICE_CONSTRAINTS) \
   flow/scripts/cts.tcl flow/scripts/post_cts.tcl flow/scripts/clock_arrival.tcl tools/flow.mk
 $(SLICE)/cts.stamp: $(SLICE)/place.odb
 $(SLICE)/cts.odb: $(SLICE)/cts.stamp
@@ -44,7 +46,7 @@ $(SLICE)/cts.rpt: $(SLICE)/cts.odb $(SLICE_REPORT_SCRIPTS)
 	cat $@
 
 # Global route, judged by its own hook before detailed routing, then filler cells
-$(SLICE)/route.stamp: STAMP_INPUTS = $(SLICE)/cts.odb $(SLICE)/cts.sdc $(SLICE_CONFIG) flow/scripts/post_grt.tcl tools/flow.mk
+$(SLICE)/route.stamp: STAMP_INPUTS = $(SLICE)/cts.odb $(SLICE)/cts.sdc $(SLICE_SETTINGS) flow/scripts/post_grt.tcl tools/flow.mk
 $(SLICE)/route.stamp: $(SLICE)/cts.odb
 $(SLICE)/route.odb $(SLICE)/grt.odb &: $(SLICE)/route.stamp
 	mkdir -p $(SLICE_BACKEND_RESULTS)
@@ -74,7 +76,7 @@ $(SLICE)/route.png: $(SLICE)/route.def flow/scripts/picture.tcl
 	PICTURE_DEF=$(SLICE)/route.def PICTURE_FILE=$@ $(call picture,flow/scripts/picture.tcl,$(SLICE)/route_picture.log)
 
 # Final database, DEF, netlist, parasitics and GDS
-$(SLICE)/final.stamp: STAMP_INPUTS = $(SLICE)/route.odb $(SLICE)/route.sdc $(SLICE_CONFIG) flow/scripts/gds_pins.py tools/flow.mk
+$(SLICE)/final.stamp: STAMP_INPUTS = $(SLICE)/route.odb $(SLICE)/route.sdc $(SLICE_SETTINGS) flow/scripts/gds_pins.py tools/flow.mk
 $(SLICE)/final.stamp: $(SLICE)/route.odb
 $(SLICE)/final.odb $(SLICE)/final.sdc $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef $(SLICE)/final.gds &: $(SLICE)/final.stamp
 	mkdir -p $(SLICE_BACKEND_RESULTS)

@@ -55,6 +55,17 @@ set lane_width [snap [expr {2 * $macro_width + $channel}] $site_width]
 set width [expr {$lanes * $lane_width}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set height [expr {ceil($core_area / $width / (2 * $row_height)) * 2 * $row_height}]
+
+# A stepping that keeps an earlier outline gives its height, which must hold the cells at no
+# more than the utilization allowed for it.
+if {[info exists ::env(FLOORPLAN_HEIGHT)]} {
+  set height $::env(FLOORPLAN_HEIGHT)
+  set held_utilization [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]
+  if {$held_utilization > $::env(FLOORPLAN_UTILIZATION_MAX)} {
+    error [format "floorplan: %.1f%% of the held outline, more than %s%%" $held_utilization \
+      $::env(FLOORPLAN_UTILIZATION_MAX)]
+  }
+}
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site [$site getName]
 source $::env(MAKE_TRACKS)
 puts [format "floorplan: core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
@@ -65,6 +76,9 @@ puts [format "floorplan: core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, u
 # sweeper, the load accumulators, the ring stage and the register file, at the same density.
 set band_height [expr {ceil($band_area / $utilization / $width / (2 * $row_height)) * 2 * $row_height}]
 set macro_y [expr {floor(($height - $band_height - $macro_height) / (2 * $row_height)) * 2 * $row_height}]
+if {[info exists ::env(FLOORPLAN_MACRO_Y)]} {
+  set macro_y $::env(FLOORPLAN_MACRO_Y)
+}
 
 # The macros' pins are small squares on M4, which the router reaches only along an M4
 # track, so the row is lowered until they lie on the tracks.

@@ -94,7 +94,7 @@ proc add_region {block name x_low x_high y_low y_high pattern} {
     [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]
   set group [odb::dbGroup_create $region $name]
   foreach inst [$block getInsts] {
-    if {[regexp $pattern [string map {\\ ""} [$inst getName]]]} {
+    if {[$inst getGroup] eq "NULL" && [regexp $pattern [string map {\\ ""} [$inst getName]]]} {
       $group addInst $inst
     }
   }
@@ -104,6 +104,40 @@ proc add_region {block name x_low x_high y_low y_high pattern} {
 set end_width 8.0
 add_region $block feedback_west 0 $end_width $spine_low $spine_high {^pipes\[[0145]\]\.u_fb_in\.}
 add_region $block feedback_east [expr {$width - $end_width}] $width $spine_low $spine_high {^pipes\[[2367]\]\.u_fb_in\.}
+
+# A stepping whose slices take their core reset from registers of their own holds each of
+# them to a box in the spine right at its slice's rst_n pin, so that the reset reaches the
+# slice's output gates within the slice's budget. SLICE_RESET_PATTERN names the register of
+# slice %d.
+if {[info exists ::env(SLICE_RESET_PATTERN)]} {
+  set reset_pin [lindex [[$slice_master findMTerm rst_n] getMPins] 0]
+  set pin_box [lindex [$reset_pin getGeometry] 0]
+  set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set box_half_width 3.0
+  set box_height [expr {4 * $row_height}]
+  dict for {index inst} $slices {
+    set x [expr {[microns [lindex [$inst getOrigin] 0]] + $pin_x}]
+    if {$index < 4} {
+      set y_low $spine_low
+    } else {
+      set y_low [expr {$spine_high - $box_height}]
+    }
+    add_region $block slice_reset_$index [expr {$x - $box_half_width}] [expr {$x + $box_half_width}] \
+      $y_low [expr {$y_low + $box_height}] [format $::env(SLICE_RESET_PATTERN) $index]
+  }
+}
+
 set spine_middle [expr {($spine_low + $spine_high) / 2}]
+
+# A stepping may hold chosen registers to a band in the middle of the spine, given by its
+# height in rows (MIDDLE_BAND_ROWS) and a pattern of instance names (MIDDLE_BAND_PATTERN).
+# Registers that serve one slice otherwise settle at the spine's edge beside that slice's
+# pins, and their buses to the spine centre then run along the edge rows.
+if {[info exists ::env(MIDDLE_BAND_ROWS)]} {
+  set band_half [expr {$::env(MIDDLE_BAND_ROWS) * $row_height / 2}]
+  add_region $block middle_band 0 $width [expr {$spine_middle - $band_half}] \
+    [expr {$spine_middle + $band_half}] $::env(MIDDLE_BAND_PATTERN)
+}
+
 add_region $block resets [expr {$width / 2 - 3.0}] [expr {$width / 2 + 3.0}] \
   [expr {$spine_middle - 5 * $row_height}] [expr {$spine_middle + 5 * $row_height}] {^u_reset_sync\.}
