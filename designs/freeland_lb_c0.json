@@ -77,9 +77,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/freeland_lb/config.mk",
+    "config": "flow/freeland_lb/config_c0.mk",
     "sdc": [
-      "constraints/freeland_lb_func.sdc"
+      "constraints/freeland_lb_c0_func.sdc"
     ]
   },
   "goal": {

@@ -77,9 +77,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/lb_slice/config.mk",
+    "config": "flow/lb_slice/config_c0.mk",
     "sdc": [
-      "constraints/lb_slice_func.sdc"
+      "constraints/lb_slice_c0_func.sdc"
     ]
   },
   "goal": {

@@ -26,7 +26,7 @@ module lb_lane
 
   // ACCEPT
   logic        accept;
-  logic        ready;        // credit left after the previous cycle, and initialized
+  logic        ready;        // credit left after the previous cycle, once initialized
   logic        address_valid;
   logic [7:0]  address_leaf;
   logic [13:0] address_length;

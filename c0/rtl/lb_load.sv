@@ -23,8 +23,8 @@ module lb_load
   // Lanes that picked the same uplink are summed into the lowest of them, and at most one
   // sum reaches each accumulator. This takes LANES * (LANES - 1) / 2 adders in all,
   // against LANES - 1 for every uplink.
-  // The reset is left out here because the lanes clear pick_valid, and a sum caught in the
-  // first cycle of a reset is cleared from its accumulator long before the first report.
+  // The reset clears the lead flags behind the adders, which drops the same lookups as a
+  // reset at the merge's inputs and keeps it off the adders' path.
   logic [LANES-1:0][LANES-1:0]      same;   // same[i][j]: lane j picked the uplink of lane i
   logic [LANES-1:0]                 lead;
   logic [LANES-1:0][SUM_BITS-1:0]   merged;
@@ -75,7 +75,13 @@ module lb_load
   end
 
   always_ff @(posedge clk) begin
-    lead_q <= lead;
+    if (!rst_n)
+      lead_q <= '0;
+    else
+      lead_q <= lead;
+  end
+
+  always_ff @(posedge clk) begin
     lead_uplink <= pick_uplink;
     lead_bytes <= merged;
   end

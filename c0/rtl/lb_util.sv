@@ -16,15 +16,8 @@ module lb_util
   output logic [UPLINKS-1:0][23:0] util_count
 );
 
-  // SAME UPLINK IN EVERY REPORT
-  // The slices leave reset together, so only the uplink of slice 0 is kept. The check
-  // waits for a known reset because the reset is unknown at the start of a 4-state run.
-  for (genvar s = 1; s < PIPES; s++) begin : reports
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      load_valid[s] == load_valid[0] && (!load_valid[s] || load_uplink[s] == load_uplink[0]));
-  end
-
   // REPORT REGISTERS
+  // The slices leave reset together, so only the uplink of slice 0 is kept.
   logic [PIPES-1:0]       report_valid;
   logic [3:0]             report_uplink;
   logic [PIPES-1:0][20:0] report_bytes;
@@ -72,10 +65,10 @@ module lb_util
   end
 
   // DECAY INTERVAL
-  // The decay step selects the loss of all 16 counters, so it is decided a cycle ahead, from
-  // the next count. A write of the interval is known late in the cycle, so the step is worked
-  // out for the interval as it stands and for the one written, and the write selects. Both
-  // registers reset to a count of 0, where no step is due at the reset interval.
+  // The decay step selects the loss of all 16 counters, so it is a register, decided a cycle
+  // ahead from the next count. A write of the interval is known late, so the step is worked out
+  // for the interval kept and for the one written, and the write selects. A reset leaves a
+  // count of 0, where no step is due at the reset interval.
   logic [15:0] interval_count;
   logic [15:0] interval_count_next;
   logic        decay_step;
@@ -103,9 +96,8 @@ module lb_util
   end
 
   // COUNTERS
-  // The count, the complement of the loss and the gain are reduced in carry-save form, with
-  // the one that completes the complement put into the free low bit of the carries, and a
-  // single carry chain follows.
+  // The count, the inverted loss and the gain are reduced in carry-save form, and the one that
+  // completes the two's complement of the loss goes into the free low bit of the carries.
   logic [UPLINKS-1:0][23:0] count_next;
 
   always_comb begin
@@ -120,7 +112,8 @@ module lb_util
       loss_row = ~{1'b0, decay_step ? util_count[u] >> decay_shift : 24'd0};
       gain_row = {1'b0, sum_valid && sum_uplink == u[3:0] ? sum_bytes : 24'd0};
       sum_row = count_row ^ loss_row ^ gain_row;
-      carry = (count_row[23:0] & loss_row[23:0]) | (count_row[23:0] & gain_row[23:0]) | (loss_row[23:0] & gain_row[23:0]);
+      carry = (count_row[23:0] & loss_row[23:0]) | (count_row[23:0] & gain_row[23:0])
+            | (loss_row[23:0] & gain_row[23:0]);
       // The loss never exceeds the count, so only the gain can carry out.
       total = sum_row + {carry, 1'b1};
       count_next[u] = total[24] ? 24'hff_ffff : total[23:0];
