@@ -55,3 +55,17 @@ lb_slice_b0,setup_slack_ns,0.054891
 lb_slice_b0,synth_cells,25649
 lb_slice_b0,timed_endpoints,29514
 lb_slice_b0,wire_length_um,160150
+lb_slice_c0,bench_glookups_per_s,4
+lb_slice_c0,cell_area_um2,4736.55
+lb_slice_c0,core_area_um2,12182.5
+lb_slice_c0,die_area_um2,12182.5
+lb_slice_c0,excepted_endpoints,308
+lb_slice_c0,exceptions,6
+lb_slice_c0,hold_slack_ns,0.006936
+lb_slice_c0,max_delays_ns,11
+lb_slice_c0,period_ns,1
+lb_slice_c0,power_mw,24.6038
+lb_slice_c0,setup_slack_ns,0.033019
+lb_slice_c0,synth_cells,22377
+lb_slice_c0,timed_endpoints,29514
+lb_slice_c0,wire_length_um,155829
