@@ -86,12 +86,17 @@ source [file join [file dirname [info script]] scan.tcl]
 # near their flops. The rest of the top's logic is left to the placer. The legalizer treats
 # every region as a fence, so a box round a large unit would keep the clock and repair
 # buffers of its flops out.
-proc add_region {block name x_low x_high y_low y_high pattern} {
+# A region takes a list of x ranges, each a box from y_low to y_high, since a place on the
+# die belongs to one region only and a band must leave out the boxes that it crosses.
+proc add_region {block name x_ranges y_low y_high pattern} {
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
-    [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]
+  foreach range $x_ranges {
+    lassign $range x_low x_high
+    odb::dbBox_create $region [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
+      [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]
+  }
   set group [odb::dbGroup_create $region $name]
   foreach inst [$block getInsts] {
     if {[$inst getGroup] eq "NULL" && [regexp $pattern [string map {\\ ""} [$inst getName]]]} {
@@ -102,8 +107,8 @@ proc add_region {block name x_low x_high y_low y_high pattern} {
 }
 
 set end_width 8.0
-add_region $block feedback_west 0 $end_width $spine_low $spine_high {^pipes\[[0145]\]\.u_fb_in\.}
-add_region $block feedback_east [expr {$width - $end_width}] $width $spine_low $spine_high {^pipes\[[2367]\]\.u_fb_in\.}
+add_region $block feedback_west [list [list 0 $end_width]] $spine_low $spine_high {^pipes\[[0145]\]\.u_fb_in\.}
+add_region $block feedback_east [list [list [expr {$width - $end_width}] $width]] $spine_low $spine_high {^pipes\[[2367]\]\.u_fb_in\.}
 
 # A stepping whose slices take their core reset from registers of their own holds each of
 # them to a box in the spine right at its slice's rst_n pin, so that the reset reaches the
@@ -122,7 +127,7 @@ if {[info exists ::env(SLICE_RESET_PATTERN)]} {
     } else {
       set y_low [expr {$spine_high - $box_height}]
     }
-    add_region $block slice_reset_$index [expr {$x - $box_half_width}] [expr {$x + $box_half_width}] \
+    add_region $block slice_reset_$index [list [list [expr {$x - $box_half_width}] [expr {$x + $box_half_width}]]] \
       $y_low [expr {$y_low + $box_height}] [format $::env(SLICE_RESET_PATTERN) $index]
   }
 }
@@ -133,11 +138,13 @@ set spine_middle [expr {($spine_low + $spine_high) / 2}]
 # height in rows (MIDDLE_BAND_ROWS) and a pattern of instance names (MIDDLE_BAND_PATTERN).
 # Registers that serve one slice otherwise settle at the spine's edge beside that slice's
 # pins, and their buses to the spine centre then run along the edge rows.
+set resets_low [expr {$width / 2 - 3.0}]
+set resets_high [expr {$width / 2 + 3.0}]
 if {[info exists ::env(MIDDLE_BAND_ROWS)]} {
   set band_half [expr {$::env(MIDDLE_BAND_ROWS) * $row_height / 2}]
-  add_region $block middle_band 0 $width [expr {$spine_middle - $band_half}] \
-    [expr {$spine_middle + $band_half}] $::env(MIDDLE_BAND_PATTERN)
+  add_region $block middle_band [list [list 0 $resets_low] [list $resets_high $width]] \
+    [expr {$spine_middle - $band_half}] [expr {$spine_middle + $band_half}] $::env(MIDDLE_BAND_PATTERN)
 }
 
-add_region $block resets [expr {$width / 2 - 3.0}] [expr {$width / 2 + 3.0}] \
+add_region $block resets [list [list $resets_low $resets_high]] \
   [expr {$spine_middle - 5 * $row_height}] [expr {$spine_middle + 5 * $row_height}] {^u_reset_sync\.}
