@@ -210,14 +210,15 @@ signoff:
 own-checks: $(OWN_CHECKS)
 
 # RECORD PICTURES
-# Small pictures of the layouts for the run records and the README, drawn from the DEFs.
+# Small pictures of the layouts for the run records and the README, drawn from the DEFs, for the
+# stepping built (C0's names end in _c0).
 IMAGES := runs/images
 .PHONY: pictures
 pictures: $(SLICE)/route.def $(TOP)/place.def $(TOP)/route.def
 	mkdir -p $(IMAGES)
-	PICTURE_DEF=$(SLICE)/route.def PICTURE_FILE=$(IMAGES)/lb_slice_route.png PICTURE_RESOLUTION=0.2 \
+	PICTURE_DEF=$(SLICE)/route.def PICTURE_FILE=$(IMAGES)/lb_slice$(STEP)_route.png PICTURE_RESOLUTION=0.2 \
 	  $(call picture,flow/scripts/picture.tcl,$(SLICE)/picture_small.log)
-	PICTURE_DEF=$(TOP)/place.def PICTURE_BLOCK_LEF=$(SLICE_LEF) PICTURE_FILE=$(IMAGES)/freeland_lb_place.png \
+	PICTURE_DEF=$(TOP)/place.def PICTURE_BLOCK_LEF=$(SLICE_LEF) PICTURE_FILE=$(IMAGES)/freeland_lb$(STEP)_place.png \
 	  PICTURE_RESOLUTION=0.8 $(call picture,flow/scripts/top_picture.tcl,$(TOP)/picture_small.log)
-	PICTURE_DEF=$(TOP)/route.def PICTURE_BLOCK_LEF=$(SLICE_LEF) PICTURE_FILE=$(IMAGES)/freeland_lb_route.png \
+	PICTURE_DEF=$(TOP)/route.def PICTURE_BLOCK_LEF=$(SLICE_LEF) PICTURE_FILE=$(IMAGES)/freeland_lb$(STEP)_route.png \
 	  PICTURE_RESOLUTION=0.8 $(call picture,flow/scripts/top_picture.tcl,$(TOP)/picture_small.log)
