@@ -18,3 +18,20 @@ export MIDDLE_BAND_PATTERN = ^u_(bcast\.column|util\.report)_
 
 # Each slice takes its core reset from a register of its own, held beside its rst_n pin.
 export SLICE_RESET_PATTERN = ^slice_rst_n\[%d\]
+
+# REPAIR
+# The top's repair times each slice by its view, and a port budget counts from a top register
+# near the mean arrival, which shares most of the tree with the top's other registers. A path from
+# a slice's reset register through the slice to a desc_ready port then gets about 45 ps of
+# common-path credit that the block timed flat, against a register inside a slice, does not give
+# (flat -14.0 ps where the flow read +24.8 ps). The setup margin covers that difference.
+export SETUP_SLACK_MARGIN = 50
+
+# Routing took 8 ps of hold from the global routes' figure on the ports into the slices, and
+# sign-off read a further 5.6 ps less than the flow (-3.5 ps at dec1_ready[0]), so the hold
+# margin is raised to match.
+export HOLD_SLACK_MARGIN = 25
+
+# The decision ports' window between setup and hold is narrower than these two margins, so hold
+# is repaired once more on the aimed clocks with a setup margin of 10 ps.
+export GRT_HOLD_SETUP_MARGIN = 10

@@ -127,6 +127,15 @@ foreach port {clk ring_clk} {
     $pins_before [mean_arrival $slice_pins $port] $pin_target $registers_before [mean_arrival $registers $port] \
     $register_target]
 }
+
+# HOLD ON THE AIMED CLOCKS
+# A stepping may repair hold once more on the aimed clocks and let that repair take setup slack
+# down to a margin of its own (GRT_HOLD_SETUP_MARGIN), where the flow's setup margin is larger
+# than a port's window between setup and hold leaves.
+if {[info exists ::env(GRT_HOLD_SETUP_MARGIN)]} {
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(GRT_HOLD_SETUP_MARGIN)
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $reports congestion_post_clock_aim.rpt]
 estimate_parasitics -global_routing
