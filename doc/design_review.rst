@@ -12,7 +12,8 @@ their own below.
 
 The fifth column names the testbench run, by its plusarg, or the project's run
 that covers the finding, and the last gives its result from the run records
-(B1 for the testbench, S1 to S3 for the slice and T1 for the top).
+(B1 for the testbench, S1 to S8 for the slice, T1 to T7 for the top, E1 and
+E2 for B0, and CS1 to CS3 and CT1 and CT2 for C0).
 
 .. list-table::
    :header-rows: 1
@@ -86,8 +87,8 @@ that covers the finding, and the last gives its result from the run records
        counted. The flag takes reserved bit 31, and at least four spare
        groups lie near the merge and the register file.
      - ``test=merge_full``, B0 equivalence, B0 sign-off
-     - ``test=merge_full`` passes (B1). B0 equivalence and sign-off have
-       not run yet.
+     - ``test=merge_full`` passes (B1). B0 is proved equivalent to its RTL
+       and passes sign-off at both levels (E1, E2).
    * - R7
      - With the slices' outer edges on the die edge, the top has no rows for
        the buffer that each of its ports needs, and a route from the spine to
@@ -97,7 +98,9 @@ that covers the finding, and the last gives its result from the run records
        holds the port buffers and hold cells. The slice budgets include the
        strip.
      - sign-off ``electrical`` at the top, flat timing script
-     - Not run yet
+     - ``electrical`` passes at the routed top (T7), and flat timing gives
+       +53.5 ps of setup and +5.4 ps of hold (T7); C0 +3.6 ps and +8.5 ps
+       (CT1)
    * - R8
      - The macro's Liberty adds about 4.6 mW of clock power to the locked
        2 mW, so the 64 macros count about 430 mW instead of 128 mW, and the
@@ -108,7 +111,8 @@ that covers the finding, and the last gives its result from the run records
        rail, the pitch that the plan derives for the top's share of the drop.
      - sign-off ``power`` and ``ir`` on the ``test=workload`` activity, IR
        summation
-     - Not run yet
+     - ``power`` and ``ir`` pass at both levels (S8, T7); the summed drop is
+       1.354% on ``VDD`` and 1.491% on ``VSS`` (``make ir-sum``, T7)
    * - R9
      - One module name covers the slice's and the top's register files, so
        the top's RTL holds two modules of the same name.
@@ -132,8 +136,8 @@ that covers the finding, and the last gives its result from the run records
      - minor
      - LVT is the main flavour, and SLVT stays under 35% of cells.
      - sign-off ``sdc`` at the top
-     - Passes in the early sign-off of the placed top (T1). Not run yet
-       on the routed top.
+     - Passes in the early sign-off of the placed top (T1) and in the whole
+       sign-off of the routed top (T7).
    * - R12
      - Two flops in different slices, each about 450 ps beyond the shared
        trunk, differ by about 45 ps from the 5% derates alone, so 100 ps of
@@ -143,7 +147,8 @@ that covers the finding, and the last gives its result from the run records
        and the physical skew is held to 50 ps (15 ps across slice pins,
        25 ps in a slice, the top's registers within 10 ps of the mean).
      - insertion and skew script
-     - Not run yet. The routed slice's own skew is 13.4 ps (S3).
+     - ``clk`` skew 23.8 ps physical and 82.9 ps derated over the block
+       (T7, ``make clock-window``); C0 34.8 ps and 99.1 ps (CT1).
    * - R13
      - Insertion had a cap but no floor. Registers at 450 ps would see the
        parser's data 145 ps later than the 470 ps budget assumes, and our
@@ -154,8 +159,8 @@ that covers the finding, and the last gives its result from the run records
        port at the slow corner, and the integration notes give the achieved
        mean.
      - insertion and skew script at both levels and flat
-     - Not run yet. The routed slice's mean is 296.6 ps from its clock
-       pin (S3).
+     - ``clk`` pins 521.8 to 545.6 ps from the port (T7); C0 522.6 to
+       557.4 ps (CT1). The integration notes give the mean.
    * - R14
      - A core reset of a few cycles, shorter than a ring cycle, is not seen by
        the node. The node then waits for an acknowledge while the core side
@@ -189,9 +194,8 @@ Review of the C0 stepping
 The plan's C0 section was checked the same way, against the requirements of
 the 1 GHz speed grade and the measured figures of A0 and B0. Each finding has
 a case that fails under the section as first written, and the section now
-carries the fix. No run of C0 has been made yet. The fifth column names the
-check that covers each finding, and the last column will name its run once it
-is made.
+carries the fix. The fifth column names the check that covers each finding,
+and the last column its result from C0's runs.
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +224,11 @@ is made.
        register.
      - flat timing of the routed C0 block at the slow corner;
        ``test=core_reset`` on C0's RTL and netlists
-     - Not run yet
+     - Flat timing of the routed block passes at the slow corner: the
+       slices' reset paths to ``desc<p>_ready`` and ``dec<p>_valid`` keep at
+       least +3.6 ps, the block's worst (CT1, build 4, after build 2 read
+       -14.0 ps on them). ``test=core_reset`` passes on C0's RTL and on
+       both levels' netlists (bench and gatesim of CS3 and CT2).
    * - R18
      - The reference model holds decision 6, load 9, report 2, metric 4,
        grant 2 and reset 3 cycles. A register added before
@@ -235,7 +243,10 @@ is made.
      - the locked testbench's twelve runs on C0's RTL and netlists
        (sign-off's bench and gatesim items of ``lb_slice_c0`` and
        ``freeland_lb_c0``)
-     - Not run yet
+     - All twelve runs pass on C0's RTL and netlists at both levels, 24 of
+       24 gate-level runs at the top and 4.0 G lookups per second per slice
+       (CS3, CT2). One gate-level run failed first on an assertion of C0's
+       own RTL, not of the bench, which was taken out (CS2).
    * - R19
      - The floorplan sized the slice's height from the synthesized area at
        54%, in row pairs of 0.54 um. A0's 113.94 um holds at most about
@@ -251,7 +262,10 @@ is made.
      - the die-area goals of ``lb_slice_c0`` and ``freeland_lb_c0``; the
        frozen table of the C0 top against A0's ports, pins, pin order and
        outline; the floorplan check's utilization
-     - Not run yet
+     - The die-area goals pass at both levels and ``frozen`` keeps the top's
+       ports, pins, pin order and outline (CS3, CT2). The slice synthesized
+       to 4,225 um2, 2.1% under A0's, and fills 53.1% at the floorplan
+       (CS2, CS3).
    * - R20
      - Every port path keeps its budget in ps while the cycle loses 176 ps.
        Flat timing of T5 has ``dec2_ready[3]`` to ``store_count`` at
@@ -263,7 +277,9 @@ is made.
        folded into the lane's ready register.
      - sign-off timing of ``lb_slice_c0`` and ``freeland_lb_c0``; flat timing
        of the routed C0 block
-     - Not run yet
+     - Sign-off timing passes at both levels (CS3, CT2). In flat timing the
+       decision ports keep +3.6 ps of setup at the slow corner, the block's
+       worst, and +7.7 to +8.5 ps of hold at the fast corner (CT1).
    * - R21
      - The read stage's budget gave the SRAM read as 240 ps typical and
        264 ps with the derate, which counts the 10% derate twice. The macro's
@@ -274,4 +290,5 @@ is made.
        keeps about 554 ps at 1 GHz (estimate).
      - the stage budgets of the plan's C0 section; sign-off timing of
        ``lb_slice_c0``
-     - Corrected in the plan; not timed on C0 yet
+     - Corrected in the plan. The slice's sign-off timing passes at 1 GHz
+       (CS3); the read stage is not reported apart.

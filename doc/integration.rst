@@ -18,12 +18,13 @@ with the same outline, pins and budgets (see B0 stepping).
 Hand-off views
 --------------
 
-``make handoff-a0`` and ``make handoff-b0`` write the views of both levels of
-one stepping into ``build/handoff/<stepping>/<level>``, and ``make handoff``
-writes both steppings. They are packed from the finished databases of each
+``make handoff-a0``, ``make handoff-b0`` and ``make handoff-c0`` write the
+views of both levels of one stepping into
+``build/handoff/<stepping>/<level>``, and ``make handoff`` writes all three. They are packed from the finished databases of each
 level and never start a flow stage, so the databases must be built first.
 A0's views come from the routed slice of S8 and the routed top of T7. B0's
 come from the B0 databases that the ECO scripts make from those (E1, E2).
+C0's come from the routed C0 slice of CS3 and the routed C0 top of CT2.
 No file in a folder reads a file outside it.
 
 .. list-table::
@@ -496,6 +497,38 @@ the layer XOR against A0 finds no difference on the 39 layers below V1. Both
 B0 levels are proved equivalent to the B0 RTL and give SIGNOFF PASS (E1, E2).
 The B0 slice keeps +54.9 ps of setup slack and +7.5 ps of hold, and the B0
 top +79.1 ps and +8.6 ps.
+
+C0 stepping
+-----------
+
+C0 is the block at a 1 GHz speed grade, re-implemented in all layers. It
+takes A0's place in the chip: the top's outline (457.704 x 254.34 um), its
+signal and supply pins, their order and the port budgets in ps are A0's, and
+sign-off holds the top's ports, pins, pin order and outline to A0's routed
+top. Its function is B0's, written as ordinary logic: the tie-break pointer
+and the sticky drop flag behave at the ports exactly as under B0 stepping
+above, and no cycle of B0 moves. The specification's other targets stay as
+they are; the lookup rate goal scales to 2.83 G lookups per second per
+slice.
+
+- ``clk`` runs at 1.000 ns. ``ring_clk`` stays at 8 ns, and both clocks run
+  at 10 ns in the shift mode.
+- Clock insertion keeps A0's window: every ``clk`` and ``ring_clk`` flop and
+  macro clock pin within 595 ps of its port with the late derate, ``clk``
+  pins 510 to 566 ps from the port, and at most 100 ps of derated skew.
+- The port budgets at the top's pins are A0's in ps (470, 530 and 590 ps;
+  ring and scan ports 40% of their clock), so at 1 GHz the block's own share
+  of each port path is 176 ps shorter than at 850 MHz.
+- Inside the block, each slice takes its core reset from a register of its
+  own beside its ``rst_n`` pin. Reset still takes three ``clk`` cycles from
+  the top's ``rst_n`` port, and ``desc_ready``, ``dec_valid`` and
+  ``load_valid`` still fall in the first cycle of a slice's reset.
+
+``make handoff-c0`` writes C0's views of both levels into
+``build/handoff/c0/`` with the same contents and checks as A0's and B0's;
+they replace A0's views as a whole, since the netlist, parasitics, timing
+models and constraints all differ (the constraints are C0's functional SDC
+at 1 GHz and A0's shift SDC).
 
 Open items and weaknesses
 -------------------------

@@ -1315,6 +1315,17 @@ The first global route of the C0 top must be free of overflow without extra
 iterations. A trial global route of the placed top, as in T1, checks this
 before the clock tree is built.
 
+As built, C0 holds the broadcast's column repeaters and the counters' report
+registers to a band of eight rows in the middle of the spine, and each
+slice's reset register beside its pin. The counters and the merge were not
+held at the centre, and no layer was assigned to the long buses: trials on
+the placed top showed that keeping the ring's hops on the upper layers
+tripled the overflow, and the band lowered it by about 12%. The first global
+route still overflows by 276 tracks on 243 edges, most of them on M6 at the
+spine's north edge row, where the ring's hops between the north slices run,
+and west of the centre over the counters. The router's extra iterations
+clear it, and detailed routing is clean. CT1 gives the trials and the cause.
+
 Cell area at 1 GHz
 ~~~~~~~~~~~~~~~~~~
 
@@ -1420,6 +1431,30 @@ ports). The RTL as written will be recorded with its runs.
   The ready register takes the next value of ``init_done`` instead, and only
   the reset gates it at the pin.
 
+C0 RTL freeze
+~~~~~~~~~~~~~
+
+C0's RTL is frozen at commit 88b1c87: ``c0/rtl/`` has not changed since, and
+``rtl/`` and the B0 patches are as released. Each change of the list above
+was judged at placement, one class of path at a time (CS2); the last
+placement runs met about 5% of the period at both levels (slice +65.1 ps,
+top -11.35 ps on the counter loop, which closed after the tree), and the
+first whole sign-off of the slice asked for one more change, the reset of
+the load report's lead flags behind the adders and the removal of an
+assertion that judged the slices before their reset had acted (CS2). The
+split sums were not needed: the lane merge in carry-save form met at the
+first try.
+
+The slice synthesized to 22,377 cells and 4,225 um2 at sign-off (CS3),
+against A0's 26,697 cells and 4,316 um2, so the held outline keeps 2.1% of
+area in hand where the plan allowed 1.7% of growth (R19). The top
+synthesized to 13,384 cells against A0's 13,387.
+
+The C0 layout changed after the freeze in its scripts and settings alone:
+the middle band left out the reset box (CT1, build 2), and the top's repair
+margins were raised against flat timing and sign-off's hold (CT1, builds 3
+and 4).
+
 Estimates and measured figures
 ------------------------------
 
@@ -1499,19 +1534,24 @@ Estimates and measured figures
      - none, because the kit has no other view of the macro
    * - C0 read stage at 1.000 ns
      - about 554 ps to spare
-     - timing of the placed C0 slice
+     - not reported apart; the slice's worst path at sign-off is elsewhere
+       (setup +33.0 ps, CS3)
    * - C0 pointer loop
      - +36 to +100 ps of setup slack
      - the C0 slice's synthesis and sign-off timing
    * - C0 slice cell area
      - at most 4,389 um2, 55% at the floorplan
-     - the C0 slice's synthesis and floorplan check
+     - 4,225 um2 and 22,377 cells synthesized, 53.1% at the floorplan (CS2,
+       CS3)
    * - C0 slice budgets for broadcast, load and reset
      - 300, 400 and 150 ps
-     - the top's placed figures (CT1)
+     - kept; the routed block timed flat meets them with the top's parts as
+       built (flat setup +3.6 ps, worst on a decision port, CT1 and CT2)
    * - C0 spine nets just west of the centre
      - about 370
-     - the C0 top's placement and its first global route
+     - the units were not held at the centre (the counters' mean lies at
+       169 um); the first global route overflowed by 276 tracks on 243
+       edges before the router's extra iterations, which cleared it (CT1)
    * - C0 power
      - about 205 mW for the block
      - C0's sign-off at both levels
