@@ -201,3 +201,43 @@ the first column. A dash means the stage was not reached.
      - -
      - -
      - 18 of 18 checks in each of four folders; GDS sums of release 1.0
+   * - CS1 (``cs1_c0_slice_first.rst``)
+     - C0 slice, placement at 1.000 ns, before the RTL changes
+     - -122.4
+     - -1,171.9
+     - -
+     - -
+     - -
+     - 26,342 cells, 4,302 um2, 53.8% at floorplan
+   * - CS2 (``cs2_c0_rtl.rst``)
+     - C0 RTL changes judged at placement of both levels; first slice sign-off: FAIL on gatesim
+     - slice +65.1, top -11.35 at placement
+     - 0, top -27.0
+     - -
+     - -
+     - -
+     - 22,385 slice cells, 4,225 um2; 13,384 top cells
+   * - CT1 (``ct1_c0_top.rst``)
+     - C0 top, four routed builds, spine trials at global route
+     - +11.6 (flat +3.6)
+     - 0
+     - fast +15.3 (flat +8.5)
+     - 276 tracks on 243 edges before the extra iterations, 0 after
+     - 0 router violations
+     - 27,031 top cells, 3,169.5 um2
+   * - CT2 (``ct2_c0_top_signoff.rst``)
+     - C0 top, whole sign-off: FAIL on levels alone (no slice run in the folder)
+     - +16.3
+     - 0
+     - +7.3
+     - 0
+     - 0 on 240 of 1,196 windows
+     - 29 items pass
+   * - CS3 (``cs3_c0_slice_signoff.rst``)
+     - C0 slice, whole sign-off: SIGNOFF PASS
+     - +33.0
+     - 0
+     - +6.9
+     - 0
+     - 0 judged
+     - 4,736.5 um2 of cells, 24.6 mW, drop 0.235% VDD, 0.281% VSS

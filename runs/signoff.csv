@@ -27,6 +27,20 @@ freeland_lb_b0,setup_slack_ns,0.079116
 freeland_lb_b0,synth_cells,13389
 freeland_lb_b0,timed_endpoints,14204
 freeland_lb_b0,wire_length_um,243825
+freeland_lb_c0,bench_glookups_per_s,4
+freeland_lb_c0,cell_area_um2,3169.47
+freeland_lb_c0,core_area_um2,116412
+freeland_lb_c0,die_area_um2,116412
+freeland_lb_c0,excepted_endpoints,348
+freeland_lb_c0,exceptions,10
+freeland_lb_c0,hold_slack_ns,0.007345
+freeland_lb_c0,max_delays_ns,11
+freeland_lb_c0,period_ns,1
+freeland_lb_c0,power_mw,205.633
+freeland_lb_c0,setup_slack_ns,0.016292
+freeland_lb_c0,synth_cells,13376
+freeland_lb_c0,timed_endpoints,14242
+freeland_lb_c0,wire_length_um,254109
 lb_slice,bench_glookups_per_s,3.401
 lb_slice,cell_area_um2,4781.74
 lb_slice,core_area_um2,12182.5

@@ -46,35 +46,49 @@ both against the files that sign-off ran on and times every mode and corner
 from the folder alone (H1, on a clean clone). The layouts, their GDS sums and
 every sign-off figure below are release 1.0's.
 
-The C0 stepping, at a 1 GHz speed grade, is under way and is not signed off.
+Release 1.1 adds the C0 stepping, the block at a 1 GHz speed grade: B0's
+function as ordinary RTL (`c0/rtl/`, frozen at 88b1c87, see the plan's C0
+RTL freeze section), re-implemented in all layers at 1.000 ns in A0's
+outline, pins and place in the chip. Its layouts come from commit db4cb7f;
+A0's and B0's layouts, GDS sums and sign-off are release 1.0's and rebuild
+byte for byte from the same checkout.
+
+| level, stepping | sign-off | run |
+| --- | --- | --- |
+| `lb_slice_c0` C0 | SIGNOFF PASS at 1 GHz | CS3 |
+| `freeland_lb_c0` C0 | every item passed but `levels`, which found no run of the slice in the folder; with the slice's run in, `power`, `ir` and `levels` passed again; ports, pins, pin order and outline held to A0's routed top | CT2 |
+
+The whole sign-off of both C0 levels on a clean clone of the release commit,
+with the record compared, is run R2.
 
 | item | state |
 | --- | --- |
-| specification, plan, design review, integration notes | written (`doc/`), both steppings |
-| RTL | A0 frozen; B0 as a patch in `eco/b0/`, applied by `make b0-sources` to a copy under `build/` |
-| testbench and reference model | twelve runs pass at both levels and steppings; coverage 99.59% of lines and 99.46% of branches at the top; mutants all caught in the slice, three survivors at the top, proved equal to the RTL at the lane's ports (B3) |
+| specification, plan, design review, integration notes | written (`doc/`), all three steppings; C0's plan section, RTL changes and review R17 to R21 |
+| RTL | A0 frozen; B0 as a patch in `eco/b0/`, applied by `make b0-sources` to a copy under `build/`; C0's changed modules as whole files in `c0/rtl/` |
+| testbench and reference model | locked as released; twelve runs pass at both levels of every stepping; coverage 99.59% of lines and 99.46% of branches at the A0 top, 99.627% and 99.49% at the C0 top; mutants all caught in the A0 slice, three survivors at the A0 top (proved equal to the RTL at the lane's ports, B3); on C0 one survivor in the slice and two at the top (CS2) |
 | A0 slice and top | routed, GDS, whole sign-off PASS (S8, T7) |
 | B0 slice and top | metal-only ECO on spare cells, layer XOR clean below V1, equivalent to the B0 RTL, whole sign-off (E1, E2) |
-| hand-off views | `make handoff`: database, routed DEF, GDS, LEF, Liberty, SPEF and SDC at three corners, and netlist, for each stepping and level, with checksums and a check that times each folder alone (H1) |
-| the project's own checks | all pass on both steppings, and each fails on its fault input (`make own-checks own-checks-b0`) |
+| C0 slice and top | routed at 1 GHz, GDS, whole sign-off PASS (CS3, CT2); flat timing of the routed block positive at both corners (CT1) |
+| hand-off views | `make handoff`: database, routed DEF, GDS, LEF, Liberty, SPEF and SDC at three corners, and netlist, for each stepping and level, with checksums and a check that times each folder alone (H1; C0 in CT2) |
+| the project's own checks | all pass on all three steppings, and each fails on its fault input (`make own-checks own-checks-b0`, `make STEPPING=c0 own-checks`) |
 
 ## Targets and results
 
-| target | specification | A0 | B0 | run |
-| --- | --- | --- | --- | --- |
-| core clock | 850 MHz (1.176 ns) | slice: setup +55.5 ps, hold +7.5 ps; top: setup +81.0 ps, hold +8.6 ps; flat: setup +53.5 ps, hold +5.4 ps | slice: setup +54.9 ps, hold +7.5 ps; top: setup +79.1 ps, hold +8.6 ps; flat: setup +52.5 ps, hold +5.4 ps | S8, T7, E1, E2 |
-| lookups per slice | at least 2.4 G/s | 3.401 G/s (`bench_glookups_per_s`) | 3.401 G/s | S8, E1 |
-| slice cells | about 26,000 (ceiling 52,000 x 1.5) | 26,689 synthesized | unchanged (B0 uses spares) | S8 |
-| top cells | about 14,000 (ceiling 28,000 x 1.5) | 13,330 synthesized | unchanged | T7 |
-| outline | at most 12,183 um2 (slice) and 116,413 um2 (top), the locked outline of RTL freeze | slice 106.92 x 113.94 um (12,182.46 um2), top 457.704 x 254.34 um (116,412.44 um2) | unchanged | S8, T7 |
-| clock insertion | every `clk` and `ring_clk` flop and macro pin at most 595 ps from its port with the late derate, `clk` 510 to 566 ps; skew within 100 ps with the derates | `clk` 521.8 to 545.6 ps over 56,120 pins, 583.5 ps late-derated, skew 23.8 ps physical and 82.9 ps derated; `ring_clk` 528.8 to 541.6 ps, 578.2 ps late-derated, 74.3 ps derated (`make clock-window`) | `clk` 583.6 ps and `ring_clk` 578.2 ps late-derated, skew 82.9 and 74.3 ps derated | T7, E2 |
-| SLVT share | at most 35% of cells | slice 1.2%, top 10.8%, block 2.0% (`make check-top`) | unchanged | T7 |
-| spares | about 2% of cell area, every flop within 25 um | slice 2.3%, farthest flop 13.7 um; top 2.05% of the routed top's cells, 17.2 um, 7 groups by the merge's drop logic and 6 by `DROP_COUNT` | slice 60 and top 19 spare cells used | S2, T7, E1, E2 |
-| static IR drop | 2% per rail, 0.5% in the slice and 1.5% in the top | slice 0.185% `VDD`, 0.231% `VSS`; top 1.169% `VDD`, 1.260% `VSS`; summed 1.354% and 1.491% (`make ir-sum`) | slice 0.185% and 0.231%; top 1.173% `VDD`, 1.264% `VSS`; summed 1.358% and 1.495% | S8, T7, E1, E2 |
-| power | (no limit) | whole block 193.5 mW at the typical corner on the workload, each slice 23.3 mW (16 mW of it the macros) | slice 23.36 mW; whole block 194.2 mW | S8, T7, E1, E2 |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | the same | S8, T7, E1, E2 |
-| pointer to pick, each lane | at least 200 ps of setup slack for the B0 change | 449.7 to 492.4 ps (`make paths-slice`) | 400.7 to 438.7 ps; the new pointer loop 212.1 to 276.1 ps (`make paths-slice-b0`) | S7, E1 |
-| metal-only change | only V1 and above change; no cell added, removed, resized or moved | - | layer XOR below V1: 0 differences on 39 layers at both levels; `frozen` and the four cell goals met at both levels | E1, E2 |
+| target | specification | A0 | B0 | C0 (1 GHz) | run |
+| --- | --- | --- | --- | --- | --- |
+| core clock | 850 MHz (1.176 ns) | slice: setup +55.5 ps, hold +7.5 ps; top: setup +81.0 ps, hold +8.6 ps; flat: setup +53.5 ps, hold +5.4 ps | slice: setup +54.9 ps, hold +7.5 ps; top: setup +79.1 ps, hold +8.6 ps; flat: setup +52.5 ps, hold +5.4 ps | 1 GHz (1.000 ns): slice: setup +33.0 ps, hold +6.9 ps; top: setup +16.3 ps, hold +7.3 ps; flat: setup +3.6 ps, hold +8.5 ps (`make STEPPING=c0 flat-timing`) | S8, T7, E1, E2, CS3, CT1, CT2 |
+| lookups per slice | at least 2.4 G/s | 3.401 G/s (`bench_glookups_per_s`) | 3.401 G/s | 4.0 G/s against the C0 goal of 2.83 G/s | S8, E1, CS3, CT2 |
+| slice cells | about 26,000 (ceiling 52,000 x 1.5) | 26,689 synthesized | unchanged (B0 uses spares) | 22,377 synthesized, 4,225 um2 against A0's 4,316 um2 | S8, CS3 |
+| top cells | about 14,000 (ceiling 28,000 x 1.5) | 13,330 synthesized | unchanged | 13,376 synthesized | T7, CT2 |
+| outline | at most 12,183 um2 (slice) and 116,413 um2 (top), the locked outline of RTL freeze | slice 106.92 x 113.94 um (12,182.46 um2), top 457.704 x 254.34 um (116,412.44 um2) | unchanged | A0's at both levels; the top's ports, pins, pin order and outline held to A0's routed top (`frozen`) | S8, T7, CS3, CT2 |
+| clock insertion | every `clk` and `ring_clk` flop and macro pin at most 595 ps from its port with the late derate, `clk` 510 to 566 ps; skew within 100 ps with the derates | `clk` 521.8 to 545.6 ps over 56,120 pins, 583.5 ps late-derated, skew 23.8 ps physical and 82.9 ps derated; `ring_clk` 528.8 to 541.6 ps, 578.2 ps late-derated, 74.3 ps derated (`make clock-window`) | `clk` 583.6 ps and `ring_clk` 578.2 ps late-derated, skew 82.9 and 74.3 ps derated | `clk` 522.6 to 557.4 ps over 56,130 pins, 594.9 ps late-derated, skew 34.8 ps physical and 99.1 ps derated; `ring_clk` 536.1 to 543.6 ps, 579.4 ps late-derated, 68.5 ps derated | T7, E2, CT1 |
+| SLVT share | at most 35% of cells | slice 1.2%, top 10.8%, block 2.0% (`make check-top`) | unchanged | slice 2.1%, top 11.0%, block 3.0% | T7, CT1 |
+| spares | about 2% of cell area, every flop within 25 um | slice 2.3%, farthest flop 13.7 um; top 2.05% of the routed top's cells, 17.2 um, 7 groups by the merge's drop logic and 6 by `DROP_COUNT` | slice 60 and top 19 spare cells used | slice 2.33%, farthest flop 13.7 um; top 1.92% of the routed top's cells, 17.0 um, 7 groups by the drop logic and 6 by `DROP_COUNT` | S2, T7, E1, E2, CS3, CT1 |
+| static IR drop | 2% per rail, 0.5% in the slice and 1.5% in the top | slice 0.185% `VDD`, 0.231% `VSS`; top 1.169% `VDD`, 1.260% `VSS`; summed 1.354% and 1.491% (`make ir-sum`) | slice 0.185% and 0.231%; top 1.173% `VDD`, 1.264% `VSS`; summed 1.358% and 1.495% | slice 0.235% `VDD`, 0.281% `VSS`; top 1.236% `VDD`, 1.334% `VSS`; summed 1.471% and 1.615% (`make STEPPING=c0 ir-sum`) | S8, T7, E1, E2, CS3, CT2 |
+| power | (no limit) | whole block 193.5 mW at the typical corner on the workload, each slice 23.3 mW (16 mW of it the macros) | slice 23.36 mW; whole block 194.2 mW | whole block 205.6 mW, each slice 24.6 mW (16.0 mW of it the macros) | S8, T7, E1, E2, CS3, CT2 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | the same | slice 29 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | S8, T7, E1, E2, CS2, CT2 |
+| pointer to pick, each lane | at least 200 ps of setup slack for the B0 change | 449.7 to 492.4 ps (`make paths-slice`) | 400.7 to 438.7 ps; the new pointer loop 212.1 to 276.1 ps (`make paths-slice-b0`) | 246.4 to 308.5 ps at 1.000 ns (`make STEPPING=c0 paths-slice`) | S7, E1, CS3 |
+| metal-only change | only V1 and above change; no cell added, removed, resized or moved | - | layer XOR below V1: 0 differences on 39 layers at both levels; `frozen` and the four cell goals met at both levels | - (C0 is a full-layer stepping) | E1, E2 |
 
 Weaknesses that the runs show and that stay as they are:
 
@@ -103,6 +117,31 @@ Weaknesses that the runs show and that stay as they are:
 - The B0 bench keeps twelve runs, the most that sign-off takes, so the two
   extra workload seeds of A0 make way for `pointer_rule` and `drop_flag`.
 
+C0's weaknesses:
+
+- Its margins at 1 GHz are thin: flat setup +3.6 ps at a decision port and
+  flat hold +8.5 ps (CT1), top hold +7.3 ps and slice hold +6.9 ps at the
+  fast corner (CT2, CS3); the latest `clk` flop lies at 594.9 ps late-derated
+  against the 595 ps cap, and derated skew is 99.1 ps against 100 ps (CT1).
+- The first global route of the C0 top overflows by 276 tracks on 243 edges
+  before the router's extra iterations, where the plan asked for none (CT1):
+  mostly M6 at the spine's north edge row, where the ring's hops between the
+  north slices run with A0's frozen pin and ring order, and over the
+  counters west of the centre. The extra iterations clear it, and detailed
+  routing is clean.
+- The top's timing by the slices' views gives paths launched by the top's
+  registers about 45 ps of common-path credit against the reference register
+  of the port budgets, which flat timing does not give. The C0 top is
+  repaired with a 50 ps setup margin to cover it (CT1), which with the
+  raised hold margin costs 2,656 cells, mostly hold buffers, and leaves the
+  top's spares at 1.92% of its routed cells.
+- The counters and the merge are not held at the spine centre as the plan
+  first proposed; only the broadcast's column repeaters and the counters'
+  report registers are banded (CT1).
+- C0's surviving mutants (8 in the slice; 7, 22 and 104 at the top) are not
+  proved equal to the RTL as A0's were (B3); the locked testbench is not
+  changed for them.
+
 ## Building
 
 `make` rebuilds every result from the committed files and the installed
@@ -111,7 +150,8 @@ tools; `build/` is scratch and never committed.
 | command | result |
 | --- | --- |
 | `make ci` | the test command of continuous integration (below) |
-| `make signoff` | both levels of A0 built to GDS and signed off one whole run at a time, B0 made from them and signed off the same way, then every check of the project's own on both steppings (`SIGNOFF_FLAGS=--record` records the runs) |
+| `make signoff` | both levels of A0 built to GDS and signed off one whole run at a time, B0 made from them and signed off the same way, C0 built to GDS and signed off the same way, then every check of the project's own on all three steppings (`SIGNOFF_FLAGS=--record` records the runs) |
+| `make ... STEPPING=c0` | the same targets for C0, from `c0/rtl/` and C0's constraints and settings, into folders ending in `_c0` |
 | `make place-slice`, `make place-top` | synthesis, floorplan, grid, scan and placement of each level |
 | `make route-slice`, `make final-slice` | the slice's clock tree, routing, GDS |
 | `make final-top` | the top level's clock tree, routing and GDS with the slices merged |
@@ -120,8 +160,8 @@ tools; `build/` is scratch and never committed.
 | `make b0-sources` | the B0 RTL and testbench, patched from `eco/b0/` into `build/b0/` |
 | `make b0-slice`, `make b0-top` | the B0 databases, GDS, netlists, parasitics and views, made by the ECO scripts from the routed A0 databases |
 | `make own-checks-b0` | the project's checks on B0, with the layer XOR (`xor-slice-b0`, `xor-top-b0`), the equivalence proofs (`equivalence-slice-b0`, `equivalence-top-b0`) and the paths of the changed logic (`paths-slice-b0`, `paths-top-b0`) |
-| `make handoff`, `make check-handoff` | the hand-off views of both steppings and levels in `build/handoff/`, with their checksums, and their check |
-| `make pictures` | the small layout pictures in `runs/images/` |
+| `make handoff`, `make check-handoff` | the hand-off views of all three steppings and both levels in `build/handoff/`, with their checksums, and their check |
+| `make pictures` | the small layout pictures in `runs/images/` (C0's with `STEPPING=c0`) |
 
 The project's own checks: `check-floorplan` (the slice's outline, macros,
 pins, scan chains and spares), `check-top` (the top's slices, channels, spine,
@@ -136,11 +176,12 @@ insertion and skew of `clk` and `ring_clk` from the top's ports), `ir-sum`
 has its `-b0` target; `make own-checks-b0` runs them all.
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, `signoff run --only lock,design,bench` on both B0 configurations,
-the slice's flow through placement with the equivalence proof of its placed
-netlist, the floorplan and scan check, the scan shift simulation of
-the slice, the four-state check, and `signoff run --early` on the slice's
-placed DEF and on the top's synthesized netlist. The checks that need routed
+levels, `signoff run --only lock,design,bench` on both B0 and both C0
+configurations, the slice's flow through placement with the equivalence proof
+of its placed netlist, the floorplan and scan check, the scan shift
+simulation of the slice, the four-state check, and `signoff run --early` on
+the slice's placed DEF and on the top's synthesized netlist, for A0 and then
+for C0. The checks that need routed
 databases run in `make signoff`, not in CI.
 
 ## Tools
@@ -155,11 +196,12 @@ OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Verilator and Yosys.
 | folder | content |
 | --- | --- |
 | `rtl/` | the RTL, one module a file; `rtl/sim/` holds our own models of the SRAM macro and of the clock-gate cell for simulation |
+| `c0/rtl/` | C0's changed modules, whole, which C0's file lists (`designs/*_c0.json`) take in place of A0's |
 | `tb/` | the reference model and the top-level testbench |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and layout scripts of both levels |
 | `tools/` | everything that names a tool |
-| `signoff/` | sign-off configurations of both steppings and the locked limits |
+| `signoff/` | sign-off configurations of the three steppings and the locked limits |
 | `eco/b0/` | the B0 patches of the RTL and testbench, the ECO scripts and their make rules |
 | `doc/` | plan, interface specification, design review, integration notes |
 | `runs/` | the run table and a record of each run that decided something |
