@@ -49,23 +49,33 @@ every sign-off figure below are release 1.0's.
 Release 1.1 adds the C0 stepping, the block at a 1 GHz speed grade: B0's
 function as ordinary RTL (`c0/rtl/`, frozen at 88b1c87, see the plan's C0
 RTL freeze section), re-implemented in all layers at 1.000 ns in A0's
-outline, pins and place in the chip. Its layouts come from commit db4cb7f;
-A0's and B0's layouts, GDS sums and sign-off are release 1.0's and rebuild
-byte for byte from the same checkout.
+outline, pins and place in the chip. Its layouts come from commit db4cb7f
+(CT1, build 4); A0's and B0's layouts, GDS sums and sign-off are release
+1.0's and rebuild byte for byte from the same checkout.
 
 | level, stepping | sign-off | run |
 | --- | --- | --- |
-| `lb_slice_c0` C0 | SIGNOFF PASS at 1 GHz | CS3 |
-| `freeland_lb_c0` C0 | every item passed but `levels`, which found no run of the slice in the folder; with the slice's run in, `power`, `ir` and `levels` passed again; ports, pins, pin order and outline held to A0's routed top | CT2 |
+| `lb_slice_c0` C0 | SIGNOFF PASS at 1 GHz | CS3, R2 |
+| `freeland_lb_c0` C0 | SIGNOFF PASS at 1 GHz, with the top's ports, pins, pin order and outline held to A0's routed top | R2 (CT2 in the project's checkout passed every item but `levels`, run before the slice's own run was in the folder) |
 
-The whole sign-off of both C0 levels on a clean clone of the release commit,
-with the record compared, is run R2.
+![The routed C0 top](runs/images/freeland_lb_c0_route.png)
+
+The routed C0 top (CT1, build 4), in A0's outline and slice places.
+
+Release 1.1 is commit 45ea86e. On a clean clone of it (R2), both C0 levels
+were built to GDS and signed off, slice first, with every figure within 2% of
+the record; the project's own checks of all three steppings passed; the
+hand-off of all six folders passed its check; and the four A0 and B0 GDS
+files have release 1.0's sums. `make signoff` was not run there as one
+command: the whole sign-off runs of A0 and B0 (about 100 minutes) and the
+drop sums that read them were left out for time, and stand on R1, whose GDS
+are the same files. Later commits change only records and documents.
 
 | item | state |
 | --- | --- |
 | specification, plan, design review, integration notes | written (`doc/`), all three steppings; C0's plan section, RTL changes and review R17 to R21 |
 | RTL | A0 frozen; B0 as a patch in `eco/b0/`, applied by `make b0-sources` to a copy under `build/`; C0's changed modules as whole files in `c0/rtl/` |
-| testbench and reference model | locked as released; twelve runs pass at both levels of every stepping; coverage 99.59% of lines and 99.46% of branches at the A0 top, 99.627% and 99.49% at the C0 top; mutants all caught in the A0 slice, three survivors at the A0 top (proved equal to the RTL at the lane's ports, B3); on C0 one survivor in the slice and two at the top (CS2) |
+| testbench and reference model | locked as released; twelve runs pass at both levels of every stepping; coverage 99.59% of lines and 99.46% of branches at the A0 top, 99.627% and 99.49% at the C0 top; mutants all caught in the A0 slice, three survivors at the A0 top (proved equal to the RTL at the lane's ports, B3); on C0 one survivor in the slice and three at the top, not proved (CS2, CT2) |
 | A0 slice and top | routed, GDS, whole sign-off PASS (S8, T7) |
 | B0 slice and top | metal-only ECO on spare cells, layer XOR clean below V1, equivalent to the B0 RTL, whole sign-off (E1, E2) |
 | C0 slice and top | routed at 1 GHz, GDS, whole sign-off PASS (CS3, CT2); flat timing of the routed block positive at both corners (CT1) |
