@@ -533,8 +533,9 @@ at 1 GHz and A0's shift SDC).
 Open items and weaknesses
 -------------------------
 
-Both levels of both steppings are signed off with SIGNOFF PASS: the A0 slice
-in S8, the A0 top in T7, the B0 slice in E1 and the B0 top in E2. The
+Both levels of all three steppings are signed off with SIGNOFF PASS: the A0
+slice in S8, the A0 top in T7, the B0 slice in E1, the B0 top in E2, and
+both C0 levels at 1 GHz on a clean clone of release 1.1 (R2). The
 placement check's legality item, open at the top in T4 to T6, passes since
 the top keeps rows of the slice's width under each slice (T7).
 
@@ -568,3 +569,13 @@ The runs show these weaknesses, which stay as they are:
   extra workload seeds of A0 make way for ``pointer_rule`` and ``drop_flag``.
 - The top's abstract closes M1 to M9 over the whole outline, so the chip
   routes nothing over the block and reaches the supply pins from above.
+- C0 at 1 GHz keeps little margin: +3.6 ps of setup at a decision port and
+  +8.5 ps of hold in flat timing (CT1), +7.3 ps of hold at the top and
+  +6.9 ps in the slice at the fast corner, the latest ``clk`` flop at
+  594.9 ps late-derated against 595 ps and 99.1 ps of derated skew against
+  100 ps (CT1, CT2, CS3). The integration's own flat timing should keep the
+  decision ports' hold and setup in view.
+- C0's first global route of the top overflows before the router's extra
+  iterations (276 tracks on 243 edges), on M6 at the spine's north edge and
+  over the counters; the routed top is clean (CT1).
+
