@@ -1538,7 +1538,9 @@ Estimates and measured figures
        (setup +33.0 ps, CS3)
    * - C0 pointer loop
      - +36 to +100 ps of setup slack
-     - the C0 slice's synthesis and sign-off timing
+     - pointer to pick +246.4 to +308.5 ps on the routed slice (CS3,
+       ``make STEPPING=c0 paths-slice``); the loop back to the pointer is
+       not reported apart
    * - C0 slice cell area
      - at most 4,389 um2, 55% at the floorplan
      - 4,225 um2 and 22,377 cells synthesized, 53.1% at the floorplan (CS2,
@@ -1554,10 +1556,11 @@ Estimates and measured figures
        edges before the router's extra iterations, which cleared it (CT1)
    * - C0 power
      - about 205 mW for the block
-     - C0's sign-off at both levels
+     - 205.6 mW for the block, 24.6 mW a slice (CS3, CT2, R2)
    * - C0 drop summed per rail
      - 1.43% ``VDD``, 1.58% ``VSS``
-     - C0's sign-off and the drop summation
+     - 1.471% ``VDD``, 1.615% ``VSS``: slice 0.235% and 0.281%, top
+       1.236% and 1.334% (R2)
    * - C0 lookups per second per slice
      - about 4.0 G
-     - the testbench's workload on C0
+     - 4.0 G against the goal of 2.83 G (CS3, CT2)
