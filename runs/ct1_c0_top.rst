@@ -121,7 +121,7 @@ work tree.
    * - 1: 88b1c87
      - +10.8 ps
      - +9.3 ps
-     - +3.5 ps (previous session's checks)
+     - +3.5 ps (checks of an earlier build of the same commit)
      - +2.4 ps
      - 24,375, 6.6%
    * - 2: region fix

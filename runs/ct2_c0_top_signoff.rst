@@ -13,7 +13,7 @@ Verdict: SIGNOFF FAIL, on one item:
     FAIL  levels       0 of 1 items passed, 0 s
             fail lb_slice: no run of its own has judged this GDS; see 'signoff help levels'
 
-The build folder had been emptied at the start of the session and the C0
+The build folder had been emptied before these runs and the C0
 slice rebuilt to the same layout as CS3's, but the slice's own sign-off had
 not been run again in that folder before the top's, so the top found no run
 of the slice on its GDS. Every other item passed:

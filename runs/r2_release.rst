@@ -16,7 +16,7 @@ check-handoff-fault`` ran beside the slice's run.
 
 What was not run here: ``make signoff`` as one command, and the whole
 sign-off runs of A0 and B0, which take about 100 minutes and did not fit the
-session beside C0's. A0's and B0's four GDS files built in the clone have
+time left beside C0's. A0's and B0's four GDS files built in the clone have
 release 1.0's sums (below), so they are the layouts that R1 signed off. For
 the same reason ``ir-sum`` and ``ir-sum-b0``, which read those runs'
 reports, were not run in the clone.
@@ -84,9 +84,9 @@ Each DRC run drew its own sample of windows, as sign-off does; the windows
 that neither this run nor CT2 drew were not checked.
 
 The ``lock`` item read N/A in the clone, because the clone stood outside the
-folder that holds the lock (``there is no ../shared/lock, so nothing was
-compared``). A clone of 45ea86e made beside the lock
-ran ``signoff run --only lock`` on all six configurations, and each passed.
+folder that holds the lock, so the item found no lock to compare with. A
+clone of 45ea86e made beside the lock ran ``signoff run --only lock`` on all
+six configurations, and each passed.
 
 Own checks
 ----------
