@@ -7,8 +7,9 @@ leaf in its own copies of a 256-leaf by 16-uplink congestion table, and
 returns the least congested uplink with its congestion stamp. The top level
 (`freeland_lb`) merges the feedback of the eight receive paths, keeps the
 utilization of the 16 local uplinks and broadcasts both to every slice. The
-block is built in ASAP7 at 850 MHz as eight hardened slices (64 SRAM macros in
-all) under one top level, with a register ring on its own 125 MHz clock.
+block is built in ASAP7 at 850 MHz (steppings A0 and B0) and at 1 GHz
+(stepping C0) as eight hardened slices (64 SRAM macros in all) under one top
+level, with a register ring on its own 125 MHz clock.
 
 ![The routed top level](runs/images/freeland_lb_route.png)
 
@@ -78,8 +79,8 @@ are the same files. Later commits change only records and documents.
 | testbench and reference model | locked as released; twelve runs pass at both levels of every stepping; coverage 99.59% of lines and 99.46% of branches at the A0 top, 99.627% and 99.49% at the C0 top; mutants all caught in the A0 slice, three survivors at the A0 top (proved equal to the RTL at the lane's ports, B3); on C0 one survivor in the slice and three at the top, not proved (CS2, CT2) |
 | A0 slice and top | routed, GDS, whole sign-off PASS (S8, T7) |
 | B0 slice and top | metal-only ECO on spare cells, layer XOR clean below V1, equivalent to the B0 RTL, whole sign-off (E1, E2) |
-| C0 slice and top | routed at 1 GHz, GDS, whole sign-off PASS (CS3, CT2); flat timing of the routed block positive at both corners (CT1) |
-| hand-off views | `make handoff`: database, routed DEF, GDS, LEF, Liberty, SPEF and SDC at three corners, and netlist, for each stepping and level, with checksums and a check that times each folder alone (H1; C0 in CT2) |
+| C0 slice and top | routed at 1 GHz, GDS, whole sign-off PASS (CS3 and R2 for the slice, R2 for the top; CT2 passed every item but `levels`); flat timing of the routed block positive at both corners (CT1, R2) |
+| hand-off views | `make handoff`: database, routed DEF, GDS, LEF, Liberty, SPEF and SDC at three corners, and netlist, for each stepping and level, with checksums and a check that times each folder alone (H1; all three steppings in R2) |
 | the project's own checks | all pass on all three steppings, and each fails on its fault input (`make own-checks own-checks-b0`, `make STEPPING=c0 own-checks`) |
 
 ## Targets and results
