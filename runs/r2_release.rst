@@ -14,12 +14,14 @@ each compared its figures with the record; ``make STEPPING=c0 ir-sum
 ir-sum-fault`` followed, and ``make handoff check-handoff
 check-handoff-fault`` ran beside the slice's run.
 
+After C0's runs, A0's two whole sign-off runs ran in the same clone, slice
+first, with the record compared, and ``make ir-sum ir-sum-fault`` after them.
+
 What was not run here: ``make signoff`` as one command, and the whole
-sign-off runs of A0 and B0, which take about 100 minutes and did not fit the
-time left beside C0's. A0's and B0's four GDS files built in the clone have
-release 1.0's sums (below), so they are the layouts that R1 signed off. For
-the same reason ``ir-sum`` and ``ir-sum-b0``, which read those runs'
-reports, were not run in the clone.
+sign-off runs of B0 (about 50 minutes), which did not fit the time left.
+B0's two GDS files built in the clone have release 1.0's sums (below), so
+they are the layouts that R1 signed off; for the same reason ``ir-sum-b0``,
+which reads those runs' reports, was not run in the clone.
 
 GDS sums
 --------
@@ -79,6 +81,16 @@ every one within the record's 2% (``record`` 16 of 16 at each level)::
      - 1.334%
      - 205.63 mW for the block
      - 46 minutes
+
+A0 on the same clone, after C0::
+
+    SIGNOFF PASS lb_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS freeland_lb: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Both compared their figures with the record (``record`` 16 of 16 each):
+slice setup +55.5 ps and hold +7.5 ps, 23.28 mW; top setup +81.0 ps and hold
++8.6 ps, 193.49 mW for the block. ``make ir-sum`` gave 1.354% on ``VDD`` and
+1.491% on ``VSS``, and its fault case failed as it must.
 
 Each DRC run drew its own sample of windows, as sign-off does; the windows
 that neither this run nor CT2 drew were not checked.

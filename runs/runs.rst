@@ -242,10 +242,10 @@ the first column. A dash means the stage was not reached.
      - 0 judged
      - 4,736.5 um2 of cells, 24.6 mW, drop 0.235% VDD, 0.281% VSS
    * - R2 (``r2_release.rst``)
-     - clean clone of release 1.1: both C0 levels signed off with the record compared, own checks of all three steppings, hand-off
+     - clean clone of release 1.1: both C0 levels and both A0 levels signed off with the record compared, own checks of all three steppings, hand-off
      - +16.3 (slice +33.0)
      - 0
      - +7.3 (slice +6.9)
      - 0
      - 0 judged
-     - SIGNOFF PASS at both C0 levels; A0 and B0 GDS sums of R1
+     - SIGNOFF PASS at both C0 and both A0 levels; A0 and B0 GDS sums of R1

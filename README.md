@@ -30,8 +30,8 @@ R1 is `make signoff` on a clean clone of the release commit.
 
 | level, stepping | sign-off | run |
 | --- | --- | --- |
-| `lb_slice` A0 | SIGNOFF PASS | S8, R1 |
-| `freeland_lb` A0 | SIGNOFF PASS | T7, R1 |
+| `lb_slice` A0 | SIGNOFF PASS | S8, R1, R2 |
+| `freeland_lb` A0 | SIGNOFF PASS | T7, R1, R2 |
 | `lb_slice_b0` B0 | SIGNOFF PASS, no cell added, removed, resized or moved | E1, R1 |
 | `freeland_lb_b0` B0 | SIGNOFF PASS, no cell added, removed, resized or moved | E2, R1 |
 
@@ -67,10 +67,16 @@ Release 1.1 is commit 45ea86e. On a clean clone of it (R2), both C0 levels
 were built to GDS and signed off, slice first, with every figure within 2% of
 the record; the project's own checks of all three steppings passed; the
 hand-off of all six folders passed its check; and the four A0 and B0 GDS
-files have release 1.0's sums. `make signoff` was not run there as one
-command: the whole sign-off runs of A0 and B0 (about 100 minutes) and the
-drop sums that read them were left out for time, and stand on R1, whose GDS
-are the same files. Later commits change only records and documents.
+files have release 1.0's sums. A0's two whole sign-off runs passed there
+too, with the record compared. `make signoff` was not run there as one
+command: B0's whole sign-off runs (about 50 minutes) and the drop sum that
+reads them were left out for time, and stand on R1, whose GDS are the same
+files. Later commits change only records and documents.
+
+Open: `make signoff` as one command on a clean clone of release 1.1, with
+B0's sign-off in it; and a first global route of the C0 top free of
+overflow before the router's extra iterations, which the plan asked for and
+no build reached (CT1).
 
 | item | state |
 | --- | --- |
