@@ -112,6 +112,7 @@ ifeq ($(STEPPING),a0)
 -include eco/b0/slice.mk
 -include eco/b0/top.mk
 -include tests/mutants/proof.mk
+-include tests/status/status.mk
 -include flow/handoff.mk
 -include flow/b0_checks.mk
 endif
@@ -120,8 +121,8 @@ endif
 # Every landing runs the testbench, its coverage and mutants and the design rules at both
 # levels of A0, and the design rules and testbench of B0 and C0, side by side with the slice's
 # flow through placement, its equivalence proof and the project's own checks, and then the
-# early sign-off of both levels, for A0 and then for C0. Sign-off runs write to their own
-# folders.
+# early sign-off of both levels, for A0 and then for C0, and last the directed check of the
+# slice status register on all three steppings. Sign-off runs write to their own folders.
 SIGNOFF := signoff
 CI := $(BUILD)/ci$(STEP)
 CI_CORES ?= 5
@@ -155,8 +156,9 @@ ci-function: kit-views b0-sources
 	  $(call signoff_function_b0,lb_slice_c0) & slice_c0=$$!; \
 	  $(call signoff_function_b0,freeland_lb_c0); top_c0=$$?; \
 	  wait $$slice_c0; slice_c0=$$?; cat $(CI)/lb_slice_c0.log $(CI)/freeland_lb_c0.log; \
+	  $(MAKE) --no-print-directory status-test status-test-fault; status=$$?; \
 	  test $$slice -eq 0 && test $$top -eq 0 && test $$slice_b0 -eq 0 && test $$top_b0 -eq 0 \
-	    && test $$slice_c0 -eq 0 && test $$top_c0 -eq 0
+	    && test $$slice_c0 -eq 0 && test $$top_c0 -eq 0 && test $$status -eq 0
 
 ci-flow: place-slice
 	$(MAKE) --no-print-directory equivalence-slice
