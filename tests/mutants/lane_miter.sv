@@ -15,6 +15,9 @@ module lane_miter
 );
 
   // LANES
+  // The inputs are connected by name, so that one miter takes both A0's
+  // init_done and C0's registered init_done_next.
+  logic        init_done_next;
   logic        desc_ready [2];
   logic        dec_valid [2];
   logic [6:0]  dec_data [2];
@@ -22,35 +25,23 @@ module lane_miter
   logic [3:0]  pick_uplink [2];
   logic [13:0] pick_length [2];
 
+  assign init_done_next = init_done;
+
   lb_lane reference (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .init_done    (init_done),
-    .desc_valid   (desc_valid),
+    .*,
     .desc_ready   (desc_ready[0]),
-    .desc_data    (desc_data),
     .dec_valid    (dec_valid[0]),
-    .dec_ready    (dec_ready),
     .dec_data     (dec_data[0]),
-    .write        (write),
-    .local_metric (local_metric),
     .pick_valid   (pick_valid[0]),
     .pick_uplink  (pick_uplink[0]),
     .pick_length  (pick_length[0])
   );
 
   lb_lane_mutant mutant (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .init_done    (init_done),
-    .desc_valid   (desc_valid),
+    .*,
     .desc_ready   (desc_ready[1]),
-    .desc_data    (desc_data),
     .dec_valid    (dec_valid[1]),
-    .dec_ready    (dec_ready),
     .dec_data     (dec_data[1]),
-    .write        (write),
-    .local_metric (local_metric),
     .pick_valid   (pick_valid[1]),
     .pick_uplink  (pick_uplink[1]),
     .pick_length  (pick_length[1])

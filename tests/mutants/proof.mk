@@ -20,29 +20,35 @@ mutant-proofs: $(foreach number,$(MUTANT_PROOFS),$(MUTANTS)/$(number)/proof.pass
 # Mutated copy
 # The patch must land on its own lines, without fuzz. The mutated lane is renamed, so that both
 # lanes can stand side by side in one design.
-$(MUTANTS)/%/mutant/lb_lane_mutant.sv: tests/mutants/%.patch $(MUTANT_RTL)
-	rm -rf $(MUTANTS)/$*/reference $(MUTANTS)/$*/mutant
-	mkdir -p $(MUTANTS)/$*
-	cp -r $(MUTANT_SOURCE) $(MUTANTS)/$*/reference
-	cp -r $(MUTANT_SOURCE) $(MUTANTS)/$*/mutant
-	grep -q '^@@ ' tests/mutants/$*.patch
-	patch -s -p2 -d $(MUTANTS)/$*/mutant --batch --forward --fuzz=0 --no-backup-if-mismatch \
-	  -i $(abspath tests/mutants/$*.patch) < /dev/null
-	sed 's/^module lb_lane$$/module lb_lane_mutant/' $(MUTANTS)/$*/mutant/lb_lane.sv > $@.next
-	grep -q '^module lb_lane_mutant$$' $@.next
-	mv $@.next $@
+# $(call mutant_copy,SOURCE,PATCH,STRIP,FOLDER) copies SOURCE twice into FOLDER and patches the
+# second copy, whose file names in PATCH lose STRIP leading parts.
+define mutant_copy
+rm -rf $(4)/reference $(4)/mutant
+mkdir -p $(4)
+cp -r $(1) $(4)/reference
+cp -r $(1) $(4)/mutant
+grep -q '^@@ ' $(2)
+patch -s -p$(3) -d $(4)/mutant --batch --forward --fuzz=0 --no-backup-if-mismatch \
+  -i $(abspath $(2)) < /dev/null
+sed 's/^module lb_lane$$/module lb_lane_mutant/' $(4)/mutant/lb_lane.sv > $(4)/mutant/lb_lane_mutant.sv.next
+grep -q '^module lb_lane_mutant$$' $(4)/mutant/lb_lane_mutant.sv.next
+mv $(4)/mutant/lb_lane_mutant.sv.next $(4)/mutant/lb_lane_mutant.sv
+endef
 
-# $(call mutant_formal,NUMBER,TASKS) runs the formal tasks on a mutated copy and keeps their log.
-mutant_formal = rm -rf $(MUTANTS)/$(1)/lane_* && cp $(MUTANT_FORMAL) $(MUTANTS)/$(1)/ && \
-  (cd $(MUTANTS)/$(1) && sby -j $(THREADS) -f lane.sby $(2) > formal.log 2>&1); \
-  status=$$?; grep -E 'DONE|summary:  ' $(MUTANTS)/$(1)/formal.log; test $$status -eq 0
+$(MUTANTS)/%/mutant/lb_lane_mutant.sv: tests/mutants/%.patch $(MUTANT_RTL)
+	$(call mutant_copy,$(MUTANT_SOURCE),tests/mutants/$*.patch,2,$(MUTANTS)/$*)
+
+# $(call mutant_formal,FOLDER,TASKS) runs the formal tasks on a mutated copy and keeps their log.
+mutant_formal = rm -rf $(1)/lane_* && cp $(MUTANT_FORMAL) $(1)/ && \
+  (cd $(1) && sby -j $(THREADS) -f lane.sby $(2) > formal.log 2>&1); \
+  status=$$?; grep -E 'DONE|summary:  ' $(1)/formal.log; test $$status -eq 0
 
 # Proof
 # The table stage proves both lanes' tables equal but for one loose age bit, the lane stage
 # proves the ports and the pipeline with the tables taken as proved, and the reach stage shows
 # that a decision can leave both lanes.
 $(MUTANTS)/%/proof.pass: $(MUTANTS)/%/mutant/lb_lane_mutant.sv $(MUTANT_FORMAL)
-	$(call mutant_formal,$*,table lane reach)
+	$(call mutant_formal,$(MUTANTS)/$*,table lane reach)
 	test $$(grep -c 'DONE (PASS, rc=0)' $(MUTANTS)/$*/formal.log) -eq 3
 	grep 'DONE' $(MUTANTS)/$*/formal.log > $@
 
@@ -51,12 +57,12 @@ $(MUTANTS)/%/proof.pass: $(MUTANTS)/%/mutant/lb_lane_mutant.sv $(MUTANT_FORMAL)
 # the ports within twelve cycles. Mutant 7 with the sweep arm's bit inverted, as its message
 # reads, must break the write pins' relation in the table stage.
 mutant-proofs-fault: $(MUTANTS)/25/mutant/lb_lane_mutant.sv $(MUTANTS)/7_sweep/mutant/lb_lane_mutant.sv $(MUTANT_FORMAL)
-	$(call mutant_formal,25,lane catch); \
+	$(call mutant_formal,$(MUTANTS)/25,lane catch); \
 	  status=$$?; test $$status -ne 0 \
 	    && grep -q 'lane_catch\] DONE (FAIL' $(MUTANTS)/25/formal.log \
 	    && grep -q 'lane_catch\] summary: counterexample trace' $(MUTANTS)/25/formal.log \
 	    && ! grep -q 'lane_lane\] DONE (PASS' $(MUTANTS)/25/formal.log
-	$(call mutant_formal,7_sweep,table); \
+	$(call mutant_formal,$(MUTANTS)/7_sweep,table); \
 	  status=$$?; test $$status -ne 0 && grep -q 'lane_table\] DONE (FAIL' $(MUTANTS)/7_sweep/formal.log
 
 # Equivalence checker
@@ -66,3 +72,55 @@ $(MUTANTS)/%/equivalence.pass: $(MUTANTS)/%/mutant/lb_lane_mutant.sv
 	  lb_pkg.sv sim/fakeregfile_128x64.sv lb_table_ram.sv lb_lane.sv),$(MUTANTS)/$*/equivalence)
 
 mutant-equivalence: $(foreach number,$(MUTANT_PROOFS),$(MUTANTS)/$(number)/equivalence.pass)
+
+# C0
+# C0's lane has three survivors of its own (7, 22 and 104 in C0's mutant check), which are proved
+# with the same miter and tasks. Their patches are written against c0/rtl/lb_lane.sv and
+# applied to a copy of rtl with C0's files laid over it.
+MUTANTS_C0 ?= $(BUILD)/mutants_c0
+MUTANT_C0_PROOFS := 7 22 104
+MUTANT_C0_SOURCE := $(MUTANTS_C0)/rtl
+MUTANT_C0_FILES := $(filter c0/rtl/%,$(shell $(PYTHON_EXE) -c \
+  'import json; print(*json.load(open("designs/freeland_lb_c0.json"))["files"])'))
+$(if $(MUTANT_C0_FILES),,$(error no C0 files listed in designs/freeland_lb_c0.json))
+
+.PHONY: mutant-proofs-c0 mutant-proofs-c0-fault
+.PRECIOUS: $(MUTANTS_C0)/%/mutant/lb_lane_mutant.sv
+
+mutant-proofs-c0: $(foreach number,$(MUTANT_C0_PROOFS),$(MUTANTS_C0)/$(number)/proof.pass)
+
+$(MUTANTS_C0)/rtl.done: $(shell find rtl -type f) $(MUTANT_C0_FILES)
+	rm -rf $@ $(MUTANT_C0_SOURCE)
+	mkdir -p $(MUTANTS_C0)
+	cp -r rtl $(MUTANT_C0_SOURCE)
+	cp $(MUTANT_C0_FILES) $(MUTANT_C0_SOURCE)/
+	touch $@
+
+$(MUTANTS_C0)/%/mutant/lb_lane_mutant.sv: tests/mutants/c0/%.patch $(MUTANTS_C0)/rtl.done
+	$(call mutant_copy,$(MUTANT_C0_SOURCE),tests/mutants/c0/$*.patch,3,$(MUTANTS_C0)/$*)
+
+$(MUTANTS_C0)/%/proof.pass: $(MUTANTS_C0)/%/mutant/lb_lane_mutant.sv $(MUTANT_FORMAL)
+	$(call mutant_formal,$(MUTANTS_C0)/$*,table lane reach)
+	test $$(grep -c 'DONE (PASS, rc=0)' $(MUTANTS_C0)/$*/formal.log) -eq 3
+	grep 'DONE' $(MUTANTS_C0)/$*/formal.log > $@
+
+# C0 faults
+# Mutant 26 is A0's mutant 25 on C0's lane, and mutant 105 inverts bit 1 of the next in_flight,
+# in the credit count that C0 reworked. The testbench catches both, so neither lane stage may
+# pass, and a bounded run on the ports alone must find the lanes apart. No caught mutant of C0
+# touches the tables' write pins, so A0's sweep-arm fault, on C0's lane, must break the table
+# stage.
+# $(call mutant_caught,FOLDER) runs those two tasks on a mutated copy and passes only if both
+# fail as they should.
+mutant_caught = $(call mutant_formal,$(1),lane catch); \
+  status=$$?; test $$status -ne 0 \
+    && grep -q 'lane_catch\] DONE (FAIL' $(1)/formal.log \
+    && grep -q 'lane_catch\] summary: counterexample trace' $(1)/formal.log \
+    && ! grep -q 'lane_lane\] DONE (PASS' $(1)/formal.log
+
+mutant-proofs-c0-fault: $(MUTANTS_C0)/26/mutant/lb_lane_mutant.sv $(MUTANTS_C0)/105/mutant/lb_lane_mutant.sv \
+  $(MUTANTS_C0)/7_sweep/mutant/lb_lane_mutant.sv $(MUTANT_FORMAL)
+	$(call mutant_caught,$(MUTANTS_C0)/26)
+	$(call mutant_caught,$(MUTANTS_C0)/105)
+	$(call mutant_formal,$(MUTANTS_C0)/7_sweep,table); \
+	  status=$$?; test $$status -ne 0 && grep -q 'lane_table\] DONE (FAIL' $(MUTANTS_C0)/7_sweep/formal.log
