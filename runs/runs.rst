@@ -249,3 +249,19 @@ the first column. A dash means the stage was not reached.
      - 0
      - 0 judged
      - SIGNOFF PASS at both C0 and both A0 levels; A0 and B0 GDS sums of R1
+   * - CB1 (``cb1_c0_mutant_proofs.rst``)
+     - C0 top's three surviving mutants, proof at C0's lane ports
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 7, 22 and 104 proved by k-induction; fault target fails on two caught mutants and the sweep-arm fault
+   * - CB2 (``cb2_c0_status_mutant.rst``)
+     - C0 slice's surviving mutant 8, cause and directed status check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - survivor caused by the clock ratio at one read of the testbench; C0's status reads equal A0's and B0's; new check passes on all three steppings and fails on the mutant

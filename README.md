@@ -82,7 +82,7 @@ no build reached (CT1).
 | --- | --- |
 | specification, plan, design review, integration notes | written (`doc/`), all three steppings; C0's plan section, RTL changes and review R17 to R21 |
 | RTL | A0 frozen; B0 as a patch in `eco/b0/`, applied by `make b0-sources` to a copy under `build/`; C0's changed modules as whole files in `c0/rtl/` |
-| testbench and reference model | locked as released; twelve runs pass at both levels of every stepping; coverage 99.59% of lines and 99.46% of branches at the A0 top, 99.627% and 99.49% at the C0 top; mutants all caught in the A0 slice, three survivors at the A0 top (proved equal to the RTL at the lane's ports, B3); on C0 one survivor in the slice and three at the top, not proved (CS2, CT2) |
+| testbench and reference model | locked as released; twelve runs pass at both levels of every stepping; coverage 99.59% of lines and 99.46% of branches at the A0 top, 99.627% and 99.49% at the C0 top; mutants all caught in the A0 slice, three survivors at the A0 top (proved equal to the RTL at the lane's ports, B3); on C0 one survivor in the slice, caught by a directed check of the status register beside the locked testbench (CB2), and three at the top, proved equal to C0's lane at its ports (CB1) |
 | A0 slice and top | routed, GDS, whole sign-off PASS (S8, T7) |
 | B0 slice and top | metal-only ECO on spare cells, layer XOR clean below V1, equivalent to the B0 RTL, whole sign-off (E1, E2) |
 | C0 slice and top | routed at 1 GHz, GDS, whole sign-off PASS (CS3 and R2 for the slice, R2 for the top; CT2 passed every item but `levels`); flat timing of the routed block positive at both corners (CT1, R2) |
@@ -155,9 +155,17 @@ C0's weaknesses:
 - The counters and the merge are not held at the spine centre as the plan
   first proposed; only the broadcast's column repeaters and the counters'
   report registers are banded (CT1).
-- C0's surviving mutants (8 in the slice; 7, 22 and 104 at the top) are not
-  proved equal to the RTL as A0's were (B3); the locked testbench is not
-  changed for them.
+- C0's surviving mutants stay survivors in sign-off's own count, because
+  the locked testbench is not changed for them. The top's three (7, 22 and
+  104) are proved equal to C0's lane at its ports from reset, as A0's were
+  (CB1, `make mutant-proofs-c0`). The slice's (8, a status read of 0) is a
+  real change that the testbench misses at 1 GHz: its one status read during
+  initialization waits on the 125 MHz ring for more core cycles than at
+  850 MHz, and its window then reaches past the end of initialization. C0
+  answers every status read in the same cycle and with the same value as A0
+  and B0. A directed check of the status register (`make status-test`,
+  CB2), which CI runs, catches it, but drives a slice alone and not the
+  whole ring.
 
 ## Building
 
@@ -174,6 +182,8 @@ tools; `build/` is scratch and never committed.
 | `make final-top` | the top level's clock tree, routing and GDS with the slices merged |
 | `make own-checks` | the project's own checks below, each with a `-fault` target that must fail |
 | `make paths-slice` | each lane's pointer-to-pick path and the macro write ports, for the records |
+| `make mutant-proofs`, `make mutant-proofs-c0` | the proofs that the top's surviving mutants of A0 and of C0 are equal to the lane at its ports, each with a `-fault` target |
+| `make status-test` | a directed check of a slice's status register on the RTL of all three steppings at both clock periods, with its `-fault` target |
 | `make b0-sources` | the B0 RTL and testbench, patched from `eco/b0/` into `build/b0/` |
 | `make b0-slice`, `make b0-top` | the B0 databases, GDS, netlists, parasitics and views, made by the ECO scripts from the routed A0 databases |
 | `make own-checks-b0` | the project's checks on B0, with the layer XOR (`xor-slice-b0`, `xor-top-b0`), the equivalence proofs (`equivalence-slice-b0`, `equivalence-top-b0`) and the paths of the changed logic (`paths-slice-b0`, `paths-top-b0`) |
@@ -198,7 +208,7 @@ configurations, the slice's flow through placement with the equivalence proof
 of its placed netlist, the floorplan and scan check, the scan shift
 simulation of the slice, the four-state check, and `signoff run --early` on
 the slice's placed DEF and on the top's synthesized netlist, for A0 and then
-for C0. The checks that need routed
+for C0, and the status register check with its fault case. The checks that need routed
 databases run in `make signoff`, not in CI.
 
 ## Tools
