@@ -535,7 +535,9 @@ Open items and weaknesses
 
 Both levels of all three steppings are signed off with SIGNOFF PASS: the A0
 slice in S8, the A0 top in T7, the B0 slice in E1, the B0 top in E2, and
-both C0 levels at 1 GHz on a clean clone of release 1.1 (R2). The
+both C0 levels at 1 GHz on a clean clone of release 1.1 (R2). ``make
+signoff`` on a clean clone of release 1.1 signed off all six levels in one
+run, with the project's own checks of all three steppings (R3). The
 placement check's legality item, open at the top in T4 to T6, passes since
 the top keeps rows of the slice's width under each slice (T7).
 
@@ -578,4 +580,9 @@ The runs show these weaknesses, which stay as they are:
 - C0's first global route of the top overflows before the router's extra
   iterations (276 tracks on 243 edges), on M6 at the spine's north edge and
   over the counters; the routed top is clean (CT1).
-
+- C0's four surviving mutants still count as survivors in sign-off, because
+  the locked testbench is not changed for them. The top's three (7, 22 and
+  104) are proved equal to C0's lane at its ports (CB1). The slice's (8)
+  reads the status register as 0, a change that the testbench misses at
+  1 GHz only because its one read during initialization then spans the end
+  of initialization; a directed check of the register catches it (CB2).

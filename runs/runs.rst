@@ -265,3 +265,11 @@ the first column. A dash means the stage was not reached.
      - -
      - -
      - survivor caused by the clock ratio at one read of the testbench; C0's status reads equal A0's and B0's; new check passes on all three steppings and fails on the mutant
+   * - R3 (``r3_release_signoff.rst``)
+     - clean clone of release 1.1 beside the locked limits: ``make signoff`` as one command, all six levels signed off with the lock and the record compared, own checks of all three steppings
+     - +16.3 (C0 top), +81.0 (A0 top), +79.1 (B0 top)
+     - 0
+     - +7.3 (C0 top), +6.9 (C0 slice)
+     - 0
+     - 0 judged
+     - SIGNOFF PASS at all six levels in 224 minutes; all six GDS sums equal to R1's and CS3's and CT2's

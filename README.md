@@ -30,10 +30,10 @@ R1 is `make signoff` on a clean clone of the release commit.
 
 | level, stepping | sign-off | run |
 | --- | --- | --- |
-| `lb_slice` A0 | SIGNOFF PASS | S8, R1, R2 |
-| `freeland_lb` A0 | SIGNOFF PASS | T7, R1, R2 |
-| `lb_slice_b0` B0 | SIGNOFF PASS, no cell added, removed, resized or moved | E1, R1 |
-| `freeland_lb_b0` B0 | SIGNOFF PASS, no cell added, removed, resized or moved | E2, R1 |
+| `lb_slice` A0 | SIGNOFF PASS | S8, R1, R2, R3 |
+| `freeland_lb` A0 | SIGNOFF PASS | T7, R1, R2, R3 |
+| `lb_slice_b0` B0 | SIGNOFF PASS, no cell added, removed, resized or moved | E1, R1, R3 |
+| `freeland_lb_b0` B0 | SIGNOFF PASS, no cell added, removed, resized or moved | E2, R1, R3 |
 
 `signoff/pending` is empty and removed: the placement check's tool row of T5
 went once the top kept rows under its slices (T7).
@@ -56,38 +56,40 @@ outline, pins and place in the chip. Its layouts come from commit db4cb7f
 
 | level, stepping | sign-off | run |
 | --- | --- | --- |
-| `lb_slice_c0` C0 | SIGNOFF PASS at 1 GHz | CS3, R2 |
-| `freeland_lb_c0` C0 | SIGNOFF PASS at 1 GHz, with the top's ports, pins, pin order and outline held to A0's routed top | R2 (CT2 in the project's checkout passed every item but `levels`, run before the slice's own run was in the folder) |
+| `lb_slice_c0` C0 | SIGNOFF PASS at 1 GHz | CS3, R2, R3 |
+| `freeland_lb_c0` C0 | SIGNOFF PASS at 1 GHz, with the top's ports, pins, pin order and outline held to A0's routed top | R2, R3 (CT2 in the project's checkout passed every item but `levels`, run before the slice's own run was in the folder) |
 
 ![The routed C0 top](runs/images/freeland_lb_c0_route.png)
 
 The routed C0 top (CT1, build 4), in A0's outline and slice places.
 
-Release 1.1 is commit 45ea86e. On a clean clone of it (R2), both C0 levels
-were built to GDS and signed off, slice first, with every figure within 2% of
-the record; the project's own checks of all three steppings passed; the
-hand-off of all six folders passed its check; and the four A0 and B0 GDS
-files have release 1.0's sums. A0's two whole sign-off runs passed there
-too, with the record compared. `make signoff` was not run there as one
-command: B0's whole sign-off runs (about 50 minutes) and the drop sum that
-reads them were left out for time, and stand on R1, whose GDS are the same
-files. Later commits change only records and documents.
+Release 1.1 is commit 45ea86e. On a clean clone of it beside the locked
+limits (R3), `make signoff` ran as one command in 224 minutes and exited 0:
+all six levels of A0, B0 and C0 were built to GDS and gave SIGNOFF PASS with
+the lock and the record compared, and the project's own checks of all three
+steppings passed, each fault case failing as it must. The four A0 and B0 GDS
+files have release 1.0's sums, and C0's have those of CS3 and CT2. The
+hand-off of all six folders then passed its check in the same clone.
 
-Open: `make signoff` as one command on a clean clone of release 1.1, with
-B0's sign-off in it; and a first global route of the C0 top free of
-overflow before the router's extra iterations, which the plan asked for and
-no build reached (CT1).
+Later commits add records and documents, the proofs of C0's surviving
+mutants (CB1, `tests/mutants/`) and a directed check of the slice status
+register (CB2, `tests/status/`, run in CI). They change no design, layout or
+sign-off input.
+
+Open: a first global route of the C0 top free of overflow before the
+router's extra iterations, which the plan asked for and no build reached
+(CT1 gives the cause and the limit).
 
 | item | state |
 | --- | --- |
 | specification, plan, design review, integration notes | written (`doc/`), all three steppings; C0's plan section, RTL changes and review R17 to R21 |
 | RTL | A0 frozen; B0 as a patch in `eco/b0/`, applied by `make b0-sources` to a copy under `build/`; C0's changed modules as whole files in `c0/rtl/` |
 | testbench and reference model | locked as released; twelve runs pass at both levels of every stepping; coverage 99.59% of lines and 99.46% of branches at the A0 top, 99.627% and 99.49% at the C0 top; mutants all caught in the A0 slice, three survivors at the A0 top (proved equal to the RTL at the lane's ports, B3); on C0 one survivor in the slice, caught by a directed check of the status register beside the locked testbench (CB2), and three at the top, proved equal to C0's lane at its ports (CB1) |
-| A0 slice and top | routed, GDS, whole sign-off PASS (S8, T7) |
-| B0 slice and top | metal-only ECO on spare cells, layer XOR clean below V1, equivalent to the B0 RTL, whole sign-off (E1, E2) |
-| C0 slice and top | routed at 1 GHz, GDS, whole sign-off PASS (CS3 and R2 for the slice, R2 for the top; CT2 passed every item but `levels`); flat timing of the routed block positive at both corners (CT1, R2) |
-| hand-off views | `make handoff`: database, routed DEF, GDS, LEF, Liberty, SPEF and SDC at three corners, and netlist, for each stepping and level, with checksums and a check that times each folder alone (H1; all three steppings in R2) |
-| the project's own checks | all pass on all three steppings, and each fails on its fault input (`make own-checks own-checks-b0`, `make STEPPING=c0 own-checks`) |
+| A0 slice and top | routed, GDS, whole sign-off PASS (S8, T7, R1 to R3) |
+| B0 slice and top | metal-only ECO on spare cells, layer XOR clean below V1, equivalent to the B0 RTL, whole sign-off PASS (E1, E2, R1, R3) |
+| C0 slice and top | routed at 1 GHz, GDS, whole sign-off PASS (CS3, R2 and R3 for the slice, R2 and R3 for the top; CT2 passed every item but `levels`); flat timing of the routed block positive at both corners (CT1, R2, R3) |
+| hand-off views | `make handoff`: database, routed DEF, GDS, LEF, Liberty, SPEF and SDC at three corners, and netlist, for each stepping and level, with checksums and a check that times each folder alone (H1; all three steppings in R2 and R3) |
+| the project's own checks | all pass on all three steppings, and each fails on its fault input (`make own-checks own-checks-b0`, `make STEPPING=c0 own-checks`; R3 in `make signoff`) |
 
 ## Targets and results
 
