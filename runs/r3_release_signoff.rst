@@ -156,3 +156,11 @@ GDS sums
    * - ``freeland_lb_c0`` C0
      - ``505471a1f5a42579a3c88cd76eef25df30487e9c74b74d3df79241d70ce6e6e0``
      - CT2 and R2, equal
+
+Continuous integration
+----------------------
+
+After this record's first commit (79a03f8), the integration's test command
+(``.ci/run``, which runs ``make ci``) ran on a clean clone of that commit
+with an empty home folder and no other job on the machine. It exited 0 in
+18.2 minutes, with the new status check and its fault case among its steps.
