@@ -102,3 +102,15 @@ $(TOP)/place.png: $(TOP)/place.def flow/scripts/top_picture.tcl
 place-top: $(TOP)/place.odb $(TOP)/place.rpt $(TOP)/place.png
 
 include flow/freeland_lb/backend.mk
+
+# SPINE DEMAND
+# The signal nets that cross each cut of the spine on the placed top, against the horizontal
+# tracks of M4 and M6 over the spine's height, for the spine's sizing in the records.
+.PHONY: spine-demand
+spine-demand: $(TOP)/spine_demand.rpt
+
+$(TOP)/spine_demand.rpt: $(TOP)/place.odb flow/scripts/spine_demand.tcl
+	$(call layout,$(TOP_CONFIG),$(TOP_FLOW),run RUN_SCRIPT=$(abspath flow/scripts/spine_demand.tcl) \
+	  RUN_LOG_NAME_STEM=spine_demand REPORT_STAGE=3_place) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep '^spine_demand' $@.log > $@
+	tail -1 $@

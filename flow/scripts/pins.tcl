@@ -56,6 +56,26 @@ set spine_ports [concat \
   scan_en clk ring_clk rst_n ring_rst_n \
   load_valid [bus load_uplink 4] [bus load_bytes 21] \
   [bus scan_out $chains] scan_ring_out ring_out_valid [bus ring_out_data 48]]
+
+# With SLICE_RING_PINS = middle, each ring input bit stands beside its output bit at the
+# middle of the edge, and the other ports are split evenly either side. Every hop of the
+# ring between neighbouring slices is then one slice pitch long in both rows, although the
+# upper row is mirrored and its ring runs east to west.
+if {[info exists ::env(SLICE_RING_PINS)] && $::env(SLICE_RING_PINS) eq "middle"} {
+  set ring_pairs [list ring_in_valid ring_out_valid]
+  for {set bit 0} {$bit < 48} {incr bit} {
+    lappend ring_pairs "ring_in_data\[$bit\]" "ring_out_data\[$bit\]"
+  }
+  set others {}
+  foreach port $spine_ports {
+    if {$port ni $ring_pairs} {
+      lappend others $port
+    }
+  }
+  set west_count [expr {[llength $others] / 2}]
+  set spine_ports [concat [lrange $others 0 [expr {$west_count - 1}]] $ring_pairs \
+    [lrange $others $west_count end]]
+}
 place_row $spine_ports 0 $die_width $die_height
 
 if {![all_pins_placed]} {

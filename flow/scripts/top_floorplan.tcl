@@ -29,14 +29,29 @@ set slice_height [microns [$slice_master getHeight]]
 
 # OUTLINE
 # The channels are 10 um wide, widened to the next step that keeps every slice origin on
-# the M5 track pitch, so that the slices' pins land on the top's tracks.
-set track_pitch [microns [[$tech findLayer M5] getPitch]]
-set slice_pitch [expr {ceil(($slice_width + 10.0) / $track_pitch - 1e-6) * $track_pitch}]
+# the M5 track pitch, so that the slices' pins land on the top's tracks, and the die's width
+# on the row sites, so that the core reaches the east slices.
+set track_pitch [[$tech findLayer M5] getPitch]
+set site_width [$site getWidth]
+set slice_width_dbu [$slice_master getWidth]
+set slice_pitch_dbu [expr {int(ceil(($slice_width_dbu + 10.0 * $dbu) / $track_pitch)) * $track_pitch}]
+set first_pitch_dbu $slice_pitch_dbu
+while {(3 * $slice_pitch_dbu + $slice_width_dbu) % $site_width != 0} {
+  incr slice_pitch_dbu $track_pitch
+  if {$slice_pitch_dbu > $first_pitch_dbu + $site_width * $track_pitch} {
+    error "floorplan: no slice pitch puts the die's width on the row sites"
+  }
+}
+set slice_pitch [microns $slice_pitch_dbu]
 set channel [expr {$slice_pitch - $slice_width}]
 
-# The strips take the port buffers and hold cells, the spine all other logic.
+# The strips take the port buffers and hold cells, the spine all other logic. A stepping may
+# size the spine by TOP_SPINE_ROWS.
 set strip_rows 12
 set spine_rows 74
+if {[info exists ::env(TOP_SPINE_ROWS)]} {
+  set spine_rows $::env(TOP_SPINE_ROWS)
+}
 set strip [expr {$strip_rows * $row_height}]
 set spine [expr {$spine_rows * $row_height}]
 set width [expr {3 * $slice_pitch + $slice_width}]

@@ -94,10 +94,9 @@ proc size_chain {buffers cells measure target} {
 }
 
 # Delay cells are added by INSERT, a command that adds one and returns it, until the mean is
-# within half a cell's delay of the target.
-proc grow_chain {insert measure target} {
+# within half a cell's delay of the target. STEP is that delay where a chain ahead has shown it.
+proc grow_chain {insert measure target {step 0.0}} {
   set added {}
-  set step 0.0
   while {[set mean [{*}$measure]] + $step / 2 < $target} {
     lappend added [sta::sta_to_db_inst [{*}$insert]]
     settle
@@ -231,10 +230,27 @@ foreach port {clk ring_clk} row {0 2} {
   set latency [slice_latency $::env(SLICE_CLOCK_REPORT) $port]
   set pin_target [expr {$flop_target - $latency}]
   settle
+
+  # With CLOCK_DELAY_IN_TRUNK = 1 the delay that brings the slices to their target goes into
+  # the trunk between the port and the trunk buffer, ahead of the first split, where it is
+  # common to every sink and its derate cancels in the skew. The branches then keep only
+  # what the registers and the slices need apart.
+  set trunk_delays {}
+  set cell_delay 0.0
+  if {[info exists ::env(CLOCK_DELAY_IN_TRUNK)] && $::env(CLOCK_DELAY_IN_TRUNK)} {
+    set before [mean_arrival $slice_pins $port]
+    set trunk_delays [grow_chain [list insert_buffer -net [[[$block findBTerm $port] getNet] getName] \
+      -buffer_cell [lindex $delay_cells 0] -location [list $centre_x $y] \
+      -buffer_name ${port}_trunk_delay -net_name ${port}_trunk_delay] \
+      [list mean_arrival $slice_pins $port] $pin_target]
+    set cell_delay [expr {([mean_arrival $slice_pins $port] - $before) / max(1, [llength $trunk_delays])}]
+    size_chain $trunk_delays $delay_cells [list mean_arrival $slice_pins $port] $pin_target
+    lappend branch_buffers {*}$trunk_delays
+  }
   set slice_delays [grow_chain [list insert_buffer -load_pins [get_pins ${port}_slices_buffer/A] \
     -buffer_cell [lindex $delay_cells 0] -location [list $centre_x $y] \
     -buffer_name ${port}_slice_delay -net_name ${port}_slice_delay] \
-    [list mean_arrival $slice_pins $port] $pin_target]
+    [list mean_arrival $slice_pins $port] $pin_target $cell_delay]
   size_chain $slice_delays $delay_cells [list mean_arrival $slice_pins $port] $pin_target
   size_columns $port $column_buffers $column_pins $branch_cells $pin_target $slew_limit
 
@@ -259,6 +275,9 @@ foreach port {clk ring_clk} row {0 2} {
 %.1f ps, top registers %.1f ps, %d slice and %d register delay cells" $port [dict get $insertion min] \
     [dict get $insertion max] [expr {[dict get $insertion mean] + $latency}] $latency \
     [{*}$measure] [llength $slice_delays] [llength $register_delays]]
+  if {[llength $trunk_delays]} {
+    puts "post_cts: $port trunk delay cells [llength $trunk_delays]"
+  }
 }
 global_connect
 

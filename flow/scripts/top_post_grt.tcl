@@ -106,8 +106,9 @@ foreach port {clk ring_clk} {
   set pins_before [mean_arrival $slice_pins $port]
   set registers_before [mean_arrival $registers $port]
 
-  # The slice delay chain sets the mean of all eight pins, then each column buffer its pair.
-  set chain [named_cells "^${port}_slice_delay(\\d+)$"]
+  # The delay chains ahead of the slices (in the trunk, where a stepping puts them there, and
+  # on the slices' root) set the mean of all eight pins, then each column buffer its pair.
+  set chain [concat [named_cells "^${port}_trunk_delay(\\d+)$"] [named_cells "^${port}_slice_delay(\\d+)$"]]
   resize_for $chain $::env(CLOCK_DELAY_CELLS) [list mean_arrival $slice_pins $port] $pin_target $slice_pins $slew_limit
   dict for {column pins} $column_pins {
     resize_for ${port}_column${column}_buffer $::env(CLOCK_BRANCH_BUFFERS) [list mean_arrival $pins $port] \

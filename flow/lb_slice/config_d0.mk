@@ -1,0 +1,12 @@
+# D0 STEPPING
+# The three-lane stepping runs the slice's flow with A0's settings, apart from those below.
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# DESIGN
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/lb_slice_d0/synth.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/lb_slice_d0_func.sdc
+
+# PINS
+# The ring's input and output bits stand in pairs at the middle of the spine edge, so that
+# every hop of the ring at the top is one slice pitch long.
+export SLICE_RING_PINS = middle
