@@ -23,15 +23,19 @@ check-floorplan: $(SLICE)/floorplan.odb $(SLICE)/place.odb
 
 # A copy of the placed DEF with one pin on the wrong edge and one macro turned over must fail
 # on exactly those two counts. The turned macro's supply pins also leave the grid, so the grid
-# checks may fail with them.
+# checks may fail with them. Where the ring's bits stand in pairs (SLICE_RING_PINS = middle),
+# the copy also parts one pair, which must fail the pin order as a third count.
 check-floorplan-fault: $(SLICE)/place.def tests/cases/floorplan_fault.py
 	mkdir -p $(FLOORPLAN_CHECK)/fault
-	$(PYTHON_EXE) tests/cases/floorplan_fault.py $(SLICE)/place.def $(FLOORPLAN_CHECK)/fault/place.def
+	$(PYTHON_EXE) tests/cases/floorplan_fault.py $(SLICE)/place.def $(FLOORPLAN_CHECK)/fault/place.def \
+	  > $(FLOORPLAN_CHECK)/fault/changes.log; status=$$?; cat $(FLOORPLAN_CHECK)/fault/changes.log; exit $$status
 	$(call check_floorplan,$(FLOORPLAN_CHECK)/fault/place.def,place) > $(FLOORPLAN_CHECK)/fault/check.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(FLOORPLAN_CHECK)/fault/check.log; \
+	  parted=$$(grep -c 'ring pair parted' $(FLOORPLAN_CHECK)/fault/changes.log); \
 	  test $$status -ne 0 && grep -q '^FAIL pin sides' $(FLOORPLAN_CHECK)/fault/check.log \
 	    && grep -q '^FAIL macro orientation' $(FLOORPLAN_CHECK)/fault/check.log \
-	    && test $$(grep '^FAIL ' $(FLOORPLAN_CHECK)/fault/check.log | grep -cv '^FAIL grid V') -eq 2
+	    && { test $$parted -eq 0 || grep -q '^FAIL pin order' $(FLOORPLAN_CHECK)/fault/check.log; } \
+	    && test $$(grep '^FAIL ' $(FLOORPLAN_CHECK)/fault/check.log | grep -cv '^FAIL grid V') -eq $$((2 + parted))
 
 # SCAN SHIFT SIMULATION
 # The placed netlist keeps its scan ports and runs on the kit's RVT cell models. The flavours
@@ -40,7 +44,7 @@ check-floorplan-fault: $(SLICE)/place.def tests/cases/floorplan_fault.py
 # copy is judged against them.
 SCAN_SIM := $(CHECKS)/scan
 SCAN_CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
-SCAN_SOURCES := rtl/lb_pkg.sv rtl/sim/fakeregfile_128x64.sv
+SCAN_SOURCES := $(filter %/lb_pkg.sv,$(SLICE_RTL)) rtl/sim/fakeregfile_128x64.sv
 
 .PHONY: scan-sim-slice scan-sim-slice-fault
 $(SCAN_SIM)/placed.v: $(SLICE)/place.odb tests/scan/write_netlist.tcl

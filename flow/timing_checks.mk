@@ -20,6 +20,16 @@ flat_timing = $(call flat_session,$(1),$(2),$(3),scripts/flat_timing.tcl,$(4))
 # $(call clock_window,TOP_SPEF,LOG)
 clock_window = $(call flat_session,slow,$(TOP_SDC),$(1),scripts/clock_window.tcl,$(2))
 
+# The physical window of clk and its physical skew, in ps, as each stepping's tree is aimed:
+# lowest and highest arrival, then the skew. B0 keeps A0's tree and takes A0's figures.
+CLOCK_WINDOW_a0 := 510 566 50
+CLOCK_WINDOW_c0 := 510 566 50
+CLOCK_WINDOW_d0 := 510 555 35
+$(if $(word 3,$(CLOCK_WINDOW_$(STEPPING))),,$(error no clock window is set for $(STEPPING)))
+export CLOCK_WINDOW_MIN_PS := $(word 1,$(CLOCK_WINDOW_$(STEPPING)))
+export CLOCK_WINDOW_MAX_PS := $(word 2,$(CLOCK_WINDOW_$(STEPPING)))
+export CLOCK_SKEW_MAX_PS := $(word 3,$(CLOCK_WINDOW_$(STEPPING)))
+
 .PHONY: flat-timing flat-timing-fault clock-window clock-window-fault
 flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl
 	mkdir -p $(TIMING_CHECK)
@@ -37,8 +47,13 @@ clock-window: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/clock_window.tcl fl
 
 # The constraints are copied with the core clock cut by about 7% (A0 at 1,100 ps in place of
 # 1,176 ps, C0 at 900 ps in place of 1,000 ps), which must leave negative setup slack at the
-# slow corner while every net stays annotated.
-FLAT_FAULT_PERIOD := $(if $(STEP),900,1100)
+# slow corner while every net stays annotated. D0 is cut to 1,000 ps, about 15%, because its
+# flat setup slack at 1,176 ps is over 100 ps and a cut to 1,100 ps still passed.
+FLAT_FAULT_PERIOD_a0 := 1100
+FLAT_FAULT_PERIOD_c0 := 900
+FLAT_FAULT_PERIOD_d0 := 1000
+FLAT_FAULT_PERIOD := $(FLAT_FAULT_PERIOD_$(STEPPING))
+$(if $(FLAT_FAULT_PERIOD),,$(error no fault period is set for $(STEPPING)))
 FLAT_FAULT_SDC := $(TIMING_CHECK)/fault/$(notdir $(TOP_SDC))
 
 flat-timing-fault: $(FLAT_INPUTS) scripts/flat_timing.tcl
@@ -73,11 +88,12 @@ clock-window-fault: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/clock_window.
 	mkdir -p $(TIMING_CHECK)/fault
 	$(call clock_fault_spef,clk_column0,$(TIMING_CHECK)/fault/final.slow.spef)
 	$(call clock_window,$(TIMING_CHECK)/fault/final.slow.spef,$(TIMING_CHECK)/fault/clock_window.log); \
-	  test $$status -ne 0 && grep -q '^clock_window clk physical_outside_510_566 [1-9][0-9]* limit 0 FAIL$$' \
+	  test $$status -ne 0 && grep -q \
+	    '^clock_window clk physical_outside_$(CLOCK_WINDOW_MIN_PS)_$(CLOCK_WINDOW_MAX_PS) [1-9][0-9]* limit 0 margin -[1-9][0-9]* FAIL$$' \
 	    $(TIMING_CHECK)/fault/clock_window.log \
 	    && grep -q '^clock_window FAIL' $(TIMING_CHECK)/fault/clock_window.log
 	$(call clock_fault_spef,ring_clk_column0,$(TIMING_CHECK)/fault/final.ring.slow.spef)
 	$(call clock_window,$(TIMING_CHECK)/fault/final.ring.slow.spef,$(TIMING_CHECK)/fault/clock_window_ring.log); \
-	  test $$status -ne 0 && grep -q '^clock_window ring_clk late_max_ps [0-9.]* limit 595 FAIL$$' \
+	  test $$status -ne 0 && grep -q '^clock_window ring_clk late_max_ps [0-9.]* limit 595 margin -[0-9.]* FAIL$$' \
 	    $(TIMING_CHECK)/fault/clock_window_ring.log \
 	    && grep -q '^clock_window FAIL' $(TIMING_CHECK)/fault/clock_window_ring.log

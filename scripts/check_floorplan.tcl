@@ -20,6 +20,7 @@ set spare_reach 25.0
 set spare_share 2.0
 set spare_share_tolerance 0.5
 set spares_near_pick 4
+set ring_centre_pitches 3
 
 # DESIGN
 switch [file extension $design] {
@@ -324,7 +325,12 @@ result "pin sides" $ok [format "%d south, %d north%s" [dict get $counts south] [
 
 # PIN ORDER
 # Each lane's descriptor and decision pins lie under its own macros, lanes in order from the
-# west. On the spine edge the ring and scan inputs lie west of their outputs.
+# west. On the spine edge the ring and scan inputs lie west of their outputs. With
+# SLICE_RING_PINS = middle the ring's bits stand instead in pairs, each input beside its
+# output, in a block at the middle of the edge, and only the scan ports keep the rule.
+set ring_middle [expr {[info exists ::env(SLICE_RING_PINS)] && $::env(SLICE_RING_PINS) eq "middle"}]
+set ordered_inputs [expr {$ring_middle ? {^(scan_in|scan_ring_in)} : {^(ring_in_|scan_in|scan_ring_in)}}]
+set ordered_outputs [expr {$ring_middle ? {^(scan_out|scan_ring_out)} : {^(ring_out_|scan_out|scan_ring_out)}}]
 set lane_width [expr {[$die dx] / double(max($lanes, 1))}]
 set wrong {}
 set west_inputs -1
@@ -339,9 +345,9 @@ foreach bterm $signal_ports {
     set lane [expr {$bit / 32}]
   } elseif {[regexp {^dec_data\[(\d+)\]$} $name -> bit]} {
     set lane [expr {$bit / 7}]
-  } elseif {[regexp {^(ring_in_|scan_in|scan_ring_in)} $name]} {
+  } elseif {[regexp $ordered_inputs $name]} {
     set west_inputs [expr {max($west_inputs, $x)}]
-  } elseif {[regexp {^(ring_out_|scan_out|scan_ring_out)} $name]} {
+  } elseif {[regexp $ordered_outputs $name]} {
     set east_outputs [expr {min($east_outputs, $x)}]
   }
   if {$lane >= 0 && ($x < $lane * $lane_width || $x > ($lane + 1) * $lane_width)} {
@@ -349,8 +355,64 @@ foreach bterm $signal_ports {
   }
 }
 set ok [expr {$lanes > 0 && [llength $wrong] == 0 && $west_inputs >= 0 && $west_inputs < $east_outputs}]
-result "pin order" $ok [format "lane pins under their lanes%s, ring and scan inputs to %.2f um, outputs from %.2f um" \
-  [expr {[llength $wrong] ? " except [join [lrange $wrong 0 4] {, }]" : ""}] [um $west_inputs] [um $east_outputs]]
+set figure [format "lane pins under their lanes%s, %s inputs to %.2f um, outputs from %.2f um" \
+  [expr {[llength $wrong] ? " except [join [lrange $wrong 0 4] {, }]" : ""}] \
+  [expr {$ring_middle ? "scan" : "ring and scan"}] [um $west_inputs] [um $east_outputs]]
+
+# Ring pairs
+# Pairs are judged by their neighbours in the west-to-east order of the spine edge's pins, and
+# the centring by the mean pitch of that edge.
+if {$ring_middle} {
+  set spine_pins {}
+  foreach bterm $signal_ports {
+    if {[[$bterm getBBox] yMax] == [$die yMax]} {
+      lappend spine_pins [list [lindex [center [$bterm getBBox]] 0] [$bterm getName]]
+    }
+  }
+  set spine_pins [lsort -real -index 0 $spine_pins]
+  set place [dict create]
+  set index 0
+  foreach pin $spine_pins {
+    dict set place [lindex $pin 1] $index
+    incr index
+  }
+  set pairs [list ring_in_valid ring_out_valid]
+  set width 0
+  while {[$block findBTerm "ring_in_data\[$width\]"] ne "NULL"} {
+    lappend pairs "ring_in_data\[$width\]" "ring_out_data\[$width\]"
+    incr width
+  }
+  set parted {}
+  set ring_x {}
+  foreach {input output} $pairs {
+    if {![dict exists $place $input] || ![dict exists $place $output]
+        || abs([dict get $place $input] - [dict get $place $output]) != 1} {
+      lappend parted $input
+      continue
+    }
+    foreach name [list $input $output] {
+      lappend ring_x [lindex $spine_pins [dict get $place $name] 0]
+    }
+  }
+  set pitch [expr {[$die dx] / double(max([llength $spine_pins], 1))}]
+  set offset Inf
+  if {[llength $ring_x]} {
+    set ring_west [tcl::mathfunc::min {*}$ring_x]
+    set ring_east [tcl::mathfunc::max {*}$ring_x]
+    set offset [expr {($ring_west + $ring_east - [$die xMin] - [$die xMax]) / 2.0}]
+  }
+  set centred [expr {abs($offset) <= $ring_centre_pitches * $pitch}]
+  if {[llength $parted] || !$centred} {
+    set ok 0
+  }
+  append figure [format "; %d of %d ring pairs side by side%s" [expr {[llength $pairs] / 2 - [llength $parted]}] \
+    [expr {[llength $pairs] / 2}] [expr {[llength $parted] ? " (parted: [join [lrange $parted 0 3] {, }])" : ""}]]
+  if {[llength $ring_x]} {
+    append figure [format ", block from %.2f to %.2f um, %.2f um (%.1f pitches of %.3f um) off the edge's centre, limit %d pitches" \
+      [um $ring_west] [um $ring_east] [um $offset] [expr {$offset / $pitch}] [um $pitch] $ring_centre_pitches]
+  }
+}
+result "pin order" $ok $figure
 
 # ROUTING LAYERS
 set min_layer $::env(MIN_ROUTING_LAYER)

@@ -9,7 +9,7 @@ foreach input [list $design $slice_def] {
 # TARGETS
 set slice_count 8
 set channel_limit 12.0
-set spine_rows 74
+set spine_rows [expr {[info exists ::env(TOP_SPINE_ROWS)] ? $::env(TOP_SPINE_ROWS) : 74}]
 set strip_rows 12
 set slvt_limit 35.0
 set spare_share 2.0

@@ -1,5 +1,21 @@
 set ::env(CORNER) slow
 set flat_setup_only 1
+
+# LIMITS
+# The physical window of clk and its physical skew come from the stepping, in ps. The caps on
+# the late-derated arrival and the derated skew are the specification's and hold for both
+# clocks of every stepping.
+foreach name {CLOCK_WINDOW_MIN_PS CLOCK_WINDOW_MAX_PS CLOCK_SKEW_MAX_PS} {
+  if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
+    error "clock_window: $name is not set to a number"
+  }
+}
+set window_low $::env(CLOCK_WINDOW_MIN_PS)
+set window_high $::env(CLOCK_WINDOW_MAX_PS)
+set physical_skew_limit $::env(CLOCK_SKEW_MAX_PS)
+set late_limit 595
+set derated_skew_limit 100
+
 source [file join [file dirname [info script]] flat_timing.tcl]
 source [file join [file dirname [info script]] .. flow scripts clock_arrival.tcl]
 
@@ -119,12 +135,16 @@ proc derated_skew {pins} {
   return $worst
 }
 
-proc figure {clock name value {limit ""} {passes 1}} {
+# A figure with a bound is printed with its limit, its margin and PASS or FAIL. The bound is
+# max for a ceiling and min for a floor.
+proc figure {clock name value {bound ""} {limit ""}} {
   upvar #0 misses misses
-  set line [format "clock_window %s %s %s" $clock $name $value]
-  if {$limit ne ""} {
-    append line " limit $limit [expr {$passes ? "PASS" : "FAIL"}]"
-    if {!$passes} {
+  set digits [expr {[string is integer -strict $value] ? "%d" : "%.1f"}]
+  set line [format "clock_window %s %s $digits" $clock $name $value]
+  if {$bound ne ""} {
+    set margin [expr {$bound eq "max" ? $limit - $value : $value - $limit}]
+    append line [format " limit %s margin $digits %s" $limit $margin [expr {$margin >= 0 ? "PASS" : "FAIL"}]]
+    if {$margin < 0} {
       incr misses
     }
   }
@@ -154,9 +174,8 @@ foreach clock {clk ring_clk} {
 }
 
 # RESULTS
-# Both clocks are capped at 595 ps with the late derate and at 100 ps of derated skew, and clk
-# also has its physical window. The arrivals count from the clock's port at the slow corner,
-# in ps.
+# Both clocks are capped with the late derate and in derated skew, and clk also has its
+# physical window and skew. The arrivals count from the clock's port at the slow corner, in ps.
 proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
@@ -168,28 +187,33 @@ foreach clock {clk ring_clk} {
   set largest [tcl::mathfunc::max {*}$physical]
   set latest [tcl::mathfunc::max {*}$late]
   set spread [expr {$largest - $least}]
+  set over [llength [lmap time $late { if {$time <= $late_limit} continue; set time }]]
   lassign [dict get $results $clock skew] skew launch capture
   figure $clock sinks [llength $physical]
-  figure $clock physical_min_ps [format %.1f $least]
-  figure $clock physical_mean_ps [format %.1f [mean $physical]]
-  figure $clock physical_max_ps [format %.1f $largest]
-  figure $clock late_min_ps [format %.1f [tcl::mathfunc::min {*}$late]]
-  figure $clock late_mean_ps [format %.1f [mean $late]]
   if {$clock eq "clk"} {
-    set outside [llength [lmap time $physical { if {$time >= 510 && $time <= 566} continue; set time }]]
-    set over [llength [lmap time $late { if {$time <= 595} continue; set time }]]
-    figure $clock physical_outside_510_566 $outside 0 [expr {$outside == 0}]
-    figure $clock late_max_ps [format %.1f $latest] 595 [expr {$latest <= 595}]
-    figure $clock late_over_595 $over
-    figure $clock skew_physical_ps [format %.1f $spread] 50 [expr {$spread <= 50}]
-    figure $clock skew_derated_ps [format %.1f $skew] 100 [expr {$skew <= 100}]
+    set outside [llength [lmap time $physical {
+      if {$time >= $window_low && $time <= $window_high} continue
+      set time
+    }]]
+    figure $clock physical_min_ps $least min $window_low
+    figure $clock physical_mean_ps [mean $physical]
+    figure $clock physical_max_ps $largest max $window_high
+    figure $clock physical_outside_${window_low}_${window_high} $outside max 0
   } else {
-    set over [llength [lmap time $late { if {$time <= 595} continue; set time }]]
-    figure $clock late_max_ps [format %.1f $latest] 595 [expr {$latest <= 595}]
-    figure $clock late_over_595 $over
-    figure $clock skew_physical_ps [format %.1f $spread]
-    figure $clock skew_derated_ps [format %.1f $skew] 100 [expr {$skew <= 100}]
+    figure $clock physical_min_ps $least
+    figure $clock physical_mean_ps [mean $physical]
+    figure $clock physical_max_ps $largest
   }
+  figure $clock late_min_ps [tcl::mathfunc::min {*}$late]
+  figure $clock late_mean_ps [mean $late]
+  figure $clock late_max_ps $latest max $late_limit
+  figure $clock late_over_$late_limit $over max 0
+  if {$clock eq "clk"} {
+    figure $clock skew_physical_ps $spread max $physical_skew_limit
+  } else {
+    figure $clock skew_physical_ps $spread
+  }
+  figure $clock skew_derated_ps $skew max $derated_skew_limit
   puts "clock_window $clock skew_derated_pair $launch $capture"
 }
 

@@ -2,11 +2,25 @@ import re
 import sys
 
 PLACED = re.compile(r"^    - (\S+) (\S+) \+ SOURCE \w+ \+ PLACED \( (\d+) (\d+) \) (\S+) ;$", re.M)
+ROW = re.compile(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \w+ DO (\d+) BY 1 STEP (\d+) 0 ;$", re.M)
+ROW_HEIGHT = 270
+
+
+# The middle of the gap between rows at height y that lies nearest the die's middle, which is a
+# channel between two slices.
+def gap_middle(text, y, die_right):
+    spans = sorted((int(x), int(x) + int(count) * int(step))
+                   for x, row_y, count, step in ROW.findall(text) if int(row_y) == y)
+    gaps = [(left[1], right[0]) for left, right in zip(spans, spans[1:]) if right[0] > left[1]]
+    if not gaps:
+        sys.exit(f"rows_fault: no gap between the rows at y {y}")
+    west, east = min(gaps, key=lambda gap: abs(gap[0] + gap[1] - die_right))
+    return (west + east) // 2
 
 
 def main(source, target):
     text = open(source).read()
-    die_top = int(re.search(r"^DIEAREA \( \S+ \S+ \) \( \S+ (\S+) \) ;", text, re.M).group(1))
+    die_right, die_top = map(int, re.search(r"^DIEAREA \( \S+ \S+ \) \( (\S+) (\S+) \) ;", text, re.M).groups())
     logic = [m for m in PLACED.finditer(text)
              if not m.group(1).startswith(("FILLER", "TAP", "PHY")) and "DECAP" not in m.group(2)]
     logic.sort(key=lambda m: m.group(1))
@@ -14,12 +28,14 @@ def main(source, target):
         sys.exit("rows_fault: fewer than four placed logic cells")
     first, second, third, fourth = logic[:4]
 
-    # The first cell lands on the second, the third moves half a site east and the fourth
-    # moves to the die's middle height, over the slices where no row runs.
+    # The first cell lands on the second, the third moves half a site east and the fourth moves
+    # into the channel nearest the die's middle, a hundred rows below the die's middle height,
+    # where the south slices stand and no row crosses the channel.
+    low_y = die_top // 2 // ROW_HEIGHT * ROW_HEIGHT - ROW_HEIGHT * 100
     moves = {
         first.group(1): (second.group(3), second.group(4), second.group(5)),
         third.group(1): (str(int(third.group(3)) + 27), third.group(4), third.group(5)),
-        fourth.group(1): (fourth.group(3), str(die_top // 2 // 270 * 270 - 270 * 100), fourth.group(5)),
+        fourth.group(1): (str(gap_middle(text, low_y, die_right)), str(low_y), fourth.group(5)),
     }
 
     def move(match):
