@@ -8,12 +8,12 @@ MACRO_LIB := $(KIT)/fakeregfile_128x64.lib
 MACRO_KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 
 # STEPPINGS
-# A0 is built by default. STEPPING=c0 builds the 1 GHz stepping with the same rules and scripts,
-# from its own file lists, constraints and settings, into folders of its own. B0 is made from
-# A0's databases by the rules in eco/b0.
+# A0 is built by default. STEPPING=c0 builds the 1 GHz stepping and STEPPING=d0 the three-lane
+# stepping with the same rules and scripts, each from its own file lists, constraints and
+# settings, into folders of its own. B0 is made from A0's databases by the rules in eco/b0.
 STEPPING ?= a0
-$(if $(filter a0 c0,$(STEPPING)),,$(error STEPPING must be a0 or c0, not $(STEPPING)))
-STEP := $(if $(filter c0,$(STEPPING)),_c0)
+$(if $(filter a0 c0 d0,$(STEPPING)),,$(error STEPPING must be a0, c0 or d0, not $(STEPPING)))
+STEP := $(if $(filter-out a0,$(STEPPING)),_$(STEPPING))
 
 include tools/flow.mk
 -include flow/lb_slice/backend.mk
@@ -104,10 +104,11 @@ include flow/checks.mk
 include flow/top_checks.mk
 include flow/timing_checks.mk
 
-# B0 STEPPING AND MUTANT PROOFS
-# B0's rules and checks read A0's folders, so they stand only in a make of A0. C0 takes the
-# B0 testbench from the patched sources.
+# B0 STEPPING, MUTANT PROOFS AND THE LANE FOLD CHECK
+# B0's rules and checks read A0's folders, so they stand only in a make of A0. C0 and D0 take
+# the B0 testbench from the patched sources, and D0's lane fold check runs from any make.
 -include eco/b0/sources.mk
+include tests/lanes/lanes.mk
 ifeq ($(STEPPING),a0)
 -include eco/b0/slice.mk
 -include eco/b0/top.mk
@@ -119,10 +120,11 @@ endif
 
 # CONTINUOUS INTEGRATION
 # Every landing runs the testbench, its coverage and mutants and the design rules at both
-# levels of A0, and the design rules and testbench of B0 and C0, side by side with the slice's
-# flow through placement, its equivalence proof and the project's own checks, and then the
-# early sign-off of both levels, for A0 and then for C0, and last the directed check of the
-# slice status register on all three steppings. Sign-off runs write to their own folders.
+# levels of A0, and the design rules and testbench of B0, C0 and D0, side by side with the
+# slice's flow through placement, its equivalence proof and the project's own checks, and then
+# the early sign-off of both levels, for A0, C0 and D0, and last the directed check of the
+# slice status register on three steppings and the folded-lane check of D0. Sign-off runs
+# write to their own folders.
 SIGNOFF := signoff
 CI := $(BUILD)/ci$(STEP)
 CI_CORES ?= 5
@@ -133,15 +135,17 @@ ci: kit-views
 	$(MAKE) --no-print-directory ci-function > $(CI)/function.log 2>&1 & function=$$!; \
 	  $(MAKE) --no-print-directory ci-flow ci-early; flow=$$?; \
 	  $(MAKE) --no-print-directory STEPPING=c0 ci-flow ci-early; flow_c0=$$?; \
+	  $(MAKE) --no-print-directory STEPPING=d0 ci-flow ci-early; flow_d0=$$?; \
 	  wait $$function; status=$$?; cat $(CI)/function.log; \
-	  test $$flow -eq 0 && test $$flow_c0 -eq 0 && test $$status -eq 0
+	  test $$flow -eq 0 && test $$flow_c0 -eq 0 && test $$flow_d0 -eq 0 && test $$status -eq 0
 
 # $(call signoff_function,LEVEL) runs the checks that need only the sources.
 signoff_function = $(SIGNOFF) run signoff/$(1).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
   --out $(CI)/$(1) > $(CI)/$(1).log 2>&1
 
-# The B0 configurations read the patched copies of the RTL and the bench, and C0 reads the patched
-# bench, so only their sources and bench are checked here.
+# The B0 configurations read the patched copies of the RTL and the bench, and C0 and D0 read the
+# patched bench, so only their sources and bench are checked here. D0's two runs that the
+# testbench drives on a fourth lane stand in signoff/pending, so its runs end open.
 signoff_function_b0 = $(SIGNOFF) run signoff/$(1).toml --only lock,design,bench -j $(CI_CORES) \
   --out $(CI)/$(1) > $(CI)/$(1).log 2>&1
 
@@ -156,9 +160,14 @@ ci-function: kit-views b0-sources
 	  $(call signoff_function_b0,lb_slice_c0) & slice_c0=$$!; \
 	  $(call signoff_function_b0,freeland_lb_c0); top_c0=$$?; \
 	  wait $$slice_c0; slice_c0=$$?; cat $(CI)/lb_slice_c0.log $(CI)/freeland_lb_c0.log; \
+	  $(call signoff_function_b0,lb_slice_d0) & slice_d0=$$!; \
+	  $(call signoff_function_b0,freeland_lb_d0); top_d0=$$?; \
+	  wait $$slice_d0; slice_d0=$$?; cat $(CI)/lb_slice_d0.log $(CI)/freeland_lb_d0.log; \
 	  $(MAKE) --no-print-directory status-test status-test-fault; status=$$?; \
+	  $(MAKE) --no-print-directory lane-fold-test lane-fold-test-fault; lanes=$$?; \
 	  test $$slice -eq 0 && test $$top -eq 0 && test $$slice_b0 -eq 0 && test $$top_b0 -eq 0 \
-	    && test $$slice_c0 -eq 0 && test $$top_c0 -eq 0 && test $$status -eq 0
+	    && test $$slice_c0 -eq 0 && test $$top_c0 -eq 0 && test $$slice_d0 -eq 0 && test $$top_d0 -eq 0 \
+	    && test $$status -eq 0 && test $$lanes -eq 0
 
 ci-flow: place-slice
 	$(MAKE) --no-print-directory equivalence-slice
@@ -178,12 +187,13 @@ ci-early: place-slice
 	$(SIGNOFF) run signoff/freeland_lb$(STEP).toml --early $(TOP)/synth.v --out $(CI)/freeland_lb_early
 
 # SIGN-OFF
-# Both levels of A0 are built to GDS from the committed files, and the sign-off command runs
-# on the slice and then on the top, one whole run at a time. B0 is then made from the routed
-# A0 databases and signed off the same way, C0 is built to GDS and signed off, and the project's
-# own checks of the three steppings follow. Every step runs even after a failure, and the
-# target fails if any of them did. Pass SIGNOFF_FLAGS=--record to add the runs to
-# runs/signoff.csv.
+# Both levels of A0 are built to GDS from the committed files first, since C0's top is held to
+# A0's routed top. Two streams then run side by side, each signing off one level at a time:
+# A0, then B0 made from the routed A0 databases, then the project's own checks of both; and C0
+# built to GDS and signed off, then D0 the same way, then the own checks of both. At most two
+# sign-off runs share the machine. Each stream writes its own log, and every step runs even
+# after a failure, so the target fails if any of them did. Pass SIGNOFF_FLAGS=--record to add
+# the runs to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := $(BUILD)/signoff
 OWN_CHECKS := check-floorplan check-floorplan-fault scan-sim-slice scan-sim-slice-fault xcheck xcheck-fault \
@@ -193,27 +203,43 @@ OWN_CHECKS := check-floorplan check-floorplan-fault scan-sim-slice scan-sim-slic
 # $(call signoff_run,CONFIGURATION) runs one whole sign-off into its own folder.
 signoff_run = $(SIGNOFF) run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) $(SIGNOFF_FLAGS)
 
-.PHONY: signoff own-checks
-signoff:
+.PHONY: signoff signoff-a0-b0 signoff-c0-d0 own-checks
+signoff: kit-views b0-sources
 	$(MAKE) --no-print-directory final-slice views-slice final-top
+	mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory signoff-a0-b0 > $(SIGNOFF_OUT)/a0_b0.log 2>&1 & first=$$!; \
+	  $(MAKE) --no-print-directory signoff-c0-d0 > $(SIGNOFF_OUT)/c0_d0.log 2>&1; second=$$?; \
+	  wait $$first; first=$$?; \
+	  cat $(SIGNOFF_OUT)/a0_b0.log $(SIGNOFF_OUT)/c0_d0.log; \
+	  test $$first -eq 0 && test $$second -eq 0
+
+signoff-a0-b0:
 	status=0; \
 	  $(call signoff_run,lb_slice) || status=1; \
 	  $(call signoff_run,freeland_lb) || status=1; \
 	  $(MAKE) --no-print-directory b0-slice b0-top || status=1; \
 	  $(call signoff_run,lb_slice_b0) || status=1; \
 	  $(call signoff_run,freeland_lb_b0) || status=1; \
+	  $(MAKE) --no-print-directory -k own-checks own-checks-b0 || status=1; \
+	  exit $$status
+
+signoff-c0-d0:
+	status=0; \
 	  $(MAKE) --no-print-directory STEPPING=c0 final-slice views-slice final-top || status=1; \
 	  $(call signoff_run,lb_slice_c0) || status=1; \
 	  $(call signoff_run,freeland_lb_c0) || status=1; \
-	  $(MAKE) --no-print-directory -k own-checks own-checks-b0 || status=1; \
+	  $(MAKE) --no-print-directory STEPPING=d0 final-slice views-slice final-top || status=1; \
+	  $(call signoff_run,lb_slice_d0) || status=1; \
+	  $(call signoff_run,freeland_lb_d0) || status=1; \
 	  $(MAKE) --no-print-directory -k STEPPING=c0 own-checks || status=1; \
+	  $(MAKE) --no-print-directory -k STEPPING=d0 own-checks || status=1; \
 	  exit $$status
 
 own-checks: $(OWN_CHECKS)
 
 # RECORD PICTURES
 # Small pictures of the layouts for the run records and the README, drawn from the DEFs, for the
-# stepping built (C0's names end in _c0).
+# stepping built (C0's names end in _c0 and D0's in _d0).
 IMAGES := runs/images
 .PHONY: pictures
 pictures: $(SLICE)/route.def $(TOP)/place.def $(TOP)/route.def

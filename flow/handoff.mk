@@ -2,10 +2,10 @@
 # Each stepping's views of both levels are packed from the finished databases into
 # $(HANDOFF)/STEPPING/LEVEL. The databases are named by their absolute paths, which no rule of
 # the flow makes, so packing never starts a flow stage and never redoes a signed-off layout.
-# Build them first (final-slice and final-top for A0 and, with STEPPING=c0, for C0, and the B0
-# stepping's own targets for B0).
+# Build them first (final-slice and final-top for A0 and, with STEPPING=c0 or d0, for C0 and
+# D0, and the B0 stepping's own targets for B0).
 HANDOFF := $(BUILD)/handoff
-HANDOFF_STEPPINGS := a0 b0 c0
+HANDOFF_STEPPINGS := a0 b0 c0 d0
 HANDOFF_LEVELS := lb_slice freeland_lb
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
@@ -14,16 +14,20 @@ HANDOFF_FILES := final.odb final.sdc final.def final.v final.gds
 # STEPPINGS
 # A stepping's build folders and sign-off configurations carry its suffix, and its committed
 # constraints are constraints/LEVEL<name>_MODE.sdc, unless handoff_sdc_STEPPING_LEVEL_MODE
-# names another file. B0 is signed off with A0's constraints, and C0 with its own in the
-# functional mode and A0's in the shift mode, which does not depend on the core period.
+# names another file. B0 is signed off with A0's constraints, and C0 and D0 with their own in
+# the functional mode and A0's in the shift mode, which does not depend on the core period.
 handoff_build_suffix_a0 :=
 handoff_build_suffix_b0 := _b0
 handoff_build_suffix_c0 := _c0
+handoff_build_suffix_d0 := _d0
 handoff_sdc_name_a0 :=
 handoff_sdc_name_b0 :=
 handoff_sdc_name_c0 := _c0
+handoff_sdc_name_d0 := _d0
 handoff_sdc_c0_lb_slice_shift := constraints/lb_slice_shift.sdc
 handoff_sdc_c0_freeland_lb_shift := constraints/freeland_lb_shift.sdc
+handoff_sdc_d0_lb_slice_shift := constraints/lb_slice_shift.sdc
+handoff_sdc_d0_freeland_lb_shift := constraints/freeland_lb_shift.sdc
 
 handoff_suffix_slow := ss
 handoff_suffix_typical := tt
