@@ -28,9 +28,9 @@ set_output_delay {*}$core_outside -min 0 [get_ports {dec_valid dec_data}]
 
 # CLK: BROADCAST AND CORE RESET FROM THE SPINE
 # Each slice's reset register stands in the spine beside its rst_n pin.
-set_input_delay {*}$core_outside -max 300 [get_ports bc_*]
+set_input_delay {*}$core_outside -max 350 [get_ports bc_*]
 set_input_delay {*}$core_outside -min 0 [get_ports bc_*]
-set_input_delay {*}$core_outside -max 150 [get_ports rst_n]
+set_input_delay {*}$core_outside -max 200 [get_ports rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
 
 # CLK: LOAD REPORTS TO THE SPINE

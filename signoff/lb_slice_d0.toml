@@ -37,17 +37,17 @@ modes = ["func"]
 input_ns = [0.0, 0.590]
 output_ns = [0.0, 0.590]
 
-# Broadcast from the top's repeater registers in the spine
+# Broadcast from the top's column repeater registers in the spine
 [[timing.port]]
 name = ["bc_*"]
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.350]
 
 # Core reset from the slice's own reset register in the spine, beside the pin
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.150]
+input_ns = [0.0, 0.200]
 
 # Load reports to the input registers of the utilization counters
 [[timing.port]]

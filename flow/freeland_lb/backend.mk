@@ -109,3 +109,22 @@ $(TOP)/final.rpt: $(TOP)/final.odb $(SLICE_FINAL).rpt $(VIEW_SLICE)/lb_slice_tt.
 	  typical=$(TOP)/final.typical.rpt $(TOP_STAGE_LOGS)/6_1_fill.log $(TOP_STAGE_LOGS)/6_report.log \
 	  $(TOP_STAGE_LOGS)/6_1_merge.log > $@
 	cat $@
+
+# SLICE PORT BUDGETS
+# The top's part of each slice budget that the top's placement sets (broadcast, core reset and
+# load report), read on the routed top at the slow corner against the budget in the slice's
+# constraints, for the plan's derivation of those budgets.
+SLICE_BUDGETS_a0 := bc_* input 300 rst_n input 350 load_* output 400
+SLICE_BUDGETS_c0 := bc_* input 300 rst_n input 150 load_* output 400
+SLICE_BUDGETS_d0 := bc_* input 350 rst_n input 200 load_* output 400
+
+.PHONY: slice-budgets
+slice-budgets: $(TOP)/final.budgets.rpt
+
+$(TOP)/final.budgets.rpt: $(TOP)/final.odb $(TOP)/final.slow.spef $(SLICE_FINAL).slow.rpt flow/scripts/slice_budgets.tcl
+	$(call layout,$(TOP_CONFIG),$(TOP_BACKEND),run RUN_SCRIPT=$(abspath flow/scripts/slice_budgets.tcl) \
+	  RUN_LOG_NAME_STEM=slice_budgets REPORT_DB=$(abspath $(TOP)/final.odb) REPORT_SDC=$(abspath $(TOP_SDC)) \
+	  REPORT_PARASITICS=$(abspath $(TOP)/final.slow.spef) SLICE_CLOCK_REPORT=$(abspath $(SLICE_FINAL).slow.rpt) \
+	  REPORT_GROUPS='$(SLICE_BUDGETS_$(STEPPING))') > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep '^slice_budgets' $@.log > $@
+	cat $@

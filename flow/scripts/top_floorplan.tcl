@@ -28,13 +28,18 @@ set slice_width [microns [$slice_master getWidth]]
 set slice_height [microns [$slice_master getHeight]]
 
 # OUTLINE
-# The channels are 10 um wide, widened to the next step that keeps every slice origin on
-# the M5 track pitch, so that the slices' pins land on the top's tracks, and the die's width
-# on the row sites, so that the core reaches the east slices.
+# The channels are 10 um wide, or TOP_CHANNEL where a stepping sets it, widened to the next
+# step that keeps every slice origin on the M5 track pitch, so that the slices' pins land on
+# the top's tracks, and the die's width on the row sites, so that the core reaches the east
+# slices.
+set channel_width 10.0
+if {[info exists ::env(TOP_CHANNEL)]} {
+  set channel_width $::env(TOP_CHANNEL)
+}
 set track_pitch [[$tech findLayer M5] getPitch]
 set site_width [$site getWidth]
 set slice_width_dbu [$slice_master getWidth]
-set slice_pitch_dbu [expr {int(ceil(($slice_width_dbu + 10.0 * $dbu) / $track_pitch)) * $track_pitch}]
+set slice_pitch_dbu [expr {int(ceil(($slice_width_dbu + $channel_width * $dbu) / $track_pitch)) * $track_pitch}]
 set first_pitch_dbu $slice_pitch_dbu
 while {(3 * $slice_pitch_dbu + $slice_width_dbu) % $site_width != 0} {
   incr slice_pitch_dbu $track_pitch
@@ -163,3 +168,31 @@ if {[info exists ::env(MIDDLE_BAND_ROWS)]} {
 
 add_region $block resets [list [list $resets_low $resets_high]] \
   [expr {$spine_middle - 5 * $row_height}] [expr {$spine_middle + 5 * $row_height}] {^u_reset_sync\.}
+
+# With BROADCAST_COLUMNS = 1 each column's broadcast repeaters are held to a band of eight
+# rows over their column, BROADCAST_COLUMN_OFFSET rows from the spine's middle, between the
+# two slices that they drive, so that the long run from the spine centre takes the cycle
+# ahead of them. The band keeps 10 um from the column's sides, clear of the boxes at the
+# spine's ends and its centre, and is no larger than the repeaters need, because the placer
+# keeps every other cell out of it.
+proc column_pattern {column} {
+  set parts {}
+  foreach {field width} {valid 2 row 14 uplink 8 metric 6 local 48} {
+    set indices {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+      lappend indices [expr {$column * $width + $bit}]
+    }
+    lappend parts "column_${field}\\\[([join $indices |])\\\]"
+  }
+  return "^u_bcast\\.([join $parts |])\\$"
+}
+
+if {[info exists ::env(BROADCAST_COLUMNS)] && $::env(BROADCAST_COLUMNS)} {
+  set band_middle [expr {$spine_middle + $::env(BROADCAST_COLUMN_OFFSET) * $row_height}]
+  for {set column 0} {$column < 4} {incr column} {
+    set x_low [expr {$column * $slice_pitch + 10.0}]
+    set x_high [expr {$column * $slice_pitch + $slice_width - 10.0}]
+    add_region $block broadcast_column_$column [list [list $x_low $x_high]] \
+      [expr {$band_middle - 4 * $row_height}] [expr {$band_middle + 4 * $row_height}] [column_pattern $column]
+  }
+}

@@ -22,12 +22,21 @@ set mesh_width 0.48
 set mesh_spacing 1.0
 set m9_pitch 5.4
 
+# Each stack from M8 down to the M5 straps lands on M6 and M7 pads as wide as the M8 strap,
+# which take the M6 tracks under it in the spine. A stepping may narrow the M8 straps by
+# TOP_M8_WIDTH. The M8 straps carry current only the few um from an M9 strap to the next
+# M5 strap, so their width hardly moves the drop.
+set m8_width $mesh_width
+if {[info exists ::env(TOP_M8_WIDTH)]} {
+  set m8_width $::env(TOP_M8_WIDTH)
+}
+
 # TOP GRID
 # The top's rows take rails on M1 and M2 and M5 straps, as the slices do. The M8 and M9
 # mesh spans the die. Its M8 pitch divides the distance between the two strips evenly into
 # steps of at most 8.64 um, so that one pair of M8 straps runs along each strip and three
 # cross the spine, the middle one on the die's centre line.
-set pair [expr {2 * $mesh_width + $mesh_spacing}]
+set pair [expr {2 * $m8_width + $mesh_spacing}]
 set first_pair [expr {($strip - $pair) / 2}]
 set strips_apart [expr {$die_height - $strip}]
 set m8_pitch [expr {$strips_apart / (2 * ceil($strips_apart / 2 / 8.64))}]
@@ -35,7 +44,7 @@ define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.168 -pitch 4.32 -offset 1.08 -snap_to_grid
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $m8_pitch -offset $first_pair
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $mesh_spacing -pitch $m8_pitch -offset $first_pair
 # The M9 pairs come every 5.4 um, power and ground straps evenly apart, so that the stacks
 # into the slices are as many as the metal of the earlier 1.08 um straps at 10.8 um fed.
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$m9_pitch / 2 - $mesh_width}] \

@@ -43,11 +43,13 @@ puts "pins: $outer descriptor and decision ports over their slice pins"
 
 # CLOCKS AND RESETS
 # They enter on the south edge in the centre channel, which carries the clock trunk to the
-# spine. The channel lies between slices 1 and 2.
+# spine. The channel lies between slices 1 and 2. The pins stand 1.92 um apart, or closer on
+# M5 tracks where the channel is too narrow for that.
 set west_box [[$block findInst u_slice1] getBBox]
 set east_box [[$block findInst u_slice2] getBBox]
 set channel_middle [expr {([$west_box xMax] + [$east_box xMin]) / 2.0 / $dbu}]
-set spacing 1.92
+set channel_width [expr {([$east_box xMin] - [$west_box xMax]) / double($dbu)}]
+set spacing [expr {min(1.92, floor(($channel_width - 1.0) / 3 / 0.048) * 0.048)}]
 set x [expr {$channel_middle - 1.5 * $spacing}]
 foreach port {rst_n clk ring_clk ring_rst_n} {
   place_pin -pin_name $port -layer M5 -location "$x 0" -force_to_die_boundary
