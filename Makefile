@@ -120,32 +120,33 @@ endif
 
 # CONTINUOUS INTEGRATION
 # Every landing runs the testbench, its coverage and mutants and the design rules at both
-# levels of A0, and the design rules and testbench of B0, C0 and D0, side by side with the
-# slice's flow through placement, its equivalence proof and the project's own checks, and then
-# the early sign-off of both levels, for A0, C0 and D0, and last the directed check of the
-# slice status register on three steppings and the folded-lane check of D0. Sign-off runs
-# write to their own folders.
+# levels of A0, the design rules and testbench of B0 and C0, and the directed check of the
+# slice status register on three steppings. Side by side with these run the slice's flow
+# through placement, its equivalence proof and the project's own checks, and then the early
+# sign-off of both levels, for A0, C0 and D0, and last the design rules and testbench of D0
+# with its folded-lane check. Sign-off runs write to their own folders.
 SIGNOFF := signoff
 CI := $(BUILD)/ci$(STEP)
 CI_CORES ?= 5
 
-.PHONY: ci ci-function ci-flow ci-early
+.PHONY: ci ci-function ci-function-d0 ci-flow ci-early
 ci: kit-views
 	mkdir -p $(CI)
 	$(MAKE) --no-print-directory ci-function > $(CI)/function.log 2>&1 & function=$$!; \
 	  $(MAKE) --no-print-directory ci-flow ci-early; flow=$$?; \
 	  $(MAKE) --no-print-directory STEPPING=c0 ci-flow ci-early; flow_c0=$$?; \
 	  $(MAKE) --no-print-directory STEPPING=d0 ci-flow ci-early; flow_d0=$$?; \
+	  $(MAKE) --no-print-directory ci-function-d0; function_d0=$$?; \
 	  wait $$function; status=$$?; cat $(CI)/function.log; \
-	  test $$flow -eq 0 && test $$flow_c0 -eq 0 && test $$flow_d0 -eq 0 && test $$status -eq 0
+	  test $$flow -eq 0 && test $$flow_c0 -eq 0 && test $$flow_d0 -eq 0 && test $$function_d0 -eq 0 \
+	    && test $$status -eq 0
 
 # $(call signoff_function,LEVEL) runs the checks that need only the sources.
 signoff_function = $(SIGNOFF) run signoff/$(1).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
   --out $(CI)/$(1) > $(CI)/$(1).log 2>&1
 
 # The B0 configurations read the patched copies of the RTL and the bench, and C0 and D0 read the
-# patched bench, so only their sources and bench are checked here. D0's two runs that the
-# testbench drives on a fourth lane stand in signoff/pending, so its runs end open.
+# patched bench, so only their sources and bench are checked here.
 signoff_function_b0 = $(SIGNOFF) run signoff/$(1).toml --only lock,design,bench -j $(CI_CORES) \
   --out $(CI)/$(1) > $(CI)/$(1).log 2>&1
 
@@ -160,14 +161,19 @@ ci-function: kit-views b0-sources
 	  $(call signoff_function_b0,lb_slice_c0) & slice_c0=$$!; \
 	  $(call signoff_function_b0,freeland_lb_c0); top_c0=$$?; \
 	  wait $$slice_c0; slice_c0=$$?; cat $(CI)/lb_slice_c0.log $(CI)/freeland_lb_c0.log; \
-	  $(call signoff_function_b0,lb_slice_d0) & slice_d0=$$!; \
+	  $(MAKE) --no-print-directory status-test status-test-fault; status=$$?; \
+	  test $$slice -eq 0 && test $$top -eq 0 && test $$slice_b0 -eq 0 && test $$top_b0 -eq 0 \
+	    && test $$slice_c0 -eq 0 && test $$top_c0 -eq 0 && test $$status -eq 0
+
+# D0's two runs that the testbench drives on a fourth lane stand in signoff/pending, so its
+# runs end open.
+ci-function-d0: kit-views b0-sources
+	mkdir -p $(CI)
+	$(call signoff_function_b0,lb_slice_d0) & slice_d0=$$!; \
 	  $(call signoff_function_b0,freeland_lb_d0); top_d0=$$?; \
 	  wait $$slice_d0; slice_d0=$$?; cat $(CI)/lb_slice_d0.log $(CI)/freeland_lb_d0.log; \
-	  $(MAKE) --no-print-directory status-test status-test-fault; status=$$?; \
 	  $(MAKE) --no-print-directory lane-fold-test lane-fold-test-fault; lanes=$$?; \
-	  test $$slice -eq 0 && test $$top -eq 0 && test $$slice_b0 -eq 0 && test $$top_b0 -eq 0 \
-	    && test $$slice_c0 -eq 0 && test $$top_c0 -eq 0 && test $$slice_d0 -eq 0 && test $$top_d0 -eq 0 \
-	    && test $$status -eq 0 && test $$lanes -eq 0
+	  test $$slice_d0 -eq 0 && test $$top_d0 -eq 0 && test $$lanes -eq 0
 
 ci-flow: place-slice
 	$(MAKE) --no-print-directory equivalence-slice
