@@ -197,9 +197,11 @@ ci-early: place-slice
 # A0's routed top. Two streams then run side by side, each signing off one level at a time:
 # A0, then B0 made from the routed A0 databases, then the project's own checks of both; and C0
 # built to GDS and signed off, then D0 the same way, then the own checks of both. At most two
-# sign-off runs share the machine. Each stream writes its own log, and every step runs even
-# after a failure, so the target fails if any of them did. Pass SIGNOFF_FLAGS=--record to add
-# the runs to runs/signoff.csv.
+# sign-off runs share the machine: one run peaked at 7.5 GB in one process (D0's top), and D0's
+# two runs side by side, with two builds and the integration's test beside them, at 28 GB of
+# the machine's 48 GB. Each stream writes its own log, and every step runs even after a
+# failure, so the target fails if any of them did. Pass SIGNOFF_FLAGS=--record to add the runs
+# to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := $(BUILD)/signoff
 OWN_CHECKS := check-floorplan check-floorplan-fault scan-sim-slice scan-sim-slice-fault xcheck xcheck-fault \

@@ -41,6 +41,20 @@ freeland_lb_c0,setup_slack_ns,0.016292
 freeland_lb_c0,synth_cells,13376
 freeland_lb_c0,timed_endpoints,14242
 freeland_lb_c0,wire_length_um,254109
+freeland_lb_d0,bench_glookups_per_s,2.551
+freeland_lb_d0,cell_area_um2,2684.79
+freeland_lb_d0,core_area_um2,99772.4
+freeland_lb_d0,die_area_um2,99772.4
+freeland_lb_d0,excepted_endpoints,348
+freeland_lb_d0,exceptions,10
+freeland_lb_d0,hold_slack_ns,0.007593
+freeland_lb_d0,max_delays_ns,11.176
+freeland_lb_d0,period_ns,1.176
+freeland_lb_d0,power_mw,6.32733
+freeland_lb_d0,setup_slack_ns,0.124112
+freeland_lb_d0,synth_cells,12922
+freeland_lb_d0,timed_endpoints,13710
+freeland_lb_d0,wire_length_um,227862
 lb_slice,bench_glookups_per_s,3.401
 lb_slice,cell_area_um2,4781.74
 lb_slice,core_area_um2,12182.5
@@ -83,3 +97,17 @@ lb_slice_c0,setup_slack_ns,0.033019
 lb_slice_c0,synth_cells,22377
 lb_slice_c0,timed_endpoints,29514
 lb_slice_c0,wire_length_um,155829
+lb_slice_d0,bench_glookups_per_s,2.551
+lb_slice_d0,cell_area_um2,4334.09
+lb_slice_d0,core_area_um2,10349.3
+lb_slice_d0,die_area_um2,10349.3
+lb_slice_d0,excepted_endpoints,308
+lb_slice_d0,exceptions,6
+lb_slice_d0,hold_slack_ns,0.008945
+lb_slice_d0,max_delays_ns,11.176
+lb_slice_d0,period_ns,1.176
+lb_slice_d0,power_mw,17.9466
+lb_slice_d0,setup_slack_ns,0.153325
+lb_slice_d0,synth_cells,20697
+lb_slice_d0,timed_endpoints,26996
+lb_slice_d0,wire_length_um,144602
