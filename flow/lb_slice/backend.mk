@@ -103,13 +103,15 @@ $(SLICE)/final.rpt: $(SLICE)/final.odb $(SLICE)/final.spef $(SLICE_REPORT_SCRIPT
 # PATHS FOR THE RECORDS
 # Each lane's pointer-to-pick path and every table macro's write port, read on the final
 # database with its extracted parasitics, setup at the slow corner and hold at the fast.
+# The lane count is read from the stepping's package.
 .PHONY: paths-slice
 paths-slice: $(SLICE)/final.paths.slow.rpt $(SLICE)/final.paths.fast.rpt
+SLICE_LANES = $(shell sed -n 's/^ *localparam int LANES = \([0-9][0-9]*\);.*/\1/p' $(filter %/lb_pkg.sv,$(SLICE_RTL)))
 
 $(SLICE)/final.paths.%.rpt: $(SLICE)/final.odb $(SLICE)/final.spef flow/scripts/path_report.tcl
 	$(call layout,$(SLICE_CONFIG),$(SLICE_BACKEND),run RUN_SCRIPT=$(abspath flow/scripts/path_report.tcl) \
 	  RUN_LOG_NAME_STEM=paths_$* REPORT_DB=$(abspath $(SLICE)/final.odb) REPORT_CORNER=$* \
-	  REPORT_LANES=4 REPORT_SDC=$(abspath $(SLICE_SDC)) REPORT_PARASITICS=$(abspath $(SLICE)/final.spef)) > $@.log 2>&1 \
+	  REPORT_LANES=$(or $(SLICE_LANES),$(error no LANES in the package of $(SLICE_RTL))) REPORT_SDC=$(abspath $(SLICE_SDC)) REPORT_PARASITICS=$(abspath $(SLICE)/final.spef)) > $@.log 2>&1 \
 	  || { tail -20 $@.log; exit 1; }
 	grep -E '^(lane|Endpoint|-|[a-z_].* [0-9.-]+ *\(?(MET|VIOLATED))' $@.log > $@ || true
 	cat $@
