@@ -7,13 +7,15 @@ corners, the clock and power plans, and the design's own hazards). Each
 finding below has a case that fails under the plan as first written, and the
 plan or the Freeland-LB interface specification now carries the fix. R1 to R13
 come from the first review and R14 to R16 from a second review of the fixed
-plan. R17 to R21 come from a review of the plan's C0 section and have a part of
-their own below.
+plan. R17 to R21 come from a review of the plan's C0 section and R22 to R24
+from a review of its D0 section, and each of these two reviews has a part of
+its own below.
 
 The fifth column names the testbench run, by its plusarg, or the project's run
 that covers the finding, and the last gives its result from the run records
 (B1 for the testbench, S1 to S8 for the slice, T1 to T7 for the top, E1 and
-E2 for B0, and CS1 to CS3 and CT1 and CT2 for C0).
+E2 for B0, CS1 to CS3 and CT1 and CT2 for C0, and DB1, DS1, DS2, DT1 and DT2
+for D0).
 
 .. list-table::
    :header-rows: 1
@@ -292,3 +294,106 @@ and the last column its result from C0's runs.
        ``lb_slice_c0``
      - Corrected in the plan. The slice's sign-off timing passes at 1 GHz
        (CS3); the read stage is not reported apart.
+
+Review of the D0 stepping
+-------------------------
+
+The plan's D0 section was reviewed in the same way, as first drafted, against
+the requirements and the records of A0, B0 and C0. That draft kept four lanes
+in a slice of 10,200 um2, and the section now has three lanes at 54%
+utilization. The top's area, the spine's track demand, the slice's pin pitch,
+the port budgets with A0's strips, the bump rows and the throughput were
+worked through and found sound. The fifth column names the D0 runs that cover
+each finding, and the last column their results so far:
+
+- DB1 runs the locked testbench and its coverage at three lanes.
+- DS1 is the slice's first synthesis and placement, and DS2 the slice routed
+  and signed off.
+- DT1 is the top's floorplan, spine sizing and first global route with the
+  router's extra iterations off, and DT2 the top routed and signed off with
+  flat timing and the clock-window check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 14 14
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - R22
+     - The slices start at 54% utilization. At four lanes a slice holds C0's
+       4,225 um2 of cells and eight macros of 2,247 um2, which need
+       11,985 um2 and are 112.32 um high at A0's width, against the drafted
+       goal of 10,200 um2. Two such slices and the two strips take 231.1 um,
+       more than the 225 um of height that the top's goal of 103,000 um2
+       leaves at A0's width, so nothing is left for the spine. Even at 64%
+       the drafted slice would hold only 0.7% more cell area than C0 uses.
+     - serious
+     - D0 has three lanes (six macros per slice), the fewest that the
+       architects accept, at 54%. The estimate is about 80.2 x 126.4 um per
+       slice and 350.8 um across the top, against goals of 10,400 um2 and
+       103,000 um2. Three lanes give 2.55 G lookups per second per slice
+       against the 2.4 G needed.
+     - the slice's first synthesis against the estimate and the floorplan
+       check's utilization (DS1); the bench goal (DB1); the die-area goals
+       in sign-off (DS2, DT2)
+     - The slice synthesized to 20,730 cells, 7.4% fewer than C0's 22,385 at
+       four lanes, and 3,433 um2 of cells, 3,889 um2 with the flops swapped
+       for their scan twins. The floorplan at 54% gives 80.19 x 129.06 um
+       (10,349 um2, 53.9% utilization) against the 10,400 um2 goal (DS1).
+       The bench gives 2.551 G lookups per second per slice. Ten of the
+       twelve locked runs pass at three lanes. ``test=visibility`` and
+       ``test=collide`` fail because the testbench drives a lookup on
+       lane 3, which D0 does not have. The fault is in the testbench, and
+       both runs stay in the list as pending (DB1). Sign-off's goals pass at
+       both levels: 10,349 um2 against 10,400 um2 for the slice and
+       99,772 um2 against 103,000 um2 for the top (DS2, DT2).
+   * - R23
+     - The RTL threads the ring through the top node, slices 0 to 3 and then
+       slices 7 to 4, and the register map and the testbench's model address
+       each slice by that hop (``hop_of_slice``). An order that zigzags
+       between the rows puts slice 4 at hop 2, so the sweep run writes its
+       timeout into the wrong slice and fails its decision compare. With the
+       upper row mirrored, a hop along the south row is P - d long and one
+       along the north row P + d, where P is the slice pitch and d the
+       distance from a slice's ring input pins to its ring output pins.
+       A0's pin order gives north hops of about 201 um, and two of them
+       overlap on the spine's north edge row at x of about 129 to 212 um,
+       where C0's first global route overflowed (CT1).
+     - serious
+     - The ring order stays as it is. Each slice has its ring input and
+       output pins side by side at the middle of its spine edge, so every
+       hop is one slice pitch long and the north row carries a single 49-bit
+       link at any cut. The spine is sized for that demand.
+     - the spine's sizing and the top's first global route with the
+       router's extra iterations off (DT1)
+     - With the ring pins in pairs, 787 nets cross the spine's worst cut
+       against 1,181 tracks of M4 and M6 (66.6%), and the built top's first
+       global route is free of overflow with no extra iteration of the
+       router, against A0's 401 and C0's 276 tracks (DT1). The sweep run
+       passes at both levels with the ring's order unchanged (DB1).
+   * - R24
+     - Late-derated insertion reads about 1.07 times the physical figure
+       (A0 545.6 and 583.5 ps, C0 557.4 and 594.9 ps), so a pin at the top
+       of the 510 to 566 ps window, 566 ps, reads about 604 ps against the
+       595 ps cap. Derated skew exceeded physical skew by 59 ps in A0 and
+       64 ps in C0, so the 50 ps of physical skew that the plan allowed
+       reads 109 to 114 ps against the 100 ps limit.
+     - serious
+     - D0's tree is aimed at a physical window of 510 to 555 ps (about
+       594 ps derated) with its mean near 532 ps, and at most 35 ps of
+       physical skew (about 99 ps derated). Any delay that balances the
+       block against its neighbours goes into the trunk ahead of the first
+       split, where common-path pessimism removal cancels its derate.
+     - the clock-window check of both clocks on the routed top and
+       sign-off's skew at the port registers (DT2)
+     - ``clk`` lies at 519.7 to 533.9 ps physical (mean 525.7 ps) over
+       52,160 pins, its latest pin at 570.7 ps late-derated against 595 ps,
+       with 14.2 ps of physical and 69.7 ps of derated skew; ``ring_clk``
+       at 565.4 ps late-derated with 61.5 ps of derated skew. Late-derated
+       insertion read 1.069 times the physical figure and derated skew
+       55.5 ps above the physical, as foreseen. Sign-off's clock items pass
+       at every corner (DT2).

@@ -4,8 +4,9 @@ Freeland-LB interface specification
 Freeland-LB picks an uplink for every descriptor of the eight ingress
 pipelines of a leaf switch. The top level ``freeland_lb`` holds eight copies
 of the slice ``lb_slice``, one for each pipeline ``p`` (0 to 7). A slice has
-``LANES`` lookup lanes (``lb_pkg::LANES``, 4 in this design). Each lane holds
-its own copy of the congestion table and answers one descriptor per cycle.
+``LANES`` lookup lanes (``lb_pkg::LANES``), four in A0, B0 and C0 and three in
+D0. Each lane holds its own copy of the congestion table and answers one
+descriptor per cycle.
 The top merges congestion feedback from the eight receive paths, keeps the
 local utilization of the 16 uplinks, and broadcasts both to every slice.
 
@@ -14,16 +15,20 @@ rising edges of ``clk`` (850 MHz, 1 GHz in C0). "At the end of cycle c" means
 at the rising edge that ends cycle c. The reference model in the testbench
 follows this page, and so does the RTL.
 
-The block has three steppings, A0, B0 and C0. A0 and B0 differ only in the
-tie-break pointer and in bit 31 of ``DROP_COUNT``, and C0 has B0's function
-and every cycle of B0 at a faster clock (see Steppings). Every rule that does
-not name a stepping holds for all three.
+The block has four steppings, A0, B0, C0 and D0. A0 and B0 differ only in
+the tie-break pointer and in bit 31 of ``DROP_COUNT``, and C0 has B0's
+function and every cycle of B0 at a faster clock. D0 is C0 with three lanes
+per slice at A0's clock (see Steppings). Every rule that does not name a
+stepping holds for all four.
 
 Ports of the top level
 ----------------------
 
-``L`` is ``LANES``. Lane ``i`` of pipeline ``p`` uses bits ``[32i+31:32i]`` of
-``desc<p>_data`` and bits ``[7i+6:7i]`` of ``dec<p>_data``.
+``L`` is ``LANES`` (4, or 3 in D0), and the lanes are numbered 0 to ``L-1``.
+Lane ``i`` of pipeline ``p`` uses bit ``i`` of each of
+``desc<p>_valid``, ``desc<p>_ready``, ``dec<p>_valid`` and ``dec<p>_ready``,
+bits ``[32i+31:32i]`` of ``desc<p>_data`` and bits ``[7i+6:7i]`` of
+``dec<p>_data``. The widths of each stepping are listed under Steppings.
 
 .. list-table::
    :header-rows: 1
@@ -204,11 +209,11 @@ which depends on the stepping:
      - ``ptr`` after a lookup
    * - A0
      - ``ptr + 1``
-   * - B0, C0
+   * - B0, C0, D0
      - the chosen uplink + 1
 
 The pointer is 0 after a core reset and holds in cycles without a lookup.
-Each lane has its own pointer and its own order. In B0 and C0 a lane
+Each lane has its own pointer and its own order. In B0, C0 and D0 a lane
 therefore rotates through a tie set that stays the same (with ties on uplinks
 3 and 9 and ``ptr = 0``, lookups choose 3, 9, 3, 9), where A0 chooses 3 until
 the pointer has passed it.
@@ -338,9 +343,9 @@ Initialization and resets
 The top synchronizes ``rst_n`` in two ``clk`` stages and registers the result
 once. That registered reset goes to every slice and to the top's own logic,
 so the whole core domain enters and leaves reset in the same cycle. In C0
-each slice and the top's own logic take it from a register of their own, all
-loaded in the same cycle. The same holds for ``ring_rst_n`` on ``ring_clk``.
-At the slice, ``rst_n`` and ``ring_rst_n`` are synchronous inputs.
+and D0 each slice and the top's own logic take it from a register of their
+own, all loaded in the same cycle. The same holds for ``ring_rst_n`` on
+``ring_clk``. At the slice, ``rst_n`` and ``ring_rst_n`` are synchronous inputs.
 
 Cycle 0 is the first cycle in which the slice's reset input is high after a
 core reset. The slice writes rows 0 to 127 of both halves of every copy in
@@ -454,7 +459,7 @@ Top registers (hop 0):
      - ``DROP_COUNT``
      - read, write clears
      - 0
-     - drop count and, in B0 and C0, drop flag (see below)
+     - drop count and, in B0, C0 and D0, drop flag (see below)
    * - 0x01
      - ``DECAY_INTERVAL``
      - read/write
@@ -486,7 +491,7 @@ performs it.
 
    * - bits
      - A0
-     - B0, C0
+     - B0, C0, D0
    * - ``[15:0]``
      - count of cycles with at least one dropped feedback word, saturating at
        0xffff
@@ -519,7 +524,7 @@ Initialization and resets), and acts as the table says if it is.
      - drop
      - write
      - count
-     - flag (B0, C0)
+     - flag (B0, C0, D0)
    * - asserted
      - any
      - any
@@ -561,7 +566,7 @@ other register are those of A0.
 
 C0 is a new layout of B0's function for a 1 GHz speed grade, with A0's ports
 and pins. Only the period of ``clk`` changes. C0 moves no cycle, so the
-reference model holds the same latencies in all three steppings:
+reference model holds the same latencies in every stepping:
 
 - decision, 6 cycles: a descriptor accepted in cycle ``t`` is decided in
   ``t+6`` (Lookup)
@@ -576,6 +581,38 @@ reference model holds the same latencies in all three steppings:
 - reset, 3 cycles: ``rst_n`` passes two synchronizer stages and a register
   before it reaches the slices (Initialization and resets)
 
+D0 is C0 with three lookup lanes in each slice instead of four, at A0's
+850 MHz. It has C0's function and every cycle listed above, and only
+``LANES`` changes. Lanes 0 to 2 exist in every pipeline, and D0's descriptor
+and decision ports are three lanes wide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - A0, B0, C0
+     - D0
+   * - ``desc<p>_valid``, ``desc<p>_ready``, ``dec<p>_valid``,
+       ``dec<p>_ready``
+     - 4
+     - 3
+   * - ``desc<p>_data``
+     - 128
+     - 96
+   * - ``dec<p>_data``
+     - 28
+     - 21
+
+Every other port keeps its width and use. No register, ring frame field or
+word format carries a lane number, so D0 has C0's register map, hops and ring
+protocol. A slice decides at most three descriptors a cycle, 2.55 G lookups
+per second at 850 MHz, which still covers the 2.4 G packets per second of a
+pipeline at minimum size. The load reports count the length of every lookup
+of the three lanes as they do at four (Local metrics), also when several
+lanes choose the same uplink in one cycle. D0 is laid out in smaller outlines
+of its own at both levels, so its pins and its place in the chip are not
+A0's.
+
 .. list-table::
    :header-rows: 1
 
@@ -583,19 +620,41 @@ reference model holds the same latencies in all three steppings:
      - A0
      - B0
      - C0
+     - D0
      - rule
    * - ``clk``
      - 850 MHz
      - 850 MHz
      - 1 GHz
+     - 850 MHz
      - Ports of the top level
+   * - lanes per slice (``L``)
+     - 4
+     - 4
+     - 4
+     - 3
+     - Ports of the top level
+   * - table macros per slice
+     - 8
+     - 8
+     - 8
+     - 6
+     - Congestion table
    * - tie-break pointer after a lookup
      - ``ptr + 1``
      - chosen uplink + 1
      - chosen uplink + 1
+     - chosen uplink + 1
      - Lookup
+   * - core reset of each slice
+     - the top's one reset register
+     - the top's one reset register
+     - a register of its own
+     - a register of its own
+     - Initialization and resets
    * - ``DROP_COUNT`` bit 31
      - reserved, reads 0
+     - drop flag, sticky
      - drop flag, sticky
      - drop flag, sticky
      - Registers

@@ -1564,3 +1564,310 @@ Estimates and measured figures
    * - C0 lookups per second per slice
      - about 4.0 G
      - 4.0 G against the goal of 2.83 G (CS3, CT2)
+
+D0 stepping
+-----------
+
+D0 is a lower-cost derivative of the block at 850 MHz. It has three lookup
+lanes per slice in place of four, the fewest that the specification's
+architects accept (three to six lanes at two macros a lane), so each slice
+holds six table macros and the block 48. Three lanes decide at most three
+descriptors a cycle, 2.55 G lookups per second per slice against the
+pipeline's 2.4 G packets per second at minimum size. D0 is C0's RTL, which
+carries B0's function as ordinary logic, with ``LANES`` at 3 and no other
+change, so every cycle of the interface specification stays as in C0
+(decision 6, load 9, report 2, metric 4, grant 2 and reset 3 cycles). It is
+built in all layers at 1.176 ns with outlines, floorplans and pins of its
+own, because the chip's floorplan is drawn again round it.
+
+D0's package is kept in ``d0/rtl/``, and D0's file lists take it in place of
+``rtl/lb_pkg.sv`` together with C0's modules, so ``rtl/``, ``eco/b0/`` and
+``c0/rtl/`` stay as released and A0, B0 and C0 rebuild byte for byte. D0 is
+signed off by ``lb_slice_d0`` and ``freeland_lb_d0`` with locked limits of
+their own, and its runs are named DB1 for the testbench, DS1 and DS2 for the
+slice and DT1 and DT2 for the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - A0
+     - D0
+   * - lanes and macros per slice
+     - 4 lanes, 8 macros
+     - 3 lanes, 6 macros
+   * - core clock, ``ring_clk``, shift
+     - 850 MHz, 125 MHz, 100 MHz
+     - as A0
+   * - function and cycles
+     - A0's
+     - C0's (B0's function)
+   * - slice area
+     - 12,183 um2
+     - at most 10,400 um2
+   * - block area
+     - 116,413 um2
+     - at most 103,000 um2
+   * - lookups per slice
+     - at least 2.4 G/s
+     - as A0
+   * - port budgets, insertion, skew, SLVT, spares, drop, layers
+     - see Budgets
+     - as A0
+
+Slice at three lanes
+~~~~~~~~~~~~~~~~~~~~
+
+D0's first synthesis (DS1) counts 20,730 cells, 7.4% fewer than C0's 22,385
+at four lanes, with 3,433 um2 of cells before the scan swap. The lanes and
+the load report's lane merge shrink with the lane count, and the refresh
+map, which is about half of the slice, does not depend on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - C0 cells
+     - D0 cells
+   * - lanes, all
+     - 5,739
+     - 4,301
+   * - refresh map and sweeper
+     - 8,915
+     - 9,774
+   * - load report
+     - 3,656
+     - 2,784
+   * - update path
+     - 2,754
+     - 2,659
+   * - ring stage, registers, clock gates, macro wrappers
+     - 1,299
+     - 1,184
+
+The floorplan script takes the width from the macro row and the height from
+54% utilization, as in A0. Three lanes of two macros back to back, each lane
+26.73 um wide with its 10.01 um channel, give 80.19 um. The cells with their
+flops counted as scan twins take 3,889 um2 and the macros 1,685 um2, so 54%
+gives 10,322 um2, 128.7 um high, which rounds up to 129.06 um on row pairs.
+The slice is 80.19 x 129.06 um (10,349 um2, 53.9%), against the goal of
+10,400 um2 and the first estimate of 80.2 x 126.4 um.
+
+- The macro row stands at y = 22.13 um, as in A0, and each lane's column of
+  read, pick and queue logic runs under its macros to its pins on the outer
+  edge.
+- The band along the spine edge holds the refresh map, the sweeper, the load
+  report, the ring stage and the register file. It keeps most of its area on
+  three quarters of A0's width, so it is 72.90 um high in place of 57.78 um.
+- The outer (south) edge holds each lane's 43 descriptor and decision pins
+  under its own macros, 0.62 um apart, in A0's order.
+- The spine (north) edge holds the other 225 pins, 0.356 um apart (A0:
+  0.48 um). The 49 ring input bits and 49 ring output bits stand in pairs
+  (``ring_in_valid`` beside ``ring_out_valid``, then each data bit beside its
+  output bit) at the middle of the edge, and the other ports keep A0's order
+  split evenly either side, the scan inputs and the broadcast to the west and
+  the clocks, the load report and the scan outputs to the east.
+
+Ring pins
+~~~~~~~~~
+
+The ring's order is fixed by the RTL and the register map (the top's node,
+slices 0 to 3, then slices 7 to 4), and the model addresses each slice by its
+hop. With the upper row mirrored about the x axis, a slice's pins keep their
+x positions in both rows, so a south hop runs P - d and a north hop P + d
+along the spine, where P is the slice pitch and d the distance from a slice's
+ring input pins to its ring output pins. A0's pins, with the input at the
+west end and the output at the east end, made the north hops about 1.7
+pitches long and let two of them overlap on the north edge row, where C0's
+first global route overflowed (CT1). With each input bit beside its output
+bit, d is one pin pitch, every hop runs one slice pitch, and each row of the
+spine carries a single 49-bit link at any cut.
+
+Top at three lanes
+~~~~~~~~~~~~~~~~~~
+
+The top keeps A0's arrangement: two rows of four slices with the upper row
+mirrored, the spine between them, and a strip of 12 rows (3.24 um) along the
+north and south die edges for the port buffers.
+
+- Channels. The channels between slices carry no rows and no wiring but the
+  clock and reset trunk up the centre one, so D0 narrows them to about 5 um
+  (5.058 um, the next step that keeps the slice origins on the M5 tracks and
+  the die's width on the row sites). The die is 4 x 80.19 + 3 x 5.058 =
+  335.934 um wide.
+- Spine. Its height is set by its horizontal demand. On the placed top about
+  780 signal nets cross the worst cut, inside the counters west of the
+  centre (``make STEPPING=d0 spine-demand``), against 36.4 tracks per um of
+  M4 and M6, where M2 mostly carries the cells' own wiring. The first build
+  at 96 rows (25.92 um) used 82% of those tracks at the worst cut, and its
+  first global route overflowed by 35 tracks. D0 has 120 rows (32.40 um,
+  1,181 tracks, a share of 66.6% on the built top), which the narrower
+  channels leave room for.
+- Die. 335.934 x 297.00 um, 99,772 um2, against the goal of 103,000 um2
+  and A0's 116,413 um2 (14% smaller).
+
+The first global route of the top must be free of overflow before the
+router's extra iterations. Three other causes showed in D0's trials (DT1):
+
+- The grid's M8 straps are stacked down to the M5 straps through M6 and M7
+  pads as wide as the strap, which take the M6 tracks under them. D0's M8
+  straps are 0.24 um wide in place of 0.48 um. They carry current only the
+  few um between an M9 strap and the next M5 strap, so the drop hardly
+  moves.
+- The counters settle as a dense block west of the centre. Global placement
+  pads every cell by four sites at a density of 0.45.
+- The broadcast's column repeaters, left to the placer, settled near the
+  centre up to 140 um from the slices that they drive (see Port budgets of
+  D0). They are held over their columns, in a band 16 rows south of the
+  spine's middle, halfway between two M8 pairs.
+
+With these the first global route of the built top is free of overflow and
+the router runs no extra iteration, against A0's 401 tracks (T7) and C0's 276
+(CT1). DT1 gives the builds and trials that led there.
+
+Clock of D0
+~~~~~~~~~~~
+
+The neighbouring blocks are still balanced to 595 ps, and D0 keeps the
+specification's limits for both clocks: every flop and macro clock pin at
+most 595 ps from its port with the late derate, and at most 100 ps of skew
+with the derates. A0 and C0 aimed ``clk`` at a physical window of 510 to
+566 ps, whose top did not allow for the derate. Late-derated insertion read
+1.07 times the physical figure (A0 545.6 to 583.5 ps, C0 557.4 to 594.9 ps),
+so a pin at 566 ps would read about 604 ps. Derated skew read 59 to 64 ps
+above the physical skew.
+
+- Window. D0 aims ``clk`` at a physical window of 510 to 555 ps (about
+  594 ps derated), with its mean at 532 ps.
+- Skew. At most 35 ps of physical skew, which reads about 99 ps derated.
+- Trunk. The delay that brings the slices' flops to 532 ps goes into the
+  trunk between the clock port and the trunk buffer at the spine centre,
+  ahead of the first split, so that common-path pessimism removal cancels
+  its derate. The branches keep only what the top's registers and the
+  slices need apart (``CLOCK_DELAY_IN_TRUNK``).
+
+The slice is aimed as in A0, at 308 ps on placement estimates. The taller
+die lengthens the trunk's run up the centre channel by about 15 um, which
+the trunk's delay cells absorb.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk``, slow corner, traced flat from the port
+     - aim
+     - built top (DT2)
+   * - physical window
+     - 510 to 555 ps, mean near 532 ps
+     - 519.7 to 533.9 ps, mean 525.7 ps, over 52,160 pins
+   * - physical skew
+     - at most 35 ps
+     - 14.2 ps
+   * - latest pin with the late derate
+     - at most 595 ps
+     - 570.7 ps
+   * - skew with the derates
+     - at most 100 ps
+     - 69.7 ps
+
+``ring_clk`` lies at 523.9 to 530.4 ps and at most 565.4 ps with the late
+derate. The slices' clock pins, aimed at 236.2 ps on the global routes, land
+at 230.3 ps once routed, so the flops lie about 6 ps under the mean of
+532 ps that the tree aims at.
+
+Port budgets of D0
+~~~~~~~~~~~~~~~~~~
+
+The top's budgets are the specification's (470, 530 and 590 ps, ring and
+scan 40%), and the slice's descriptor and decision budgets follow from them
+as in A0 (530 and 590 ps). The budgets of the ports that the top's
+placement sets were measured on D0's routed top (``make STEPPING=d0
+slice-budgets``): each input's latest arrival at the slice pins after the
+slices' mean clock arrival, and each output's time from the slice pin to
+its capture with the uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice ports
+     - top's part on the routed top
+     - budget
+   * - ``desc_valid``, ``desc_data`` (in), ``desc_ready`` (out)
+     - 470 ps + strip + clock offsets, as A0
+     - 530 ps
+   * - ``dec_ready`` (in), ``dec_valid``, ``dec_data`` (out)
+     - 530 ps + strip + clock offsets, as A0
+     - 590 ps
+   * - ``bc_*`` (in)
+     - 314.4 ps
+     - 350 ps
+   * - ``rst_n`` (in)
+     - 193.8 ps
+     - 200 ps
+   * - ``load_*`` (out)
+     - 350.0 ps
+     - 400 ps
+   * - ``ring_*``, ``ring_rst_n``, scan ports
+     - as A0
+     - 40% of their clock
+
+The broadcast budget was C0's 300 ps until the column repeaters were held over
+their columns. Left to the placer, they settled near the spine centre and the
+run to the farthest slice took 468 ps through five buffers. Held in a band
+over their column, between the two slices that they drive, they take
+314.4 ps. The reset budget rose from 150 ps to 200 ps. The reset register of
+a slice stands beside its pin, but it is clocked up to 26 ps after the
+slices' mean and drives the pin through a slew buffer, so the reset keeps
+only 6.2 ps of margin. With these budgets the slice's reset reaches
+``dec_valid`` with 1,176 - 35 - 200 - 590 = 351 ps. All three are D0's
+own and are set in the slice's constraints and sign-off configuration
+(DT1).
+
+Grid, drop, spares and power of D0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+D0 keeps A0's grids at both levels. The top's bumps stand in seven rows over
+the die's height and every 32.4 um across, so the narrower die has fewer bump
+columns but carries less current. The drop is shared as in A0, 0.5% in the
+slice and 1.5% in the top, 2% summed per rail. The spares follow A0's rules
+at both levels, about 2% of each level's cell area with every flop within
+25 um of a group.
+
+The figures of the built D0 (DS2, DT2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - D0
+   * - power on the workload, typical corner
+     - no limit
+     - slice 17.95 mW (12.0 mW of it the six macros); top's own logic
+       6.33 mW; block about 149.9 mW (A0 193.5 mW)
+   * - drop, slice
+     - 0.5%
+     - 0.204% ``VDD``, 0.242% ``VSS``
+   * - drop, top
+     - 1.5%
+     - 0.415% ``VDD``, 0.428% ``VSS`` in sign-off, which leaves out the
+       slices' current while the slice's own run is open; about 1.26% and
+       1.28% with each slice's 17.95 mW given as a macro figure (an
+       estimate, DT2)
+   * - drop, summed
+     - 2%
+     - 0.619% and 0.671% by ``make STEPPING=d0 ir-sum``, without the
+       slices' current; about 1.46% and 1.53% with the estimate
+   * - spares
+     - about 2% of the level's cell area, every flop within 25 um
+     - slice 2.12% in 57 groups, farthest flop 14.1 um; top 2.21% in 38
+       groups, farthest flop 21.2 um
+   * - SLVT share
+     - at most 35%
+     - slice 1.0%, top 12.5%, block 2.0%
+
+The estimate of the top's drop with the slices' current lies about 0.09
+points above A0's 1.169% on ``VDD`` although the block draws about a fifth
+less. The top's M8 straps are half as wide as A0's, and the narrower die has
+70 supply pins a rail on M9 against A0's 98; which of the two sets the
+difference was not measured. The estimate keeps 0.22 points under the top's
+1.5% on its worse rail (``VSS``).
