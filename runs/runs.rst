@@ -273,3 +273,43 @@ the first column. A dash means the stage was not reached.
      - 0
      - 0 judged
      - SIGNOFF PASS at all six levels in 224 minutes; all six GDS sums equal to R1's and CS3's and CT2's
+   * - DB1 (``db1_d0_bench.rst``)
+     - D0 testbench at three lanes, both levels, and the folded-lane check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ten of twelve locked runs pass; ``visibility`` and ``collide`` drive lane 3 and fail by the testbench's own fault (pending); no coverage or mutant figure while they fail; the folded-lane check passes and its three fault cases fail
+   * - DS1 (``ds1_d0_slice_first.rst``)
+     - D0 slice, first synthesis and placement
+     - +154.0 at placement
+     - 0
+     - -
+     - -
+     - -
+     - 20,730 cells (C0 22,385), 3,433 um2; 80.19 x 129.06 um, 10,349 um2 at 53.9%
+   * - DT1 (``dt1_d0_top.rst``)
+     - D0 top, floorplan, spine sizing and first global route, routed
+     - +117.0
+     - 0
+     - +8.1
+     - 0 before extra iterations (A0 401, C0 276), no extra iteration
+     - -
+     - 335.934 x 297.00 um, 99,772 um2; spine 120 rows, 787 nets at the worst cut, 66.6% of its tracks; slice budgets from the top
+   * - DS2 (``ds2_d0_slice_signoff.rst``)
+     - D0 slice, routed, whole sign-off: SIGNOFF OPEN on the testbench rows only
+     - +153.3
+     - 0
+     - +8.9
+     - 0
+     - 0 judged
+     - 4,334.1 um2 of cells, 17.95 mW, drop 0.204% VDD, 0.242% VSS, 2.551 G lookups/s
+   * - DT2 (``dt2_d0_top_signoff.rst``)
+     - D0 top, whole sign-off: SIGNOFF OPEN on the testbench rows and ``levels``; flat timing, clock window, own checks, hand-off
+     - +124.1 (flat +117.0)
+     - 0
+     - +7.6 (flat +7.7)
+     - 0
+     - 0 judged
+     - 99,772 um2; ``clk`` 519.7 to 533.9 ps, 570.7 ps late-derated, 69.7 ps derated skew; SLVT 12.5% top, 2.0% block; drop without the slices' current 0.415% / 0.428%
