@@ -12,19 +12,24 @@ clocks and one supply pair.
 
 The ports, word formats, registers and the rules seen at the ports are in
 the Freeland-LB interface specification. These notes give what chip
-integration needs beyond that. The block comes in two steppings, A0 and B0,
-with the same outline, pins and budgets (see B0 stepping).
+integration needs beyond that. The block comes in four steppings. A0 and B0
+have the same outline, pins and budgets (see B0 stepping), C0 is the block at
+1 GHz in A0's outline (see C0 stepping), and D0 is a three-lane derivative at
+850 MHz in outlines of its own (see D0 stepping). The figures above are
+A0's.
 
 Hand-off views
 --------------
 
-``make handoff-a0``, ``make handoff-b0`` and ``make handoff-c0`` write the
-views of both levels of one stepping into
-``build/handoff/<stepping>/<level>``, and ``make handoff`` writes all three. They are packed from the finished databases of each
+``make handoff-a0``, ``make handoff-b0``, ``make handoff-c0`` and ``make
+handoff-d0`` write the views of both levels of one stepping into
+``build/handoff/<stepping>/<level>``, and ``make handoff`` writes all four.
+They are packed from the finished databases of each
 level and never start a flow stage, so the databases must be built first.
 A0's views come from the routed slice of S8 and the routed top of T7. B0's
 come from the B0 databases that the ECO scripts make from those (E1, E2).
 C0's come from the routed C0 slice of CS3 and the routed C0 top of CT2.
+D0's come from the routed D0 slice of DS2 and the routed D0 top of DT2.
 No file in a folder reads a file outside it.
 
 .. list-table::
@@ -530,6 +535,51 @@ they replace A0's views as a whole, since the netlist, parasitics, timing
 models and constraints all differ (the constraints are C0's functional SDC
 at 1 GHz and A0's shift SDC).
 
+D0 stepping
+-----------
+
+D0 is a lower-cost derivative at A0's 850 MHz with three lookup lanes per
+slice, six table macros per slice and 48 in all, in outlines of its own at
+both levels. It is not a drop-in for A0 or C0: the chip's floorplan is drawn
+again round it. Its function and every cycle are C0's, and the interface
+specification states its ports under Steppings.
+
+- The top is 335.934 x 297.00 um (99,772 um2, 14% smaller than A0) and has
+  1,282 signal ports, two clocks and one supply pair. Each pipeline has three
+  lanes: ``desc<p>_data`` is 96 bits and ``dec<p>_data`` 21 bits wide, and
+  the lane's valid and ready ports are three wide. Every other port keeps
+  A0's name, width and edge.
+- The pins keep A0's edges and order (see Pins): the descriptor and decision
+  ports of pipelines 0 to 3 on the south edge and of pipelines 4 to 7 on the
+  north edge, 516 on each, with a lane's 43 pins under its own column of the
+  slice; the clocks and resets on the south edge in the centre channel; the
+  feedback, register ring and scan ports at the ends of the spine, 173 on
+  the west edge and 73 on the east edge. Within a slice the 49 ring input
+  bits and 49 ring output bits stand in pairs at the middle of the spine
+  edge, whose 225 pins are 0.356 um apart.
+- ``clk`` runs at 1.176 ns, ``ring_clk`` at 8 ns and both at 10 ns in the
+  shift mode. The limits of clock insertion are A0's (595 ps with the late
+  derate, 100 ps of derated skew). D0 aims ``clk`` at a physical window of
+  510 to 555 ps, lower than A0's 510 to 566 ps, so that its latest pin keeps
+  margin under 595 ps once derated.
+- The port budgets at the top's pins are A0's (470, 530 and 590 ps; ring and
+  scan ports 40% of their clock).
+- The supply grid and the bump pattern are A0's, on a narrower die.
+
+``make handoff-d0`` writes D0's views of both levels into
+``build/handoff/d0/`` with the same contents and checks as the other
+steppings, from the routed D0 databases that ``make STEPPING=d0 final-top``
+builds. The constraints are D0's functional SDC at 1.176 ns and A0's shift
+SDC.
+
+D0 is not signed off. Every check of both levels passes except those that
+the locked testbench stops: its ``visibility`` and ``collide`` runs drive a
+lookup on lane 3, which D0 does not have, and wait for its decision, so they
+fail at three lanes on the RTL and the netlists, and coverage and mutants
+are not judged while they fail. Both levels therefore end SIGNOFF OPEN. The
+project's folded-lane check runs the same lookups on lanes 0 to 2 of D0's
+RTL and passes.
+
 Open items and weaknesses
 -------------------------
 
@@ -539,7 +589,9 @@ both C0 levels at 1 GHz on a clean clone of release 1.1 (R2). ``make
 signoff`` on a clean clone of release 1.1 signed off all six levels in one
 run, with the project's own checks of all three steppings (R3). The
 placement check's legality item, open at the top in T4 to T6, passes since
-the top keeps rows of the slice's width under each slice (T7).
+the top keeps rows of the slice's width under each slice (T7). D0 is not
+signed off: both of its levels end SIGNOFF OPEN on the testbench's runs that
+drive lane 3, and every other item passes (DS2, DT2; see D0 stepping).
 
 The runs show these weaknesses, which stay as they are:
 
@@ -586,3 +638,13 @@ The runs show these weaknesses, which stay as they are:
   reads the status register as 0, a change that the testbench misses at
   1 GHz only because its one read during initialization then spans the end
   of initialization; a directed check of the register catches it (CB2).
+- D0's top drop in sign-off leaves out the slices' current while the
+  slice's own run is open (0.415% and 0.428%). With each slice's power given
+  as a macro figure the top reads about 1.26% and 1.28%, 1.46% and 1.53%
+  summed with the slice's; this is an estimate (DT2).
+- D0's slice reset budget keeps 6.2 ps of margin (193.8 ps of 200 ps on
+  the routed top), and its hold is thin as in A0: +8.9 ps in the slice,
+  +7.6 ps at the top, +7.7 ps in flat timing (DS2, DT2).
+- At three lanes the locked ``sweep`` run checks less of the table, and
+  some of its lookups collide on lane 2 and are dropped from its comparison
+  without an error (DB1).
