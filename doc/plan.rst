@@ -1822,6 +1822,21 @@ only 6.2 ps of margin. With these budgets the slice's reset reaches
 own and are set in the slice's constraints and sign-off configuration
 (DT1).
 
+Repair margins of D0
+~~~~~~~~~~~~~~~~~~~~
+
+C0's top was repaired with a blanket 50 ps setup margin to cover the
+common-path credit that the flow's timing by the slices' models gives paths
+that the top launches and that leave through a slice, and that flat timing
+does not give. D0 measures that difference on its routed top instead (DT2):
+44.6 ps on the worst such path (``slice_rst_n[3]`` through slice 3 to
+``desc3_ready[2]``: +201.1 ps in the flow, +156.5 ps flat), and at most
+3.1 ps on paths that start or end at a slice's pins. Every top-launched path
+through a slice keeps at least +156.5 ps flat, more than three times the
+difference, so D0 keeps A0's repair margins of 10 ps for setup and hold and
+adds none for it. A D0 derivative whose flat slack on these paths fell
+under the measured difference would need the margin derived from it.
+
 Grid, drop, spares and power of D0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
