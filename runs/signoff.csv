@@ -50,7 +50,7 @@ freeland_lb_d0,exceptions,10
 freeland_lb_d0,hold_slack_ns,0.007593
 freeland_lb_d0,max_delays_ns,11.176
 freeland_lb_d0,period_ns,1.176
-freeland_lb_d0,power_mw,6.32733
+freeland_lb_d0,power_mw,149.9
 freeland_lb_d0,setup_slack_ns,0.124112
 freeland_lb_d0,synth_cells,12922
 freeland_lb_d0,timed_endpoints,13710
