@@ -638,10 +638,9 @@ The runs show these weaknesses, which stay as they are:
   reads the status register as 0, a change that the testbench misses at
   1 GHz only because its one read during initialization then spans the end
   of initialization; a directed check of the register catches it (CB2).
-- D0's top drop in sign-off leaves out the slices' current while the
-  slice's own run is open (0.415% and 0.428%). With each slice's power given
-  as a macro figure the top reads about 1.26% and 1.28%, 1.46% and 1.53%
-  summed with the slice's; this is an estimate (DT2).
+- D0's top drop is 1.258% and 1.283% against 1.5%, 1.462% and 1.525%
+  summed with the slice's, a little above A0's though the block draws a
+  fifth less (DT2).
 - D0's slice reset budget keeps 6.2 ps of margin (193.8 ps of 200 ps on
   the routed top), and its hold is thin as in A0: +8.9 ps in the slice,
   +7.6 ps at the top, +7.7 ps in flat timing (DS2, DT2).

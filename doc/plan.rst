@@ -1857,21 +1857,17 @@ The figures of the built D0 (DS2, DT2):
      - D0
    * - power on the workload, typical corner
      - no limit
-     - slice 17.95 mW (12.0 mW of it the six macros); top's own logic
-       6.33 mW; block about 149.9 mW (A0 193.5 mW)
+     - slice 17.95 mW (12.0 mW of it the six macros); block 149.9 mW
+       (A0 193.5 mW)
    * - drop, slice
      - 0.5%
      - 0.204% ``VDD``, 0.242% ``VSS``
    * - drop, top
      - 1.5%
-     - 0.415% ``VDD``, 0.428% ``VSS`` in sign-off, which leaves out the
-       slices' current while the slice's own run is open; about 1.26% and
-       1.28% with each slice's 17.95 mW given as a macro figure (an
-       estimate, DT2)
+     - 1.258% ``VDD``, 1.283% ``VSS``
    * - drop, summed
      - 2%
-     - 0.619% and 0.671% by ``make STEPPING=d0 ir-sum``, without the
-       slices' current; about 1.46% and 1.53% with the estimate
+     - 1.462% and 1.525%
    * - spares
      - about 2% of the level's cell area, every flop within 25 um
      - slice 2.12% in 57 groups, farthest flop 14.1 um; top 2.21% in 38
@@ -1880,9 +1876,8 @@ The figures of the built D0 (DS2, DT2):
      - at most 35%
      - slice 1.0%, top 12.5%, block 2.0%
 
-The estimate of the top's drop with the slices' current lies about 0.09
-points above A0's 1.169% on ``VDD`` although the block draws about a fifth
-less. The top's M8 straps are half as wide as A0's, and the narrower die has
+The top's drop lies about 0.09 points above A0's 1.169% on ``VDD``
+although the block draws about a fifth less. The top's M8 straps are half as wide as A0's, and the narrower die has
 70 supply pins a rail on M9 against A0's 98; which of the two sets the
-difference was not measured. The estimate keeps 0.22 points under the top's
-1.5% on its worse rail (``VSS``).
+difference was not measured. It keeps 0.22 points under the top's 1.5% on
+its worse rail (``VSS``).

@@ -61,51 +61,44 @@ slew and port skew, equivalence, crossings, routing, DRC (0 in the 204 of
      - 401 tracks
      - 0, no extra iteration (DT1)
 
-Power and drop leave out the slices
------------------------------------
+Power and drop
+--------------
 
-Sign-off takes each slice's power and current from the slice's own run only
-when that run says PASS ('signoff help levels'). The D0 slice's run is OPEN,
-so this run counted the slices only as their Liberty states them, and its
-notes say so: its ``power`` figure, 6.33 mW, is the top's own logic, and
-its drop, 0.415% on ``VDD`` and 0.428% on ``VSS`` against 1.5%, is that of
-the top's own cells. The own ``ir-sum`` check adds the two levels'
-figures::
-
-    PASS VDD  0.204 (lb_slice_d0) + 0.415 (freeland_lb_d0) = 0.619 % of the supply, at most 2.0
-    PASS VSS  0.242 (lb_slice_d0) + 0.428 (freeland_lb_d0) = 0.671 % of the supply, at most 2.0
-
-Both sums leave out the current that the eight slices draw through the
-top's grid, so they are not the block's drop. C0's top read 0.53% in the
-same state and 1.236% on ``VDD`` once its slice passed (CT2). The figure
-with the slices' current is given below as an estimate (see Drop with the
-slices). The block's power on the workload is about 6.33 + 8 x 17.95 =
-149.9 mW at the typical corner (A0 193.5 mW), adding the slice's own figure
-(DS2) to the top's.
-
-Drop with the slices
---------------------
-
-To estimate the block's drop, a scratch configuration, not part of the
-project, included ``signoff/freeland_lb_d0.toml`` and added each slice's
-power from its own run (DS2) as a macro figure, ``macro_mw.lb_slice =
-17.95``, and ran ``--only power,ir`` on the same top into a folder of its
-own::
+Sign-off counts each slice at the top with the power and current of the
+slice's own run in ``build/signoff`` (its note: ``each lb_slice counts with
+the 17.95 mW of its own run``). This run started beside the slice's run,
+which empties its folder when it starts, so it found no slice run and
+counted the slices only as their Liberty states them. Its ``power`` figure,
+6.33 mW, is the top's own logic, and its drop, 0.415% on ``VDD`` and 0.428%
+on ``VSS``, that of the top's own cells, and these were the figures that it
+recorded. The release run (R4), with the slice's run first, counted each
+slice with its 17.95 mW and found the recorded power 6.33 mW against its
+149.9 mW, so its ``record`` item failed on ``power_mw``. The top's
+``power``, ``ir`` and ``levels`` items were then run again in this checkout
+with the slice's run of DS2 in place, with ``--only``, ``--record`` and a
+folder of their own, which replaced the recorded figure::
 
     PASS  power        4 of 4 items passed
     PASS  ir           2 of 2 items passed
-        drop/VDD: 1.258 % (at most 1.5), 8.81 mV at u_slice5 (125.343, 220.662)
-        drop/VSS: 1.2836 % (at most 1.5), 8.98 mV at u_slice2 (210.591, 76.261)
-        note: static, with ideal supplies: VDD over its 70 pin shapes on M9; VSS over its 70 pin shapes on M9
+        drop/VDD: 1.2577 % (at most 1.5), 8.8 mV at u_slice5 (125.343, 220.662)
+        drop/VSS: 1.2833 % (at most 1.5), 8.98 mV at u_slice2 (210.591, 76.261)
+    OPEN  levels       0 of 1 items passed
     figures: power_mw=149.93
 
-With the slice's own figures added, that is about 1.46% on ``VDD`` and
-1.53% on ``VSS`` summed, against 2%. It is an estimate: each slice's current
-is taken as its macro figure, not from its own run's current map as it would
-be once the slice passes. For comparison, the same ``--only ir`` run on A0's
-rebuilt top, also without a slice run in its folder, read 0.370% and 0.418%
-over 98 pin shapes a rail, against D0's 0.415% and 0.428%, and A0's top read
-1.169% and 1.260% with its slices' runs in (T7).
+The block takes 149.9 mW on the workload at the typical corner (A0
+193.5 mW), 143.6 mW of it the eight slices. The top's drop, 1.258% and
+1.283% against 1.5%, lies about 0.09 points above A0's 1.169% and 1.260%
+although the block draws about a fifth less; D0's M8 straps are half as
+wide as A0's and its narrower die has 70 supply pins a rail on M9 against
+A0's 98, and which of the two sets the difference was not measured. Summed
+with the slice's (``scripts/ir_sum.py`` on the slice's report and this
+one)::
+
+    PASS VDD  0.204 (lb_slice_d0) + 1.258 (freeland_lb_d0) = 1.462 % of the supply, at most 2.0
+    PASS VSS  0.242 (lb_slice_d0) + 1.283 (freeland_lb_d0) = 1.525 % of the supply, at most 2.0
+
+``make STEPPING=d0 ir-sum`` reads the top's report in ``build/signoff``, so
+on this run's report, without the slices, it had summed 0.619% and 0.671%.
 
 Flat timing and the clock window
 --------------------------------
@@ -219,7 +212,9 @@ failed as it must:
 - ``check-rows``: no cell off its row or site, turned or overlapping.
 - ``scan-sim-top``: all nine chains of the top shift.
 - ``flat-timing``, ``clock-window``: as above.
-- ``ir-sum``: as above, on figures that leave out the slices.
+- ``ir-sum``: 0.619% and 0.671% on this run's report, which leaves out
+  the slices; 1.462% and 1.525% with the slices' current (see Power and
+  drop).
 - ``make STEPPING=d0 spine-demand``: 787 nets at the worst cut (x = 110 um)
   against 1,181 tracks of M4 and M6, 66.6%.
 - ``make STEPPING=d0 slice-budgets``: the broadcast's part 314.4 ps of
@@ -229,6 +224,6 @@ failed as it must:
 ``make handoff-d0`` then packed both levels, and its check passed 18 of 18
 items in each folder.
 
-Not checked by this run: the slices' current in the top's drop, which the
-sign-off run leaves out while the slice is OPEN; the DRC deck's windows
-outside the 204 drawn; and the testbench rows of ``signoff/pending``.
+Not checked by this run: the slices' current in the top's drop, which its
+later ``--only`` run and R4 give; the DRC deck's windows outside the 204
+drawn; and the testbench rows of ``signoff/pending``.

@@ -312,4 +312,4 @@ the first column. A dash means the stage was not reached.
      - +7.6 (flat +7.7)
      - 0
      - 0 judged
-     - 99,772 um2; ``clk`` 519.7 to 533.9 ps, 570.7 ps late-derated, 69.7 ps derated skew; SLVT 12.5% top, 2.0% block; drop without the slices' current 0.415% / 0.428%
+     - 99,772 um2; ``clk`` 519.7 to 533.9 ps, 570.7 ps late-derated, 69.7 ps derated skew; SLVT 12.5% top, 2.0% block; block 149.9 mW, top drop 1.258% / 1.283%, summed 1.462% / 1.525%

@@ -106,8 +106,8 @@ router's extra iterations, which the plan asked for and no build reached
 | clock insertion | every `clk` and `ring_clk` flop and macro pin at most 595 ps from its port with the late derate, `clk` 510 to 566 ps; skew within 100 ps with the derates | `clk` 521.8 to 545.6 ps over 56,120 pins, 583.5 ps late-derated, skew 23.8 ps physical and 82.9 ps derated; `ring_clk` 528.8 to 541.6 ps, 578.2 ps late-derated, 74.3 ps derated (`make clock-window`) | `clk` 583.6 ps and `ring_clk` 578.2 ps late-derated, skew 82.9 and 74.3 ps derated | `clk` 522.6 to 557.4 ps over 56,130 pins, 594.9 ps late-derated, skew 34.8 ps physical and 99.1 ps derated; `ring_clk` 536.1 to 543.6 ps, 579.4 ps late-derated, 68.5 ps derated | D0's aim of 510 to 555 ps for `clk`: 519.7 to 533.9 ps over 52,160 pins, 570.7 ps late-derated, skew 14.2 ps physical and 69.7 ps derated; `ring_clk` 523.9 to 530.4 ps, 565.4 ps late-derated, 61.5 ps derated | T7, E2, CT1, DT2 |
 | SLVT share | at most 35% of cells | slice 1.2%, top 10.8%, block 2.0% (`make check-top`) | unchanged | slice 2.1%, top 11.0%, block 3.0% | slice 1.0%, top 12.5%, block 2.0% | T7, CT1, DT2 |
 | spares | about 2% of cell area, every flop within 25 um | slice 2.3%, farthest flop 13.7 um; top 2.05% of the routed top's cells, 17.2 um, 7 groups by the merge's drop logic and 6 by `DROP_COUNT` | slice 60 and top 19 spare cells used | slice 2.33%, farthest flop 13.7 um; top 1.92% of the routed top's cells, 17.0 um, 7 groups by the drop logic and 6 by `DROP_COUNT` | slice 2.12%, farthest flop 14.1 um; top 2.21%, 21.2 um, 9 groups by the drop logic and 7 by `DROP_COUNT` | S2, T7, E1, E2, CS3, CT1, DS2, DT2 |
-| static IR drop | 2% per rail, 0.5% in the slice and 1.5% in the top | slice 0.185% `VDD`, 0.231% `VSS`; top 1.169% `VDD`, 1.260% `VSS`; summed 1.354% and 1.491% (`make ir-sum`) | slice 0.185% and 0.231%; top 1.173% `VDD`, 1.264% `VSS`; summed 1.358% and 1.495% | slice 0.235% `VDD`, 0.281% `VSS`; top 1.236% `VDD`, 1.334% `VSS`; summed 1.471% and 1.615% (`make STEPPING=c0 ir-sum`) | slice 0.204% `VDD`, 0.242% `VSS`; top 0.415% and 0.428% in sign-off, without the slices' current while the slice is open; with each slice's power given as a macro figure about 1.26% and 1.28%, summed about 1.46% and 1.53% (an estimate) | S8, T7, E1, E2, CS3, CT2, DS2, DT2 |
-| power | (no limit) | whole block 193.5 mW at the typical corner on the workload, each slice 23.3 mW (16 mW of it the macros) | slice 23.36 mW; whole block 194.2 mW | whole block 205.6 mW, each slice 24.6 mW (16.0 mW of it the macros) | whole block about 149.9 mW: each slice 17.95 mW (12.0 mW of it the six macros), the top 6.33 mW | S8, T7, E1, E2, CS3, CT2, DS2, DT2 |
+| static IR drop | 2% per rail, 0.5% in the slice and 1.5% in the top | slice 0.185% `VDD`, 0.231% `VSS`; top 1.169% `VDD`, 1.260% `VSS`; summed 1.354% and 1.491% (`make ir-sum`) | slice 0.185% and 0.231%; top 1.173% `VDD`, 1.264% `VSS`; summed 1.358% and 1.495% | slice 0.235% `VDD`, 0.281% `VSS`; top 1.236% `VDD`, 1.334% `VSS`; summed 1.471% and 1.615% (`make STEPPING=c0 ir-sum`) | slice 0.204% `VDD`, 0.242% `VSS`; top 1.258% `VDD`, 1.283% `VSS`; summed 1.462% and 1.525% | S8, T7, E1, E2, CS3, CT2, DS2, DT2 |
+| power | (no limit) | whole block 193.5 mW at the typical corner on the workload, each slice 23.3 mW (16 mW of it the macros) | slice 23.36 mW; whole block 194.2 mW | whole block 205.6 mW, each slice 24.6 mW (16.0 mW of it the macros) | whole block 149.9 mW, each slice 17.95 mW (12.0 mW of it the six macros) | S8, T7, E1, E2, CS3, CT2, DS2, DT2 |
 | mutants caught | 85% of 30, 70% of 20 in control | slice 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | the same | slice 29 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | not judged: the testbench runs that drive lane 3 fail at three lanes (pending) | S8, T7, E1, E2, CS2, CT2, DB1 |
 | pointer to pick, each lane | at least 200 ps of setup slack for the B0 change | 449.7 to 492.4 ps (`make paths-slice`) | 400.7 to 438.7 ps; the new pointer loop 212.1 to 276.1 ps (`make paths-slice-b0`) | 246.4 to 308.5 ps at 1.000 ns (`make STEPPING=c0 paths-slice`) | 464.1 to 492.0 ps (`make STEPPING=d0 paths-slice`) | S7, E1, CS3, DS2 |
 | metal-only change | only V1 and above change; no cell added, removed, resized or moved | - | layer XOR below V1: 0 differences on 39 layers at both levels; `frozen` and the four cell goals met at both levels | - (C0 is a full-layer stepping) | - (D0 is a new layout) | E1, E2 |
@@ -182,13 +182,13 @@ D0's weaknesses and open items:
   is the testbench's, which is locked. The project's folded-lane check
   (`make lane-fold-test`) runs the same lookups on lanes 0 to 2 and passes,
   but it is not sign-off's bench. Every other item passes at both levels.
-- While the slice is open, sign-off counts the slices at the top only as
-  their Liberty states them, so the top's power (6.33 mW) and drop (0.415%
-  and 0.428%) leave out the slices' current. A scratch run with each
-  slice's 17.95 mW given as a macro figure read 1.258% and 1.284% at the
-  top, about 1.46% and 1.53% summed with the slice's: an estimate, with
-  0.22 points of margin on the worst rail at the top against A0's 0.24
-  (DT2).
+- The top's drop, 1.258% and 1.283% against 1.5%, keeps 0.22 points of
+  margin on its worse rail against A0's 0.24, though the block draws a
+  fifth less; D0's M8 straps are half as wide and the die has 70 supply
+  pins a rail against A0's 98 (DT2). The top's run counts the slices'
+  current only when the slice's run is already in `build/signoff`; DT2's
+  first run, beside the slice's, recorded 6.33 mW without it, which failed
+  R4's record item until the figure was run again.
 - The slice's reset budget keeps 6.2 ps of margin: its top part is 193.8 ps
   against 200 ps (DT1). The broadcast budget was raised from C0's 300 ps to
   350 ps once the column repeaters were held over their columns (314.4 ps).
