@@ -313,3 +313,11 @@ the first column. A dash means the stage was not reached.
      - 0
      - 0 judged
      - 99,772 um2; ``clk`` 519.7 to 533.9 ps, 570.7 ps late-derated, 69.7 ps derated skew; SLVT 12.5% top, 2.0% block; block 149.9 mW, top drop 1.258% / 1.283%, summed 1.462% / 1.525%
+   * - R4 (``r4_release_signoff.rst``)
+     - clean clone beside the locked limits: ``make signoff`` with D0, four steppings in two streams, the lock and the record compared, own checks of all four steppings
+     - +16.3 (C0 top), +81.0 (A0 top), +124.1 (D0 top)
+     - 0
+     - +7.3 (C0 top), +7.6 (D0 top)
+     - 0
+     - 0 judged
+     - at ff01023, in 109 minutes: SIGNOFF PASS at the six A0, B0 and C0 levels, D0's slice OPEN, D0's top FAIL on the record of its power only (fixed in 83b98b4); all six A0, B0 and C0 GDS sums equal to R3's
