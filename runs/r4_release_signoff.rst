@@ -157,6 +157,12 @@ GDS sums
      - ``a0581299dcfd91684b65e7eb861cc44d8f14c9a4b9a455f728093362412e9c74``
      - DT2's build, equal
 
-What this run does not cover: the DRC deck's windows that no run drew, and
-the hand-off, which is not part of ``make signoff`` (D0's folders were
-checked in DT2).
+The hand-off is not part of ``make signoff``. ``make handoff check-handoff
+check-handoff-fault`` ran in the same clone afterwards, in 8 minutes, and
+exited 0: each of the eight folders, both levels of A0, B0, C0 and D0,
+passed its 18 checks, and the fault case failed its seven items::
+
+    check_handoff: 18 checks, 0 failed
+    check_handoff: 18 checks, 7 failed
+
+What this run does not cover: the DRC deck's windows that no run drew.

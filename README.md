@@ -82,6 +82,33 @@ Open: a first global route of the C0 top free of overflow before the
 router's extra iterations, which the plan asked for and no build reached
 (CT1 gives the cause and the limit).
 
+Release 1.2 adds the D0 stepping, a lower-cost derivative at 850 MHz with
+three lookup lanes per slice (six table macros per slice, 48 in all) in
+outlines of its own: C0's RTL with D0's package (`d0/rtl/`), a slice of
+80.19 x 129.06 um and a top of 335.934 x 297.00 um against goals of 10,400
+and 103,000 um2, with its own floorplan, ring pins, spine, clock window and
+port budgets (DS1, DT1, DS2, DT2). `make signoff` now builds and signs off
+all four steppings in two streams side by side, CI covers D0, and the
+hand-off has D0's folders. A0's, B0's and C0's layouts, GDS sums and
+sign-off are release 1.1's and rebuild byte for byte.
+
+| level, stepping | sign-off | run |
+| --- | --- | --- |
+| `lb_slice_d0` D0 | SIGNOFF OPEN: every item passes but the testbench's `visibility` and `collide` runs, which drive a lane 3 that D0 does not have, and the coverage and mutants that they stop (pending) | DS2, R4 |
+| `freeland_lb_d0` D0 | SIGNOFF OPEN on the same testbench rows and `levels` (the slice is open) | DT2, R4 (whose record item failed on the D0 top's power figure, since corrected) |
+
+D0 is not signed off. The testbench is locked and its fault is its own;
+the project's folded-lane check runs the same lookups on lanes 0 to 2 and
+passes. The top's first global route is free of overflow with no extra
+iteration of the router, against A0's 401 and C0's 276 tracks (DT1).
+
+![The routed D0 top](runs/images/freeland_lb_d0_route.png)
+
+The routed D0 top (DT2): the same arrangement as A0 on a die 14% smaller,
+with channels of 5.06 um and a spine of 120 rows.
+
+@@R5@@
+
 | item | state |
 | --- | --- |
 | specification, plan, design review, integration notes | written (`doc/`), all four steppings; C0's plan section, RTL changes and review R17 to R21; D0's plan section and review R22 to R24 |
@@ -254,9 +281,11 @@ the slice's placed DEF and on the top's synthesized netlist, for A0, C0 and
 D0 in turn; and last `signoff run --only lock,design,bench` on both D0
 configurations, which end SIGNOFF OPEN on the pending testbench rows, and
 the folded-lane check with its fault cases. The checks that need routed
-databases run in `make signoff`, not in CI. On a clean clone of 5d93d10 with
-an empty home folder, `.ci/run` exited 0 in 14 minutes while D0's sign-off
-runs and builds shared the machine.
+databases run in `make signoff`, not in CI. On clean clones with an empty
+home folder, `.ci/run` exited 0 in 14 minutes at 5d93d10, with D0's sign-off
+runs and builds beside it, and in 12 minutes at 041235b, with the start of the release run beside
+it; the later commits change only documents, run records and
+`runs/signoff.csv`, whose figures CI's runs do not compare.
 
 ## Tools
 
