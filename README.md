@@ -107,7 +107,14 @@ iteration of the router, against A0's 401 and C0's 276 tracks (DT1).
 The routed D0 top (DT2): the same arrangement as A0 on a die 14% smaller,
 with channels of 5.06 um and a spine of 120 rows.
 
-@@R5@@
+`make signoff` on a clean clone of ff01023 beside the locked limits (R4)
+signed off all six A0, B0 and C0 levels with the lock and the record
+compared, rebuilt all six of their GDS files with release 1.1's sums, ended
+D0's slice OPEN, and passed the own checks of all four steppings, in 109
+minutes. Its D0 top failed only its record item, on a power figure that a
+run beside the slice's had recorded without the slices; that figure is
+corrected in 83b98b4. The figures in this README come from the runs named
+in the tables, each of which names its commit in `runs/`.
 
 | item | state |
 | --- | --- |
