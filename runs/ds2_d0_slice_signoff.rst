@@ -88,6 +88,11 @@ the goals:
      - 0
      - 0 in the 36 of 117 windows drawn
 
+The slice's global route ends free of overflow. Its log reads 788 tracks
+on 645 edges after the pattern routes, 5 tracks on 5 edges after the first
+maze round, and none after one extra iteration of the router, and detailed
+routing is clean.
+
 Synthesis now counts 20,703 cells, 6,193 of them registers, and meets
 1,176 ps by its own estimate with 4 ps to spare; DS1's 20,730 cells came
 from C0's budgets of 300 and 150 ps for the broadcast and the reset, and
