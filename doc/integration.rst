@@ -591,7 +591,8 @@ run, with the project's own checks of all three steppings (R3). The
 placement check's legality item, open at the top in T4 to T6, passes since
 the top keeps rows of the slice's width under each slice (T7). D0 is not
 signed off: both of its levels end SIGNOFF OPEN on the testbench's runs that
-drive lane 3, and every other item passes (DS2, DT2; see D0 stepping).
+drive lane 3, and every other item passes (DS2, DT2, and R4 on a clean clone
+of release 1.2 with all four steppings; see D0 stepping).
 
 The runs show these weaknesses, which stay as they are:
 

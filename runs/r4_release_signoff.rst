@@ -1,5 +1,5 @@
-R4: make signoff on clean clones with D0
-========================================
+R4: make signoff on clean clones with D0 (release 1.2)
+======================================================
 
 ``make signoff`` as one command, without ``--record``, on a clone of the
 project with an empty ``build/`` and a clean ``git status``, made beside the
@@ -123,8 +123,38 @@ DT2's for D0 (C0: +3.6 ps of setup and +8.5 ps of hold flat, ``clk`` at
 570.7 ps and 69.7 ps). The top and row checks of D0 passed (``check_top: 11
 checks, 0 failed``; ``check_rows: 74599 cells on 1100 rows, 0 failed``).
 
+Second run: fe2d0ea, the release 1.2 commit
+-------------------------------------------
+
+A clone of fe2d0ea, which differs from ff01023 in the D0 top's recorded
+power, the paths report of the records (eaa2de2, not part of ``make
+signoff``) and documents, was made and run the same way from 04:51. ``make
+signoff`` exited 0 after 116 minutes. Its peak resident set was 8.1 GB in
+one process and the machine's memory in use peaked at 27.6 GB, with the
+integration's test (its first 8 minutes) and R4's hand-off check (8
+minutes) beside it.
+
+::
+
+    SIGNOFF PASS lb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS freeland_lb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS lb_slice_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS freeland_lb_b0: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS lb_slice_c0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS freeland_lb_c0: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF OPEN lb_slice_d0 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN freeland_lb_d0 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, levels; not applicable: frozen, antenna, rebuilt, faults
+
+Every record item passed, the D0 top's power now at 149.9 mW. D0's two
+levels are open only on the testbench rows of ``signoff/pending`` (and the
+top on ``levels``, which follows the slice). Every figure of the table
+above, the own checks of all four steppings with their fault cases, and all
+eight GDS sums below came out as in the first run.
+
 GDS sums
 --------
+
+Both runs built the same eight GDS files:
 
 .. list-table::
    :header-rows: 1

@@ -320,4 +320,4 @@ the first column. A dash means the stage was not reached.
      - +7.3 (C0 top), +7.6 (D0 top)
      - 0
      - 0 judged
-     - at ff01023, in 109 minutes: SIGNOFF PASS at the six A0, B0 and C0 levels, D0's slice OPEN, D0's top FAIL on the record of its power only (fixed in 83b98b4); all six A0, B0 and C0 GDS sums equal to R3's
+     - at ff01023, in 109 minutes: SIGNOFF PASS at the six A0, B0 and C0 levels, D0's slice OPEN, D0's top FAIL on the record of its power only (fixed in 83b98b4); at fe2d0ea (release 1.2), in 116 minutes, exit 0: SIGNOFF PASS at the six A0, B0 and C0 levels and SIGNOFF OPEN at both D0 levels on the testbench rows only; all six A0, B0 and C0 GDS sums equal to R3's; hand-off of eight folders checked

@@ -95,7 +95,7 @@ sign-off are release 1.1's and rebuild byte for byte.
 | level, stepping | sign-off | run |
 | --- | --- | --- |
 | `lb_slice_d0` D0 | SIGNOFF OPEN: every item passes but the testbench's `visibility` and `collide` runs, which drive a lane 3 that D0 does not have, and the coverage and mutants that they stop (pending) | DS2, R4 |
-| `freeland_lb_d0` D0 | SIGNOFF OPEN on the same testbench rows and `levels` (the slice is open) | DT2, R4 (whose record item failed on the D0 top's power figure, since corrected) |
+| `freeland_lb_d0` D0 | SIGNOFF OPEN on the same testbench rows and `levels` (the slice is open) | DT2, R4 |
 
 D0 is not signed off. The testbench is locked and its fault is its own;
 the project's folded-lane check runs the same lookups on lanes 0 to 2 and
@@ -107,14 +107,20 @@ iteration of the router, against A0's 401 and C0's 276 tracks (DT1).
 The routed D0 top (DT2): the same arrangement as A0 on a die 14% smaller,
 with channels of 5.06 um and a spine of 120 rows.
 
-`make signoff` on a clean clone of ff01023 beside the locked limits (R4)
-signed off all six A0, B0 and C0 levels with the lock and the record
-compared, rebuilt all six of their GDS files with release 1.1's sums, ended
-D0's slice OPEN, and passed the own checks of all four steppings, in 109
-minutes. Its D0 top failed only its record item, on a power figure that a
-run beside the slice's had recorded without the slices; that figure is
-corrected in 83b98b4. The figures in this README come from the runs named
-in the tables, each of which names its commit in `runs/`.
+Release 1.2 is commit fe2d0ea. On a clean clone of it beside the locked
+limits (R4), `make signoff` ran as one command in 116 minutes and exited 0:
+all six A0, B0 and C0 levels gave SIGNOFF PASS with the lock and the record
+compared and rebuilt their GDS files with release 1.1's sums, both D0
+levels gave SIGNOFF OPEN on the testbench rows only, and the own checks of
+all four steppings passed, each fault case failing as it must. The hand-off
+of all eight folders then passed its check (R4). An earlier run of the same
+command at ff01023 had failed the D0 top's record item on a power figure
+recorded without the slices, corrected in 83b98b4. Later commits change
+only run records and documents. The figures in this README come from the
+runs named in the tables, each of which names its commit in `runs/`.
+
+Open: D0's sign-off, which the locked testbench's two lane 3 runs keep open
+at both levels (`signoff/pending`).
 
 | item | state |
 | --- | --- |
@@ -124,9 +130,9 @@ in the tables, each of which names its commit in `runs/`.
 | A0 slice and top | routed, GDS, whole sign-off PASS (S8, T7, R1 to R3) |
 | B0 slice and top | metal-only ECO on spare cells, layer XOR clean below V1, equivalent to the B0 RTL, whole sign-off PASS (E1, E2, R1, R3) |
 | C0 slice and top | routed at 1 GHz, GDS, whole sign-off PASS (CS3, R2 and R3 for the slice, R2 and R3 for the top; CT2 passed every item but `levels`); flat timing of the routed block positive at both corners (CT1, R2, R3) |
-| hand-off views | `make handoff`: database, routed DEF, GDS, LEF, Liberty, SPEF and SDC at three corners, and netlist, for each stepping and level, with checksums and a check that times each folder alone (H1; all three steppings in R2 and R3; D0's folders checked in DT2) |
-| D0 slice and top | routed at 850 MHz with three lanes in outlines of 10,349 um2 and 99,772 um2, GDS, whole sign-off SIGNOFF OPEN at both levels on the testbench's lane 3 runs only (DS2, DT2); first global route of the top free of overflow (DT1); flat timing positive at both corners (DT2) |
-| the project's own checks | all pass on all four steppings, and each fails on its fault input (`make own-checks own-checks-b0`, `make STEPPING=c0 own-checks`, `make STEPPING=d0 own-checks`; R3 in `make signoff` for three, DT2 for D0) |
+| hand-off views | `make handoff`: database, routed DEF, GDS, LEF, Liberty, SPEF and SDC at three corners, and netlist, for each stepping and level, with checksums and a check that times each folder alone (H1; all three steppings in R2 and R3, all four in R4) |
+| D0 slice and top | routed at 850 MHz with three lanes in outlines of 10,349 um2 and 99,772 um2, GDS, whole sign-off SIGNOFF OPEN at both levels on the testbench's lane 3 runs only (DS2, DT2, R4); first global route of the top free of overflow (DT1); flat timing positive at both corners (DT2) |
+| the project's own checks | all pass on all four steppings, and each fails on its fault input (`make own-checks own-checks-b0`, `make STEPPING=c0 own-checks`, `make STEPPING=d0 own-checks`; R3 and R4 in `make signoff`, R4 with D0) |
 
 ## Targets and results
 
@@ -248,7 +254,7 @@ tools; `build/` is scratch and never committed.
 | command | result |
 | --- | --- |
 | `make ci` | the test command of continuous integration (below) |
-| `make signoff` | both levels of A0 built to GDS first; then two streams side by side, each signing off one level at a time: A0, then B0 made from A0's databases, then the own checks of both; and C0 built to GDS and signed off, then D0 the same way, then the own checks of both (`SIGNOFF_FLAGS=--record` records the runs) |
+| `make signoff` | (116 minutes in R4) both levels of A0 built to GDS first; then two streams side by side, each signing off one level at a time: A0, then B0 made from A0's databases, then the own checks of both; and C0 built to GDS and signed off, then D0 the same way, then the own checks of both (`SIGNOFF_FLAGS=--record` records the runs) |
 | `make ... STEPPING=c0`, `make ... STEPPING=d0` | the same targets for C0 or D0, from their own file lists, constraints and settings, into folders ending in `_c0` or `_d0` |
 | `make place-slice`, `make place-top` | synthesis, floorplan, grid, scan and placement of each level |
 | `make route-slice`, `make final-slice` | the slice's clock tree, routing, GDS |
