@@ -12,7 +12,7 @@ slice pitch.
 
 The plan asks for a first global route free of overflow before the router's
 extra iterations. The figure below is the router's overflow after its first
-maze round, ahead of any extra iteration (the second ``GRT-9038`` line of
+maze round, ahead of any extra iteration (the second overflow line of
 the global route's log), as in CT1. A trial is a global route with no extra
 iterations (``global_route -congestion_iterations 0``) on the database after
 the clock tree, which gives the same figure with a congestion report of the
@@ -59,9 +59,9 @@ overflowing gcell edges.
      - **0**, and the router ran no extra iteration
 
 The router's pattern routes, ahead of its first maze round, overflow far
-more (the first ``GRT-9038`` line): 10,319 tracks on 2,066 edges in the
+more (the first overflow line): 10,319 tracks on 2,066 edges in the
 built top, against 8,570 on 2,612 in A0's. The maze round clears them, and
-the log then has no second ``GRT-9038`` line and no extra iteration.
+the log then has no second overflow line and no extra iteration.
 
 The trials on one floorplan differ by up to about 20 edges from small
 changes of the clock tree and repair, so only the larger steps above were
