@@ -113,7 +113,8 @@ all six A0, B0 and C0 levels gave SIGNOFF PASS with the lock and the record
 compared and rebuilt their GDS files with release 1.1's sums, both D0
 levels gave SIGNOFF OPEN on the testbench rows only, and the own checks of
 all four steppings passed, each fault case failing as it must. The hand-off
-of all eight folders then passed its check (R4). An earlier run of the same
+of all eight folders passed its check in the clone of the earlier run
+below, whose layouts are the same (R4). An earlier run of the same
 command at ff01023 had failed the D0 top's record item on a power figure
 recorded without the slices, corrected in 83b98b4. Later commits change
 only run records and documents. The figures in this README come from the
