@@ -732,11 +732,31 @@ module freeland_lb_tb;
   endtask
 
   task automatic lookup_at(int pipe, int lane, logic [7:0] leaf, longint at, int stamp, int uplink, string what);
+    if (lane < 0 || lane >= LANES) begin
+      fail($sformatf("bench: directed lookup on pipeline %0d lane %0d of %0d", pipe, lane, LANES));
+      return;
+    end
+    foreach (directed_descs[i])
+      if (directed_descs[i].cycle == at && directed_descs[i].pipe == pipe && directed_descs[i].lane == lane) begin
+        fail($sformatf("bench: two directed lookups on pipeline %0d lane %0d in cycle %0d", pipe, lane, at));
+        return;
+      end
     directed_descs.push_back('{at, pipe, lane, descriptor_word(leaf, 0, rng.next())});
     directed_descs.sort() with (item.cycle);
     if (stamp >= 0 || uplink >= 0)
       expectations.push_back('{pipe, lane, at, stamp, uplink, what});
   endtask
+
+  // Directed cases take the lanes in turn, case n on lane n % LANES. A group of cases that runs
+  // once is repeated on the next pipelines until the turn is back at lane 0, so that each case
+  // meets every lane that the turn reaches. At four lanes that is one round.
+  function automatic int case_rounds(int cases);
+    int rounds;
+    rounds = 1;
+    while ((cases * rounds) % LANES != 0)
+      rounds++;
+    return rounds;
+  endfunction
 
   // Writes every field of a leaf through one pipeline and waits until the slices see them.
   task automatic preset_leaf(logic [7:0] leaf, int metric, int except_uplink, int pipe);
@@ -873,10 +893,10 @@ module freeland_lb_tb;
       at = clear_feedback_cycle(model.now + 2);
       update = at + 4;
       send_feedback(pipe, leaf, uplink, 1, at);
-      lookup_at(slice, 0, leaf, update - 1, old_metric, -1, "lookup before the update");
-      lookup_at(slice, 1, leaf, update, old_metric, -1, "lookup in the update's cycle");
-      lookup_at(slice, 2, leaf, update + 1, 1, uplink, "lookup one cycle after the update");
-      lookup_at(slice, 3, leaf, update + 3, 1, uplink, "lookup three cycles after the update");
+      lookup_at(slice, (4 * trial) % LANES, leaf, update - 1, old_metric, -1, "lookup before the update");
+      lookup_at(slice, (4 * trial + 1) % LANES, leaf, update, old_metric, -1, "lookup in the update's cycle");
+      lookup_at(slice, (4 * trial + 2) % LANES, leaf, update + 1, 1, uplink, "lookup one cycle after the update");
+      lookup_at(slice, (4 * trial + 3) % LANES, leaf, update + 3, 1, uplink, "lookup three cycles after the update");
       lookup_at((slice + 1) % PIPES, trial % LANES, leaf, update + 2, 1, uplink, "lookup two cycles after the update");
       wait_absolute(update + 8);
       if (model.last_update[leaf[0]] != update)
@@ -900,12 +920,15 @@ module freeland_lb_tb;
     // The sweeper visits rows 0 to 3 in cycles at to at+3, skips the update and then visits row 4.
     send_feedback(1, leaf_c, 9, 5, at);
     send_feedback(6, leaf_c | 8'h01, 9, 5, at);
-    for (int h = 0; h < 2; h++) begin
-      lookup_at(h, 0, leaf_c | h[7:0], update, 0, 9, "lookup before the update ahead of the sweeper");
-      lookup_at(h, 1, leaf_c | h[7:0], update + 1, 5, 9, "lookup after the update ahead of the sweeper");
-      lookup_at(h, 2, leaf_c | h[7:0], update + 3, 5, 9, "lookup just after the sweeper's visit");
-      lookup_at(h + 2, 3, leaf_c | h[7:0], update + 40, 5, 9, "lookup after the pass");
-    end
+    for (int r = 0; r < case_rounds(8); r++)
+      for (int h = 0; h < 2; h++) begin
+        int n;
+        n = 8 * r + 4 * h;
+        lookup_at((h + r) % PIPES, n % LANES, leaf_c | h[7:0], update, 0, 9, "lookup before the update ahead of the sweeper");
+        lookup_at((h + r) % PIPES, (n + 1) % LANES, leaf_c | h[7:0], update + 1, 5, 9, "lookup after the update ahead of the sweeper");
+        lookup_at((h + r) % PIPES, (n + 2) % LANES, leaf_c | h[7:0], update + 3, 5, 9, "lookup just after the sweeper's visit");
+        lookup_at((h + 2 + r) % PIPES, (n + 3) % LANES, leaf_c | h[7:0], update + 40, 5, 9, "lookup after the pass");
+      end
     wait_absolute(update + 60);
     for (int h = 0; h < 2; h++)
       if (model.visit_cycle[0][h][4] != update + 1)
@@ -938,7 +961,7 @@ module freeland_lb_tb;
 
   task automatic test_sweep();
     localparam int TRACKED = 8;
-    localparam int CHECK_LANES = 3;
+    localparam int CHECK_LANES = LANES - 1;     // the last lane looks up the tracked leaves
     logic [7:0]  tracked_leaf [TRACKED];
     int          tracked_uplink [TRACKED];
     longint      tracked_update [TRACKED];
@@ -1599,10 +1622,12 @@ module freeland_lb_tb;
     update = at + 4;
     send_feedback(2, leaf_y, 5, 3, at);
     send_feedback(2, leaf_y, 5, 1, at + 1);
-    lookup_at(0, 0, leaf_y, update, 6, -1, "lookup before two updates");
-    lookup_at(0, 1, leaf_y, update + 1, 3, 5, "lookup between two updates");
-    lookup_at(0, 2, leaf_y, update + 2, 1, 5, "lookup after two updates");
-    lookup_at(0, 3, leaf_y, update + 4, 1, 5, "lookup well after two updates");
+    for (int r = 0; r < case_rounds(4); r++) begin
+      lookup_at(r, (4 * r) % LANES, leaf_y, update, 6, -1, "lookup before two updates");
+      lookup_at(r, (4 * r + 1) % LANES, leaf_y, update + 1, 3, 5, "lookup between two updates");
+      lookup_at(r, (4 * r + 2) % LANES, leaf_y, update + 2, 1, 5, "lookup after two updates");
+      lookup_at(r, (4 * r + 3) % LANES, leaf_y, update + 4, 1, 5, "lookup well after two updates");
+    end
     wait_absolute(update + 20);
 
     // One field from two pipelines in the same cycle, then both halves in one cycle
@@ -1616,10 +1641,12 @@ module freeland_lb_tb;
     update = at + 4;
     send_feedback(1, leaf_y, 2, 0, at);
     send_feedback(4, leaf_z, 2, 0, at);
-    lookup_at(2, 0, leaf_y, update, -1, -1, "");
-    lookup_at(2, 1, leaf_z, update, 6, -1, "lookup of half 1 before an update on both halves");
-    lookup_at(2, 2, leaf_y, update + 1, 0, 2, "lookup of half 0 after an update on both halves");
-    lookup_at(2, 3, leaf_z, update + 1, 0, 2, "lookup of half 1 after an update on both halves");
+    for (int r = 0; r < case_rounds(4); r++) begin
+      lookup_at(2 + r, (4 * r) % LANES, leaf_y, update, -1, -1, "");
+      lookup_at(2 + r, (4 * r + 1) % LANES, leaf_z, update, 6, -1, "lookup of half 1 before an update on both halves");
+      lookup_at(2 + r, (4 * r + 2) % LANES, leaf_y, update + 1, 0, 2, "lookup of half 0 after an update on both halves");
+      lookup_at(2 + r, (4 * r + 3) % LANES, leaf_z, update + 1, 0, 2, "lookup of half 1 after an update on both halves");
+    end
     wait_absolute(update + 20);
 
     // Rows 10 of both halves before the first pass, refreshed after it except the fields under test
@@ -1637,14 +1664,18 @@ module freeland_lb_tb;
       fail("bench: a held cycle falls on the planned updates");
     send_feedback(6, leaf_p, 3, 2, start + 6);
     send_feedback(7, leaf_q, 8, 5, start + 7);
-    lookup_at(3, 0, leaf_p, start + 10, 6, -1, "lookup of row 10 in half 0 before the update");
-    lookup_at(3, 1, leaf_p, start + 11, 2, 3, "lookup of row 10 in half 0 after the update");
-    lookup_at(3, 2, leaf_p, start + 12, 2, 3, "lookup of row 10 in half 0 after the visit");
-    lookup_at(3, 3, leaf_p, start + 40, 2, 3, "lookup of row 10 in half 0 after the pass");
-    lookup_at(4, 0, leaf_q, start + 10, 6, -1, "lookup of row 10 in half 1 before the visit");
-    lookup_at(4, 1, leaf_q, start + 11, 0, 8, "lookup of row 10 in half 1 after the visit");
-    lookup_at(4, 2, leaf_q, start + 12, 5, 8, "lookup of row 10 in half 1 after the update");
-    lookup_at(4, 3, leaf_q, start + 40, 5, 8, "lookup of row 10 in half 1 after the pass");
+    for (int r = 0; r < case_rounds(8); r++) begin
+      int n;
+      n = 8 * r;
+      lookup_at((3 + r) % PIPES, n % LANES, leaf_p, start + 10, 6, -1, "lookup of row 10 in half 0 before the update");
+      lookup_at((3 + r) % PIPES, (n + 1) % LANES, leaf_p, start + 11, 2, 3, "lookup of row 10 in half 0 after the update");
+      lookup_at((3 + r) % PIPES, (n + 2) % LANES, leaf_p, start + 12, 2, 3, "lookup of row 10 in half 0 after the visit");
+      lookup_at((3 + r) % PIPES, (n + 3) % LANES, leaf_p, start + 40, 2, 3, "lookup of row 10 in half 0 after the pass");
+      lookup_at((4 + r) % PIPES, (n + 4) % LANES, leaf_q, start + 10, 6, -1, "lookup of row 10 in half 1 before the visit");
+      lookup_at((4 + r) % PIPES, (n + 5) % LANES, leaf_q, start + 11, 0, 8, "lookup of row 10 in half 1 after the visit");
+      lookup_at((4 + r) % PIPES, (n + 6) % LANES, leaf_q, start + 12, 5, 8, "lookup of row 10 in half 1 after the update");
+      lookup_at((4 + r) % PIPES, (n + 7) % LANES, leaf_q, start + 40, 5, 8, "lookup of row 10 in half 1 after the pass");
+    end
     wait_absolute(start + 60);
     if (model.visit_cycle[0][0][10] != start + 11 || model.visit_cycle[0][1][10] != start + 10)
       fail($sformatf("bench: rows 10 visited in cycles %0d and %0d, planned %0d and %0d",
