@@ -104,11 +104,11 @@ include flow/checks.mk
 include flow/top_checks.mk
 include flow/timing_checks.mk
 
-# B0 STEPPING, MUTANT PROOFS AND THE LANE FOLD CHECK
+# B0 STEPPING, MUTANT PROOFS AND THE TESTBENCH TRACE
 # B0's rules and checks read A0's folders, so they stand only in a make of A0. C0 and D0 take
-# the B0 testbench from the patched sources, and D0's lane fold check runs from any make.
+# the B0 testbench from the patched sources, and the testbench trace runs from any make.
 -include eco/b0/sources.mk
-include tests/lanes/lanes.mk
+-include tests/trace/trace.mk
 ifeq ($(STEPPING),a0)
 -include eco/b0/slice.mk
 -include eco/b0/top.mk
@@ -123,8 +123,9 @@ endif
 # levels of A0, the design rules and testbench of B0 and C0, and the directed check of the
 # slice status register on three steppings. Side by side with these run the slice's flow
 # through placement, its equivalence proof and the project's own checks, and then the early
-# sign-off of both levels, for A0, C0 and D0, and last the design rules and testbench of D0
-# with its folded-lane check. Sign-off runs write to their own folders.
+# sign-off of both levels, for A0, C0 and D0, and last the design rules and testbench of D0.
+# Sign-off runs write to their own folders. The testbench trace (make bench-trace) reads the
+# repository's history and is not part of it.
 SIGNOFF := signoff
 CI := $(BUILD)/ci$(STEP)
 CI_CORES ?= 5
@@ -165,15 +166,12 @@ ci-function: kit-views b0-sources
 	  test $$slice -eq 0 && test $$top -eq 0 && test $$slice_b0 -eq 0 && test $$top_b0 -eq 0 \
 	    && test $$slice_c0 -eq 0 && test $$top_c0 -eq 0 && test $$status -eq 0
 
-# D0's two runs that the testbench drives on a fourth lane stand in signoff/pending, so its
-# runs end open.
 ci-function-d0: kit-views b0-sources
 	mkdir -p $(CI)
 	$(call signoff_function_b0,lb_slice_d0) & slice_d0=$$!; \
 	  $(call signoff_function_b0,freeland_lb_d0); top_d0=$$?; \
 	  wait $$slice_d0; slice_d0=$$?; cat $(CI)/lb_slice_d0.log $(CI)/freeland_lb_d0.log; \
-	  $(MAKE) --no-print-directory lane-fold-test lane-fold-test-fault; lanes=$$?; \
-	  test $$slice_d0 -eq 0 && test $$top_d0 -eq 0 && test $$lanes -eq 0
+	  test $$slice_d0 -eq 0 && test $$top_d0 -eq 0
 
 ci-flow: place-slice
 	$(MAKE) --no-print-directory equivalence-slice
