@@ -535,6 +535,12 @@ they replace A0's views as a whole, since the netlist, parasitics, timing
 models and constraints all differ (the constraints are C0's functional SDC
 at 1 GHz and A0's shift SDC).
 
+.. image:: ../runs/images/freeland_lb_c0_route.png
+   :alt: The routed C0 top level
+
+The routed C0 top (CT1, build 4), in A0's outline and slice places.
+
+
 D0 stepping
 -----------
 
@@ -572,29 +578,341 @@ steppings, from the routed D0 databases that ``make STEPPING=d0 final-top``
 builds. The constraints are D0's functional SDC at 1.176 ns and A0's shift
 SDC.
 
-D0 is not signed off. Every check of both levels passes except those that
-the locked testbench stops: its ``visibility`` and ``collide`` runs drive a
-lookup on lane 3, which D0 does not have, and wait for its decision, so they
-fail at three lanes on the RTL and the netlists, and coverage and mutants
-are not judged while they fail. Both levels therefore end SIGNOFF OPEN. The
-project's folded-lane check runs the same lookups on lanes 0 to 2 of D0's
-RTL and passes.
+D0 is signed off at both levels (DB2). Release 1.2's testbench drove some
+directed lookups of its ``visibility`` and ``collide`` runs on lane 3 by a
+literal index, so both levels ended SIGNOFF OPEN on those runs (DB1, R4).
+The testbench now takes every directed lane from ``LANES``; at four lanes it
+drives and checks exactly as before (``make bench-trace``, DB2), and at
+three lanes every run passes on the RTL and on both netlists from every
+start, with coverage and mutants judged. The folded-lane check that stood
+in for the two runs is retired.
+
+.. image:: ../runs/images/freeland_lb_d0_route.png
+   :alt: The routed D0 top level
+
+The routed D0 top (DT2), with A0's arrangement on a die 14% smaller,
+channels of 5.06 um and a spine of 120 rows.
+
+Build targets
+-------------
+
+``make`` builds every result from the committed files. The targets build A0
+unless ``STEPPING`` names another stepping, and B0 has targets of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``make ci``
+     - the test command of continuous integration (see Continuous
+       integration below)
+   * - ``make signoff``
+     - Both levels of A0 are built to GDS first. Two streams then run side
+       by side, each signing off one level at a time. The first signs off
+       A0, then B0 made from A0's databases, and runs the own checks of
+       both. The second builds C0 to GDS and signs it off, then D0 in the
+       same way, and runs the own checks of both.
+       ``SIGNOFF_FLAGS=--record`` records the runs. The target took 116
+       minutes in R4.
+   * - ``make <target> STEPPING=c0``, ``make <target> STEPPING=d0``
+     - the same targets for C0 or D0, from their own file lists,
+       constraints and settings, into folders ending in ``_c0`` or ``_d0``
+   * - ``make place-slice``, ``make place-top``
+     - synthesis, floorplan, grid, scan and placement of each level
+   * - ``make route-slice``, ``make final-slice``
+     - the slice's clock tree, routing and GDS
+   * - ``make final-top``
+     - the top level's clock tree, routing and GDS, with the slices merged
+   * - ``make own-checks``
+     - the project's own checks (see Own checks), each with a ``-fault``
+       target that must fail
+   * - ``make paths-slice``
+     - each lane's pointer-to-pick path and the macro write ports, for the
+       records
+   * - ``make mutant-proofs``, ``make mutant-proofs-c0``
+     - the proofs that the top's surviving mutants of A0 and of C0 are equal
+       to the lane at its ports, each with a ``-fault`` target
+   * - ``make status-test``
+     - a directed check of a slice's status register on the RTL of all three
+       steppings at both clock periods, with its ``-fault`` target
+   * - ``make b0-sources``
+     - the B0 RTL and testbench, patched from ``eco/b0/`` into ``build/b0/``
+   * - ``make b0-slice``, ``make b0-top``
+     - the B0 databases, GDS, netlists, parasitics and views, made by the ECO
+       scripts from the routed A0 databases
+   * - ``make own-checks-b0``
+     - the project's checks on B0, with the layer XOR (``xor-slice-b0``,
+       ``xor-top-b0``), the equivalence proofs (``equivalence-slice-b0``,
+       ``equivalence-top-b0``) and the paths of the changed logic
+       (``paths-slice-b0``, ``paths-top-b0``)
+   * - ``make handoff``, ``make check-handoff``
+     - the hand-off views of all four steppings and both levels in
+       ``build/handoff/``, with their checksums, and their check (see
+       Hand-off views)
+   * - ``make STEPPING=d0 spine-demand``
+     - the signal nets that cross each cut of the placed top's spine,
+       against its tracks (any stepping)
+   * - ``make STEPPING=d0 slice-budgets``
+     - the top's part of each slice port budget that the top's placement
+       sets, measured on the routed top (any stepping)
+   * - ``make bench-trace``
+     - every sign-off test of A0, B0 and C0 on release 1.2's testbench and
+       on this one, with a trace of every value driven and read; the 36
+       pairs must be equal (reads the repository's history; not in CI),
+       with its ``-fault`` target
+   * - ``make pictures``
+     - the small layout pictures in ``runs/images/`` (C0's and D0's with
+       ``STEPPING=c0`` or ``STEPPING=d0``)
+
+Own checks
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it checks
+   * - ``check-floorplan``
+     - the slice's outline, macros, pins, scan chains and spares
+   * - ``check-top``
+     - the top's slices, channels, spine, strips, utilization, SLVT share and
+       spares, with the spare groups by the flag's logic
+   * - ``check-rows``
+     - row legality of the top
+   * - ``scan-sim-slice``, ``scan-sim-top``
+     - a shift through every chain
+   * - ``xcheck``
+     - no control output unknown after reset
+   * - ``flat-timing``
+     - both levels' routed netlists and parasitics timed flat at the slow and
+       fast corners
+   * - ``clock-window``
+     - clock insertion and skew of ``clk`` and ``ring_clk`` from the top's
+       ports
+   * - ``ir-sum``
+     - each level's worst drop, added per rail
+   * - ``xor-slice-b0``, ``xor-top-b0``
+     - on B0 only, a layer XOR against A0 on every layer below V1
+
+Every B0 check has a ``-b0`` target, and ``make own-checks-b0`` runs them
+all.
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+Continuous integration runs ``make ci`` from ``.ci/run``. The target runs
+these steps:
+
+- ``signoff run --only lock,design,bench,coverage,mutants`` at both levels
+  of A0, ``signoff run --only lock,design,bench`` on both B0 and both C0
+  configurations, and the status register check with its fault case.
+- Side by side with these, for A0, C0 and D0 in turn, the slice's flow
+  through placement with the equivalence proof of its placed netlist, the
+  floorplan and scan check, the scan shift simulation of the slice, the
+  four-state check, and ``signoff run --early`` on the slice's placed DEF and
+  on the top's synthesized netlist.
+- Last, ``signoff run --only lock,design,bench`` on both D0 configurations.
+
+The checks that need routed databases run in ``make signoff``, not in CI.
+
+Release history
+---------------
+
+Each release is a commit of the repository. The runs made on clean clones
+of each release are summarized in the run table (Runs, under Release runs),
+and every run named here has its record, with its commit, beside that table.
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 is commit 19b92ac. It holds steppings A0 and B0, each signed off
+at both levels. A0 is built from the frozen RTL (``rtl/``, unchanged since
+2e26ac4, see the Freeland-LB plan under RTL freeze). B0 is a metal-only respin
+made from A0's routed databases by the scripts in ``eco/b0/``. The commits
+that followed it changed only documents, run records and the mutant proofs'
+own files (``tests/mutants/`` and their tool macro). R1 is ``make signoff``
+on a clean clone of the release commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, stepping
+     - sign-off
+     - runs
+   * - ``lb_slice`` A0
+     - SIGNOFF PASS
+     - S8, R1, R2, R3
+   * - ``freeland_lb`` A0
+     - SIGNOFF PASS
+     - T7, R1, R2, R3
+   * - ``lb_slice_b0`` B0
+     - SIGNOFF PASS, no cell added, removed, resized or moved
+     - E1, R1, R3
+   * - ``freeland_lb_b0`` B0
+     - SIGNOFF PASS, no cell added, removed, resized or moved
+     - E2, R1, R3
+
+``signoff/pending`` was empty at release 1.0 and was removed. The placement
+check's legality item, whose tool row was open at the top in T4 to T6,
+passes since the top keeps rows of the slice's width under each slice (T7).
+
+Release 1.0.1
+~~~~~~~~~~~~~
+
+Release 1.0.1 is commit ed909c9. It changes only the hand-off folders of
+``make handoff``. Each folder now holds its level's finished database and
+routed DEF as files, and its constraints are written from that database,
+one SDC per mode and corner with every port budget's reference pin named,
+so that a folder reads nothing outside itself (see Hand-off views).
+``make check-handoff`` checks the database and DEF against the files that
+sign-off ran on and times every mode and corner from the folder alone (H1,
+on a clean clone). The layouts, their GDS sums and every sign-off figure are
+release 1.0's.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is commit 45ea86e. It adds C0, the block at a 1 GHz speed grade
+(see C0 stepping). C0 is B0's function written as ordinary RTL, with its
+changed modules in ``c0/rtl/``, frozen at 88b1c87 (see the Freeland-LB plan
+under C0 RTL freeze). It is re-implemented in all layers at 1.000 ns in
+A0's outline, pins and place in the chip. Its layouts come from commit
+db4cb7f (CT1, build 4). A0's and B0's layouts, GDS sums and sign-off are
+release 1.0's and rebuild byte for byte from the same checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, stepping
+     - sign-off
+     - runs
+   * - ``lb_slice_c0`` C0
+     - SIGNOFF PASS at 1 GHz
+     - CS3, R2, R3
+   * - ``freeland_lb_c0`` C0
+     - SIGNOFF PASS at 1 GHz, with the top's ports, pins, pin order and
+       outline held to A0's routed top
+     - R2, R3
+
+Both C0 levels were first signed off together on a clean clone of the
+release (R2). CT2, in the project's checkout, passed every item of the C0
+top but ``levels``, because it ran before the slice's own run was in the
+folder. Later commits add records and documents, the proofs of C0's
+surviving mutants (CB1, ``tests/mutants/``) and a directed check of the
+slice status register (CB2, ``tests/status/``, run in CI). They change no
+design, layout or sign-off input.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is commit fe2d0ea. It adds D0, a lower-cost derivative at
+850 MHz with three lookup lanes per slice, six table macros per slice and 48
+in all, in outlines of its own (see D0 stepping). D0 is C0's RTL with D0's
+package (``d0/rtl/``). Its slice is 80.19 x 129.06 um and its top
+335.934 x 297.00 um, against goals of 10,400 and 103,000 um2, and it has its
+own floorplan, ring pins, spine, clock window and port budgets (DS1, DT1,
+DS2, DT2). The top's first global route is free of overflow with no extra
+iteration of the router, against A0's 401 and C0's 276 tracks (DT1).
+
+With this release ``make signoff`` builds and signs off all four steppings
+in two streams side by side, CI covers D0, and the hand-off has D0's
+folders. A0's, B0's and C0's layouts, GDS sums and sign-off are release
+1.1's and rebuild byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, stepping
+     - sign-off
+     - runs
+   * - ``lb_slice_d0`` D0
+     - SIGNOFF OPEN. Every item passes but the testbench's ``visibility``
+       and ``collide`` runs, which drive a lane 3 that D0 does not have, and
+       the coverage and mutants that they stop (pending).
+     - DS2, R4
+   * - ``freeland_lb_d0`` D0
+     - SIGNOFF OPEN on the same testbench rows and on ``levels``, because
+       the slice is open
+     - DT2, R4
+
+D0 is not signed off (see D0 stepping, and Open items and weaknesses). The
+commits after the release change only run records and documents.
+
+State of the work
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - state
+   * - specification, plan, design review, integration notes
+     - written for all four steppings, with C0's plan section, RTL changes
+       and review items R17 to R21, and D0's plan section and review items
+       R22 to R24
+   * - RTL
+     - A0 is frozen. B0 is a patch in ``eco/b0/``, applied by ``make
+       b0-sources`` to a copy under ``build/``. C0's changed modules are
+       whole files in ``c0/rtl/``. D0 is C0's RTL with its own package
+       (``d0/rtl/``, ``LANES`` = 3).
+   * - testbench and reference model
+     - Locked as released. Twelve runs pass at both levels of A0, B0 and C0,
+       and ten at D0, where ``visibility`` and ``collide`` drive lane 3 and
+       fail (DB1, pending). Coverage is 99.59% of lines and 99.46% of
+       branches at the A0 top, and 99.627% and 99.49% at the C0 top. Every
+       mutant is caught in the A0 slice, and the three survivors at the A0
+       top are proved equal to the RTL at the lane's ports (B3). On C0 the
+       one survivor in the slice is caught by a directed check of the status
+       register beside the locked testbench (CB2), and the three at the top
+       are proved equal to C0's lane at its ports (CB1).
+   * - A0 slice and top
+     - routed, GDS, whole sign-off PASS (S8, T7, R1 to R3)
+   * - B0 slice and top
+     - metal-only ECO on spare cells, layer XOR clean below V1, equivalent
+       to the B0 RTL, whole sign-off PASS (E1, E2, R1, R3)
+   * - C0 slice and top
+     - Routed at 1 GHz, GDS, whole sign-off PASS (CS3, R2 and R3 for the
+       slice, R2 and R3 for the top, where CT2 passed every item but
+       ``levels``). Flat timing of the routed block is positive at both
+       corners (CT1, R2, R3).
+   * - D0 slice and top
+     - Routed at 850 MHz with three lanes in outlines of 10,349 um2 and
+       99,772 um2, GDS, whole sign-off SIGNOFF OPEN at both levels on the
+       testbench's lane 3 runs only (DS2, DT2, R4). The top's first global
+       route is free of overflow (DT1), and flat timing is positive at both
+       corners (DT2).
+   * - hand-off views
+     - ``make handoff`` writes the database, routed DEF, GDS, LEF, Liberty,
+       SPEF and SDC at three corners, and the netlist, for each stepping and
+       level, with checksums and a check that times each folder alone (H1,
+       all three steppings in R2 and R3, all four in R4)
+   * - the project's own checks
+     - All pass on all four steppings, and each fails on its fault input
+       (``make own-checks own-checks-b0``, ``make STEPPING=c0 own-checks``,
+       ``make STEPPING=d0 own-checks``). ``make signoff`` runs them in R3,
+       and with D0 in R4.
 
 Open items and weaknesses
 -------------------------
 
-Both levels of all three steppings are signed off with SIGNOFF PASS: the A0
-slice in S8, the A0 top in T7, the B0 slice in E1, the B0 top in E2, and
-both C0 levels at 1 GHz on a clean clone of release 1.1 (R2). ``make
-signoff`` on a clean clone of release 1.1 signed off all six levels in one
-run, with the project's own checks of all three steppings (R3). The
-placement check's legality item, open at the top in T4 to T6, passes since
-the top keeps rows of the slice's width under each slice (T7). D0 is not
-signed off: both of its levels end SIGNOFF OPEN on the testbench's runs that
-drive lane 3, and every other item passes (DS2, DT2, and R4 on a clean clone
-of release 1.2 with all four steppings; see D0 stepping).
+Three items are open:
 
-The runs show these weaknesses, which stay as they are:
+- Release 1.2.1. Both D0 levels give SIGNOFF PASS in the build folder at
+  e517a20 (DB2), but ``make signoff`` has not yet run on a clean clone of a
+  release commit with the changed testbench, so no release 1.2.1 is named.
+- Two mutants survive at the D0 top (DB2): 22, the same change in
+  ``c0/rtl/lb_lane.sv`` that CB1 proves equal to C0's lane at its ports, not
+  yet proved on D0's lane; and 6, a constant bit of the sweep's write mask
+  in ``d0/rtl/lb_pkg.sv``, which has neither a better test nor a proof yet.
+- A first global route of the C0 top free of overflow before the router's
+  extra iterations, which the plan asked for and no build reached. CT1 gives
+  the cause and the limit (see C0 below).
+
+The runs also show the weaknesses below, which stay as they are.
+
+A0 and B0
+~~~~~~~~~
 
 - Hold at the fast corner is thin: 7.5 ps in the slice (S8), 8.6 ps at the
   top and 5.4 ps in flat timing, at an input port of the top's ring stage
@@ -613,38 +931,83 @@ The runs show these weaknesses, which stay as they are:
   and fast corners is derated from it, and its power is the specification's
   2 mW.
 - The DRC deck runs on a sample of windows that each sign-off run draws, 240
-  of the top's 1,196 in T7.
+  of the top's 1,196 in T7. Release 1.0's run added two further draws at the
+  top (R1).
 - T6's M3 corner-spacing marker at the spine's south edge was not traced to a
-  cause. It has not come back in the windows that T7 and E2 drew.
+  cause. It has not come back in the windows that T7, E2 and R1 drew.
 - The three mutants that survive at the top (4, 7 and 106, numbered 4, 7 and
-  105 on the B0 sources) are proved equal to the lane as written at its
-  ports, from reset and with the macros' model inside, by k-induction (B3).
-  The equivalence tool gave no answer on them.
+  105 on the B0 sources) all lie in the lane's SRAM read enable and write
+  mask. They are proved equal to the lane as written, at its ports from
+  reset and with the macros' model inside, by k-induction in SymbiYosys (B3,
+  ``make mutant-proofs``). The equivalence tool gave no answer on them, and
+  the proofs assume that both designs power up alike.
 - The B0 bench keeps twelve runs, the most that sign-off takes, so the two
   extra workload seeds of A0 make way for ``pointer_rule`` and ``drop_flag``.
 - The top's abstract closes M1 to M9 over the whole outline, so the chip
   routes nothing over the block and reaches the supply pins from above.
-- C0 at 1 GHz keeps little margin: +3.6 ps of setup at a decision port and
-  +8.5 ps of hold in flat timing (CT1), +7.3 ps of hold at the top and
-  +6.9 ps in the slice at the fast corner, the latest ``clk`` flop at
-  594.9 ps late-derated against 595 ps and 99.1 ps of derated skew against
-  100 ps (CT1, CT2, CS3). The integration's own flat timing should keep the
-  decision ports' hold and setup in view.
-- C0's first global route of the top overflows before the router's extra
-  iterations (276 tracks on 243 edges), on M6 at the spine's north edge and
-  over the counters; the routed top is clean (CT1).
-- C0's four surviving mutants still count as survivors in sign-off, because
-  the locked testbench is not changed for them. The top's three (7, 22 and
-  104) are proved equal to C0's lane at its ports (CB1). The slice's (8)
-  reads the status register as 0, a change that the testbench misses at
-  1 GHz only because its one read during initialization then spans the end
-  of initialization; a directed check of the register catches it (CB2).
-- D0's top drop is 1.258% and 1.283% against 1.5%, 1.462% and 1.525%
-  summed with the slice's, a little above A0's though the block draws a
-  fifth less (DT2).
-- D0's slice reset budget keeps 6.2 ps of margin (193.8 ps of 200 ps on
-  the routed top), and its hold is thin as in A0: +8.9 ps in the slice,
-  +7.6 ps at the top, +7.7 ps in flat timing (DS2, DT2).
-- At three lanes the locked ``sweep`` run checks less of the table, and
-  some of its lookups collide on lane 2 and are dropped from its comparison
-  without an error (DB1).
+
+C0
+~~
+
+- C0 at 1 GHz keeps little margin. Flat timing keeps +3.6 ps of setup at a
+  decision port and +8.5 ps of hold (CT1). At the fast corner hold is
+  +7.3 ps at the top (CT2) and +6.9 ps in the slice (CS3). The latest
+  ``clk`` flop lies at 594.9 ps late-derated against the 595 ps cap, and the
+  derated skew is 99.1 ps against 100 ps (CT1). The integration's own flat
+  timing should keep the decision ports' hold and setup in view.
+- The first global route of the C0 top overflows by 276 tracks on 243 edges
+  before the router's extra iterations, where the plan asked for none (CT1).
+  Most of it is on M6 at the spine's north edge row, where the ring's hops
+  between the north slices run with A0's frozen pin and ring order, and the
+  rest over the counters west of the centre. The extra iterations clear it,
+  and detailed routing is clean.
+- The top's timing by the slices' views gives paths launched by the top's
+  registers about 45 ps of common-path credit against the reference register
+  of the port budgets, which flat timing does not give. The C0 top is
+  repaired with a 50 ps setup margin to cover it (CT1). With the raised hold
+  margin this costs 2,656 cells, mostly hold buffers, and leaves the top's
+  spares at 1.92% of its routed cells.
+- The counters and the merge are not held at the spine centre as the plan
+  first proposed. Only the broadcast's column repeaters and the counters'
+  report registers are banded (CT1).
+- C0's four surviving mutants stay survivors in sign-off's own count,
+  because the locked testbench is not changed for them. The top's three (7,
+  22 and 104) are proved equal to C0's lane at its ports from reset, as A0's
+  were (CB1, ``make mutant-proofs-c0``). The slice's (8, a status read of 0)
+  is a real change that the testbench misses at 1 GHz. The testbench's one
+  status read during initialization waits on the 125 MHz ring for more core
+  cycles than at 850 MHz, and its window then reaches past the end of
+  initialization. C0 answers every status read in the same cycle and with
+  the same value as A0 and B0. A directed check of the status register
+  (``make status-test``, CB2), which CI runs, catches the mutant, but it
+  drives a slice alone and not the whole ring.
+
+D0
+~~
+
+- The top's drop is 1.258% and 1.283% against 1.5%, and 1.462% and 1.525%
+  summed with the slice's. It keeps 0.22 points of margin on its worse rail
+  against A0's 0.24, though the block draws a fifth less. D0's M8 straps are
+  half as wide, and the die has 70 supply pins a rail against A0's 98 (DT2).
+- The top's run counts the slices' current only when the slice's run is
+  already in ``build/signoff``. DT2's first run, made beside the slice's,
+  recorded 6.33 mW without it, which failed R4's record item until the
+  figure was run again.
+- The slice's reset budget keeps 6.2 ps of margin, with its top part at
+  193.8 ps against 200 ps (DT1). The broadcast budget was raised from C0's
+  300 ps to 350 ps once the column repeaters were held over their columns
+  (314.4 ps).
+- Hold is thin as in A0: +8.9 ps in the slice and +7.6 ps at the top at the
+  fast corner, and +7.7 ps in flat timing at an input of the top's ring
+  stage (DS2, DT2).
+- At three lanes the locked ``sweep`` run checks less of the table than at
+  four, and some of its lookups collide on lane 2 and are dropped from its
+  comparison without an error (DB1).
+- The flow's timing by the slices' models gives the top-launched reset
+  paths through a slice 44.6 ps more setup slack than flat timing (DT2).
+  Flat timing keeps +156.5 ps on the worst of them, so D0 keeps A0's 10 ps
+  repair margins, but the top's own flow does not see that difference.
+- The top's first global route is free of overflow after the router's first
+  maze round, with no extra iteration, but its pattern routes overflow
+  10,319 tracks before it (A0 8,570). Trials on one floorplan moved by up to
+  about 20 edges with small changes (DT1).

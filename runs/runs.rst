@@ -281,6 +281,14 @@ the first column. A dash means the stage was not reached.
      - -
      - -
      - ten of twelve locked runs pass; ``visibility`` and ``collide`` drive lane 3 and fail by the testbench's own fault (pending); no coverage or mutant figure while they fail; the folded-lane check passes and its three fault cases fail
+   * - DB2 (``db2_d0_lanes.rst``)
+     - D0 testbench with lanes from ``LANES``, both D0 levels signed off
+     - +153.3 (slice), +124.1 (top)
+     - 0
+     - +8.9, +7.6
+     - -
+     - 0 judged
+     - SIGNOFF PASS at both D0 levels; the 36 four-lane traces of A0, B0 and C0 equal release 1.2's; folded-lane check retired; top mutants 28 of 30 (6 and 22 survive)
    * - DS1 (``ds1_d0_slice_first.rst``)
      - D0 slice, first synthesis and placement
      - +154.0 at placement
@@ -321,3 +329,52 @@ the first column. A dash means the stage was not reached.
      - 0
      - 0 judged
      - at ff01023, in 109 minutes: SIGNOFF PASS at the six A0, B0 and C0 levels, D0's slice OPEN, D0's top FAIL on the record of its power only (fixed in 83b98b4); at fe2d0ea (release 1.2), in 116 minutes, exit 0: SIGNOFF PASS at the six A0, B0 and C0 levels and SIGNOFF OPEN at both D0 levels on the testbench rows only; all six A0, B0 and C0 GDS sums equal to R3's; hand-off of eight folders checked
+
+Release runs
+------------
+
+These runs were made on clean clones of the release commits. The table
+gives what each one showed, and the rows above give its figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - runs
+     - result
+   * - 1.0
+     - 19b92ac
+     - R1
+     - ``make signoff`` on a clean clone of the release commit gave SIGNOFF
+       PASS at both levels of A0 and B0.
+   * - 1.0.1
+     - ed909c9
+     - H1
+     - ``make check-handoff`` on a clean clone checked each folder's database
+       and DEF against the files that sign-off ran on and timed every mode
+       and corner from the folder alone. The layouts, their GDS sums and
+       every sign-off figure are release 1.0's.
+   * - 1.1
+     - 45ea86e
+     - R2, R3
+     - In R3, beside the locked limits, ``make signoff`` ran as one command
+       in 224 minutes and exited 0. All six levels of A0, B0 and C0 were
+       built to GDS and gave SIGNOFF PASS with the lock and the record
+       compared, and the project's own checks of all three steppings passed,
+       each fault case failing as it must. The four A0 and B0 GDS files have
+       release 1.0's sums, and C0's have those of CS3 and CT2. The hand-off
+       of all six folders then passed its check in the same clone.
+   * - 1.2
+     - fe2d0ea
+     - R4
+     - Beside the locked limits, ``make signoff`` ran as one command in 116
+       minutes and exited 0. The six A0, B0 and C0 levels gave SIGNOFF PASS
+       with the lock and the record compared and rebuilt their GDS files
+       with release 1.1's sums. Both D0 levels gave SIGNOFF OPEN on the
+       testbench rows only, and the own checks of all four steppings passed,
+       each fault case failing as it must. The hand-off of all eight folders
+       passed its check in the clone of the earlier run at ff01023, whose
+       layouts are the same. That earlier run had failed the D0 top's record
+       item on a power figure recorded without the slices, which was
+       corrected in 83b98b4.
