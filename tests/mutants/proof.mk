@@ -124,3 +124,50 @@ mutant-proofs-c0-fault: $(MUTANTS_C0)/26/mutant/lb_lane_mutant.sv $(MUTANTS_C0)/
 	$(call mutant_caught,$(MUTANTS_C0)/105)
 	$(call mutant_formal,$(MUTANTS_C0)/7_sweep,table); \
 	  status=$$?; test $$status -ne 0 && grep -q 'lane_table\] DONE (FAIL' $(MUTANTS_C0)/7_sweep/formal.log
+
+# D0
+# D0 takes C0's lane with its own package, which differs from A0's and C0's only in LANES, a
+# size that the lane does not read. D0's mutant check left two survivors, 6 and 22, which are
+# C0's 7 and 22 on the same lines and instances. They are proved with the same miter and tasks
+# on a copy of rtl with D0's files of c0/rtl and d0/rtl laid over it.
+MUTANTS_D0 ?= $(BUILD)/mutants_d0
+MUTANT_D0_PROOFS := 6 22
+MUTANT_D0_SOURCE := $(MUTANTS_D0)/rtl
+MUTANT_D0_FILES := $(filter c0/rtl/% d0/rtl/%,$(shell $(PYTHON_EXE) -c \
+  'import json; print(*json.load(open("designs/freeland_lb_d0.json"))["files"])'))
+$(if $(filter d0/rtl/%,$(MUTANT_D0_FILES)),,$(error no D0 files listed in designs/freeland_lb_d0.json))
+
+.PHONY: mutant-proofs-d0 mutant-proofs-d0-fault
+.PRECIOUS: $(MUTANTS_D0)/%/mutant/lb_lane_mutant.sv
+
+mutant-proofs-d0: $(foreach number,$(MUTANT_D0_PROOFS),$(MUTANTS_D0)/$(number)/proof.pass)
+
+$(MUTANTS_D0)/rtl.done: $(shell find rtl -type f) $(MUTANT_D0_FILES)
+	rm -rf $@ $(MUTANT_D0_SOURCE)
+	mkdir -p $(MUTANTS_D0)
+	cp -r rtl $(MUTANT_D0_SOURCE)
+	cp $(MUTANT_D0_FILES) $(MUTANT_D0_SOURCE)/
+	grep -q 'localparam int LANES = 3;' $(MUTANT_D0_SOURCE)/lb_pkg.sv
+	touch $@
+
+# D0's patches are written against c0/rtl/lb_lane.sv, the file that D0 reads.
+$(MUTANTS_D0)/%/mutant/lb_lane_mutant.sv: tests/mutants/d0/%.patch $(MUTANTS_D0)/rtl.done
+	$(call mutant_copy,$(MUTANT_D0_SOURCE),tests/mutants/d0/$*.patch,3,$(MUTANTS_D0)/$*)
+
+$(MUTANTS_D0)/%/proof.pass: $(MUTANTS_D0)/%/mutant/lb_lane_mutant.sv $(MUTANT_FORMAL)
+	$(call mutant_formal,$(MUTANTS_D0)/$*,table lane reach)
+	test $$(grep -c 'DONE (PASS, rc=0)' $(MUTANTS_D0)/$*/formal.log) -eq 3
+	grep 'DONE' $(MUTANTS_D0)/$*/formal.log > $@
+
+# D0 faults
+# C0's two caught mutants and A0's sweep-arm fault, applied to D0's source folder, must fail
+# as they do on C0.
+$(MUTANTS_D0)/fault_%/mutant/lb_lane_mutant.sv: tests/mutants/c0/%.patch $(MUTANTS_D0)/rtl.done
+	$(call mutant_copy,$(MUTANT_D0_SOURCE),tests/mutants/c0/$*.patch,3,$(MUTANTS_D0)/fault_$*)
+
+mutant-proofs-d0-fault: $(MUTANTS_D0)/fault_26/mutant/lb_lane_mutant.sv $(MUTANTS_D0)/fault_105/mutant/lb_lane_mutant.sv \
+  $(MUTANTS_D0)/fault_7_sweep/mutant/lb_lane_mutant.sv $(MUTANT_FORMAL)
+	$(call mutant_caught,$(MUTANTS_D0)/fault_26)
+	$(call mutant_caught,$(MUTANTS_D0)/fault_105)
+	$(call mutant_formal,$(MUTANTS_D0)/fault_7_sweep,table); \
+	  status=$$?; test $$status -ne 0 && grep -q 'lane_table\] DONE (FAIL' $(MUTANTS_D0)/fault_7_sweep/formal.log
