@@ -171,3 +171,5 @@ mutant-proofs-d0-fault: $(MUTANTS_D0)/fault_26/mutant/lb_lane_mutant.sv $(MUTANT
 	$(call mutant_caught,$(MUTANTS_D0)/fault_105)
 	$(call mutant_formal,$(MUTANTS_D0)/fault_7_sweep,table); \
 	  status=$$?; test $$status -ne 0 && grep -q 'lane_table\] DONE (FAIL' $(MUTANTS_D0)/fault_7_sweep/formal.log
+
+include tests/mutants/sweep_probe.mk
