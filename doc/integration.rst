@@ -630,9 +630,14 @@ unless ``STEPPING`` names another stepping, and B0 has targets of its own.
    * - ``make paths-slice``
      - each lane's pointer-to-pick path and the macro write ports, for the
        records
-   * - ``make mutant-proofs``, ``make mutant-proofs-c0``
-     - the proofs that the top's surviving mutants of A0 and of C0 are equal
-       to the lane at its ports, each with a ``-fault`` target
+   * - ``make mutant-proofs``, ``make mutant-proofs-c0``,
+       ``make mutant-proofs-d0``
+     - the proofs that the top's surviving mutants of A0, C0 and D0 are
+       equal to the lane at its ports, each with a ``-fault`` target
+   * - ``make sweep-probe``
+     - a measurement of the testbench: every sign-off run of A0, C0 and D0
+       with one sweep-write fault at a time in one lane's table, and the
+       fields that some run caught, lane by lane (DB3)
    * - ``make status-test``
      - a directed check of a slice's status register on the RTL of all three
        steppings at both clock periods, with its ``-fault`` target
@@ -901,10 +906,6 @@ Three items are open:
 - Release 1.2.1. Both D0 levels give SIGNOFF PASS in the build folder at
   e517a20 (DB2), but ``make signoff`` has not yet run on a clean clone of a
   release commit with the changed testbench, so no release 1.2.1 is named.
-- Two mutants survive at the D0 top (DB2): 22, the same change in
-  ``c0/rtl/lb_lane.sv`` that CB1 proves equal to C0's lane at its ports, not
-  yet proved on D0's lane; and 6, a constant bit of the sweep's write mask
-  in ``d0/rtl/lb_pkg.sv``, which has neither a better test nor a proof yet.
 - A first global route of the C0 top free of overflow before the router's
   extra iterations, which the plan asked for and no build reached. CT1 gives
   the cause and the limit (see C0 below).
@@ -1000,9 +1001,21 @@ D0
 - Hold is thin as in A0: +8.9 ps in the slice and +7.6 ps at the top at the
   fast corner, and +7.7 ps in flat timing at an input of the top's ring
   stage (DS2, DT2).
-- At three lanes the locked ``sweep`` run checks less of the table than at
-  four, and some of its lookups collide on lane 2 and are dropped from its
-  comparison without an error (DB1).
+- The two mutants that survive at the D0 top, 6 and 22, stay survivors in
+  sign-off's own count (28 of 30). They are C0's 7 and 22 on the same
+  instances, and are proved equal to D0's lane at its ports from reset
+  (DB3, ``make mutant-proofs-d0``). Mutant 6 is reported against the
+  sweep's line of ``d0/rtl/lb_pkg.sv``, but it clears a mask bit on
+  initialization writes only.
+- ``sweep`` checks the table on lanes 0 to ``LANES``-2 and never on the
+  last lane, which carries its tracked lookups. A sweep write that also
+  writes bit 1 of an unaged field in one lane's table is caught on the last
+  lane for 5 of 16 fields, at A0 and C0 (lane 3) as at D0 (lane 2), and on
+  the other lanes for 12 to 16 (DB3, ``make sweep-probe``). The released
+  testbench has the same gap at four lanes. Closing it changes what
+  ``sweep`` drives at four lanes, so it is left for a later testbench
+  change. At three lanes the table check also runs on two lanes where four
+  lanes give it three.
 - The flow's timing by the slices' models gives the top-launched reset
   paths through a slice 44.6 ps more setup slack than flat timing (DT2).
   Flat timing keeps +156.5 ps on the worst of them, so D0 keeps A0's 10 ps

@@ -289,6 +289,14 @@ the first column. A dash means the stage was not reached.
      - -
      - 0 judged
      - SIGNOFF PASS at both D0 levels; the 36 four-lane traces of A0, B0 and C0 equal release 1.2's; folded-lane check retired; top mutants 28 of 30 (6 and 22 survive)
+   * - DB3 (``db3_d0_mutant_proofs.rst``)
+     - D0 top's two surviving mutants, proof at D0's lane ports; probe of the sweep's table check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6 and 22 proved by k-induction (C0's 7 and 22 on the same instances); fault target fails on two caught mutants and the sweep-arm fault; sweep-write faults on the last lane caught for 5 of 16 fields at A0, C0 and D0
    * - DS1 (``ds1_d0_slice_first.rst``)
      - D0 slice, first synthesis and placement
      - +154.0 at placement

@@ -59,7 +59,7 @@ Each figure comes from the run named in the last column.
 | spares | about 2% of cell area, every flop within 25 um | slice 2.3%, farthest flop 13.7 um<br>top 2.05% of the routed top's cells, 17.2 um, 7 groups by the merge's drop logic and 6 by `DROP_COUNT` | 60 spare cells used in the slice, 19 at the top | slice 2.33%, farthest flop 13.7 um<br>top 1.92% of the routed top's cells, 17.0 um, 7 groups by the drop logic and 6 by `DROP_COUNT` | slice 2.12%, farthest flop 14.1 um<br>top 2.21%, 21.2 um, 9 groups by the drop logic and 7 by `DROP_COUNT` | S2, T7, E1, E2, CS3, CT1, DS2, DT2 |
 | static IR drop | 2% per rail, 0.5% in the slice and 1.5% in the top | slice 0.185% `VDD`, 0.231% `VSS`<br>top 1.169% `VDD`, 1.260% `VSS`<br>summed 1.354% and 1.491% (`make ir-sum`) | slice 0.185% and 0.231%<br>top 1.173% `VDD`, 1.264% `VSS`<br>summed 1.358% and 1.495% | slice 0.235% `VDD`, 0.281% `VSS`<br>top 1.236% `VDD`, 1.334% `VSS`<br>summed 1.471% and 1.615% (`make STEPPING=c0 ir-sum`) | slice 0.204% `VDD`, 0.242% `VSS`<br>top 1.258% `VDD`, 1.283% `VSS`<br>summed 1.462% and 1.525% | S8, T7, E1, E2, CS3, CT2, DS2, DT2 |
 | power | (no limit) | whole block 193.5 mW at the typical corner on the workload, each slice 23.3 mW (16 mW of it the macros) | slice 23.36 mW<br>whole block 194.2 mW | whole block 205.6 mW, each slice 24.6 mW (16.0 mW of it the macros) | whole block 149.9 mW, each slice 17.95 mW (12.0 mW of it the six macros) | S8, T7, E1, E2, CS3, CT2, DS2, DT2 |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 30 of 30 and 20 of 20<br>top 28 of 30 and 19 of 20 | the same | slice 29 of 30 and 20 of 20<br>top 28 of 30 and 19 of 20 | slice 30 of 30 and 20 of 20<br>top 28 of 30 and 20 of 20 | S8, T7, E1, E2, CS2, CT2, DB2 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 30 of 30 and 20 of 20<br>top 28 of 30 and 19 of 20 | the same | slice 29 of 30 and 20 of 20<br>top 28 of 30 and 19 of 20 | slice 30 of 30 and 20 of 20<br>top 28 of 30 and 20 of 20, the two survivors proved equal at the lane's ports (`make mutant-proofs-d0`) | S8, T7, E1, E2, CS2, CT2, DB2, DB3 |
 | pointer to pick, each lane | at least 200 ps setup slack for the B0 change | 449.7 to 492.4 ps (`make paths-slice`) | 400.7 to 438.7 ps<br>the new pointer loop 212.1 to 276.1 ps (`make paths-slice-b0`) | 246.4 to 308.5 ps at 1.000 ns (`make STEPPING=c0 paths-slice`) | 464.1 to 492.0 ps (`make STEPPING=d0 paths-slice`) | S7, E1, CS3, DS2 |
 | metal-only change | only V1 and above change, with no cell added, removed, resized or moved | - | layer XOR below V1: 0 differences on 39 layers at both levels<br>`frozen` and the four cell goals met at both levels | - (full-layer stepping) | - (new layout) | E1, E2 |
 
@@ -93,9 +93,11 @@ under Build targets. On a clean clone of e517a20 with an empty home folder,
 - Release 1.2.1 is not yet made: `make signoff` has not run on a clean
   clone with the changed testbench. Both D0 levels give SIGNOFF PASS in
   the build folder (DB2), and `signoff/pending` is empty.
-- Two mutants survive at the D0 top (DB2): 22, which CB1 proves on C0's
-  lane but not yet on D0's, and 6, a constant bit of the sweep's write
-  mask, with neither a better test nor a proof yet.
+- The testbench's `sweep` run never checks the table on the last lane: a
+  fault that also writes an unaged field on sweep writes is caught there
+  for 5 of 16 fields, at four lanes as at three (DB3, `make sweep-probe`).
+  Closing the gap changes what `sweep` drives at four lanes, so it waits
+  for a later testbench change.
 - No build of the C0 top reached a first global route free of overflow
   before the router's extra iterations, as the plan asked (CT1).
 
