@@ -614,7 +614,7 @@ unless ``STEPPING`` names another stepping, and B0 has targets of its own.
        both. The second builds C0 to GDS and signs it off, then D0 in the
        same way, and runs the own checks of both.
        ``SIGNOFF_FLAGS=--record`` records the runs. The target took 116
-       minutes in R4.
+       minutes in R4 and 107 in R5.
    * - ``make <target> STEPPING=c0``, ``make <target> STEPPING=d0``
      - the same targets for C0 or D0, from their own file lists,
        constraints and settings, into folders ending in ``_c0`` or ``_d0``
@@ -841,8 +841,57 @@ folders. A0's, B0's and C0's layouts, GDS sums and sign-off are release
        the slice is open
      - DT2, R4
 
-D0 is not signed off (see D0 stepping, and Open items and weaknesses). The
-commits after the release change only run records and documents.
+D0 was not signed off at release 1.2. The commits that followed changed
+the testbench so that it takes its lanes from ``LANES`` (DB2), retired the
+folded-lane check, added the proofs of D0's surviving mutants (DB3), and
+changed run records and documents. Release 1.2.1 signs D0 off.
+
+Release 1.2.1
+~~~~~~~~~~~~~
+
+Release 1.2.1 is commit 7a746f4. It changes the testbench and nothing of
+the design or layouts: every directed lookup takes its lane from ``LANES``,
+``sweep`` keeps its checking lanes and its tracked-lookup lane apart, and
+``lookup_at`` fails on a lane out of range or on two directed lookups on
+one pipeline, lane and cycle (DB2). At four lanes the testbench drives and
+checks exactly as release 1.2's: the 36 traces of A0's, C0's and B0's runs
+are equal line for line (``make bench-trace``, DB2, and again in R5). The
+folded-lane check and its CI step are retired, ``signoff/pending`` is
+empty, and D0's two surviving mutants at the top are proved equal to its
+lane at its ports (DB3, ``make mutant-proofs-d0``).
+
+``make signoff`` on a clean clone of the release commit beside the locked
+limits exited 0 in 107 minutes, with a peak of 8.95 GB in one process and
+29.8 GB on the machine (R5). All eight GDS files are release 1.2's, byte for
+byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, stepping
+     - sign-off
+     - runs
+   * - ``lb_slice`` and ``freeland_lb`` A0
+     - SIGNOFF PASS
+     - R5
+   * - ``lb_slice_b0`` and ``freeland_lb_b0`` B0
+     - SIGNOFF PASS, no cell added, removed, resized or moved
+     - R5
+   * - ``lb_slice_c0`` and ``freeland_lb_c0`` C0
+     - SIGNOFF PASS at 1 GHz
+     - R5
+   * - ``lb_slice_d0`` D0
+     - SIGNOFF PASS, 29 passed, with ``bench`` 16 of 16 and ``gatesim`` 24
+       of 24
+     - DB2, R5
+   * - ``freeland_lb_d0`` D0
+     - SIGNOFF PASS, 30 passed, ``levels`` on the slice's run; mutants 28 of
+       30, with the two survivors proved (DB3)
+     - DB2, DB3, R5
+
+The commits after the release add the sweep probe (``make sweep-probe``,
+DB3), which measures the testbench and is not part of ``make signoff``,
+and change run records and documents.
 
 State of the work
 ~~~~~~~~~~~~~~~~~
@@ -862,15 +911,16 @@ State of the work
        whole files in ``c0/rtl/``. D0 is C0's RTL with its own package
        (``d0/rtl/``, ``LANES`` = 3).
    * - testbench and reference model
-     - Locked as released. Twelve runs pass at both levels of A0, B0 and C0,
-       and ten at D0, where ``visibility`` and ``collide`` drive lane 3 and
-       fail (DB1, pending). Coverage is 99.59% of lines and 99.46% of
+     - The reference model is locked. The testbench takes its lanes from
+       ``LANES`` (DB2) and is locked again as release 1.2.1 holds it. Twelve
+       runs pass at both levels of all four steppings (R5). Coverage is 99.59% of lines and 99.46% of
        branches at the A0 top, and 99.627% and 99.49% at the C0 top. Every
        mutant is caught in the A0 slice, and the three survivors at the A0
        top are proved equal to the RTL at the lane's ports (B3). On C0 the
        one survivor in the slice is caught by a directed check of the status
        register beside the locked testbench (CB2), and the three at the top
-       are proved equal to C0's lane at its ports (CB1).
+       are proved equal to C0's lane at its ports (CB1). D0's two survivors
+       at the top are C0's 7 and 22, proved on D0's lane (DB3).
    * - A0 slice and top
      - routed, GDS, whole sign-off PASS (S8, T7, R1 to R3)
    * - B0 slice and top
@@ -883,8 +933,8 @@ State of the work
        corners (CT1, R2, R3).
    * - D0 slice and top
      - Routed at 850 MHz with three lanes in outlines of 10,349 um2 and
-       99,772 um2, GDS, whole sign-off SIGNOFF OPEN at both levels on the
-       testbench's lane 3 runs only (DS2, DT2, R4). The top's first global
+       99,772 um2, GDS, whole sign-off SIGNOFF PASS at both levels (DB2,
+       R5). The top's first global
        route is free of overflow (DT1), and flat timing is positive at both
        corners (DT2).
    * - hand-off views
@@ -896,16 +946,17 @@ State of the work
      - All pass on all four steppings, and each fails on its fault input
        (``make own-checks own-checks-b0``, ``make STEPPING=c0 own-checks``,
        ``make STEPPING=d0 own-checks``). ``make signoff`` runs them in R3,
-       and with D0 in R4.
+       and with D0 in R4 and R5.
 
 Open items and weaknesses
 -------------------------
 
-Three items are open:
+Two items are open:
 
-- Release 1.2.1. Both D0 levels give SIGNOFF PASS in the build folder at
-  e517a20 (DB2), but ``make signoff`` has not yet run on a clean clone of a
-  release commit with the changed testbench, so no release 1.2.1 is named.
+- The testbench's ``sweep`` run never checks the table on the last lane,
+  where a sweep write that also writes an unaged field is caught for 5 of
+  16 fields at every stepping (DB3, see D0 below). Closing it changes what
+  ``sweep`` drives at four lanes.
 - A first global route of the C0 top free of overflow before the router's
   extra iterations, which the plan asked for and no build reached. CT1 gives
   the cause and the limit (see C0 below).

@@ -337,6 +337,14 @@ the first column. A dash means the stage was not reached.
      - 0
      - 0 judged
      - at ff01023, in 109 minutes: SIGNOFF PASS at the six A0, B0 and C0 levels, D0's slice OPEN, D0's top FAIL on the record of its power only (fixed in 83b98b4); at fe2d0ea (release 1.2), in 116 minutes, exit 0: SIGNOFF PASS at the six A0, B0 and C0 levels and SIGNOFF OPEN at both D0 levels on the testbench rows only; all six A0, B0 and C0 GDS sums equal to R3's; hand-off of eight folders checked
+   * - R5 (``r5_release_signoff.rst``)
+     - clean clone of 7a746f4 (release 1.2.1) beside the locked limits: ``make signoff``, four steppings in two streams, the lock and the record compared, own checks of all four steppings; testbench trace
+     - +16.3 (C0 top), +81.0 (A0 top), +124.1 (D0 top)
+     - 0
+     - +7.3 (C0 top), +7.6 (D0 top)
+     - 0
+     - 0 judged
+     - in 107 minutes, exit 0, peak 8.95 GB in one process and 29.8 GB on the machine: SIGNOFF PASS at all eight levels, D0's bench, gatesim, coverage and mutants among them; all eight GDS sums equal to R4's; the 36 four-lane traces equal release 1.2's
 
 Release runs
 ------------
@@ -386,3 +394,13 @@ gives what each one showed, and the rows above give its figures.
        layouts are the same. That earlier run had failed the D0 top's record
        item on a power figure recorded without the slices, which was
        corrected in 83b98b4.
+   * - 1.2.1
+     - 7a746f4
+     - R5
+     - Beside the locked limits, ``make signoff`` ran as one command in 107
+       minutes and exited 0. All eight levels of A0, B0, C0 and D0 gave
+       SIGNOFF PASS with the lock and the record compared, with no pending
+       row, and rebuilt release 1.2's eight GDS files byte for byte. The own
+       checks of all four steppings passed, each fault case failing as it
+       must. In the same clone the testbench's 36 four-lane traces of A0, C0
+       and B0 were equal to release 1.2's.

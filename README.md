@@ -23,14 +23,14 @@ Each run named below has its record, with its commit, in `runs/`.
 
 | level | stepping | sign-off | runs |
 | --- | --- | --- | --- |
-| `lb_slice` | A0 | SIGNOFF PASS | S8, R1, R2, R3 |
-| `freeland_lb` | A0 | SIGNOFF PASS | T7, R1, R2, R3 |
-| `lb_slice_b0` | B0 | SIGNOFF PASS, no cell added, removed, resized or moved | E1, R1, R3 |
-| `freeland_lb_b0` | B0 | SIGNOFF PASS, no cell added, removed, resized or moved | E2, R1, R3 |
-| `lb_slice_c0` | C0 | SIGNOFF PASS at 1 GHz | CS3, R2, R3 |
-| `freeland_lb_c0` | C0 | SIGNOFF PASS at 1 GHz, ports, pins and outline held to A0's routed top | R2, R3 |
-| `lb_slice_d0` | D0 | SIGNOFF PASS in the build folder at e517a20, not yet in a release run | DS2, R4, DB2 |
-| `freeland_lb_d0` | D0 | SIGNOFF PASS in the build folder at e517a20, not yet in a release run | DT2, R4, DB2 |
+| `lb_slice` | A0 | SIGNOFF PASS | S8, R1 to R5 |
+| `freeland_lb` | A0 | SIGNOFF PASS | T7, R1 to R5 |
+| `lb_slice_b0` | B0 | SIGNOFF PASS, no cell added, removed, resized or moved | E1, R1, R3 to R5 |
+| `freeland_lb_b0` | B0 | SIGNOFF PASS, no cell added, removed, resized or moved | E2, R1, R3 to R5 |
+| `lb_slice_c0` | C0 | SIGNOFF PASS at 1 GHz | CS3, R2 to R5 |
+| `freeland_lb_c0` | C0 | SIGNOFF PASS at 1 GHz, ports, pins and outline held to A0's routed top | R2 to R5 |
+| `lb_slice_d0` | D0 | SIGNOFF PASS | DS2, DB2, R5 |
+| `freeland_lb_d0` | D0 | SIGNOFF PASS, its two surviving mutants proved equal at the lane's ports | DT2, DB2, DB3, R5 |
 
 | release | commit | state | content |
 | --- | --- | --- | --- |
@@ -38,14 +38,15 @@ Each run named below has its record, with its commit, in `runs/`.
 | 1.0.1 | ed909c9 | as release 1.0 (H1) | self-contained hand-off folders |
 | 1.1 | 45ea86e | A0, B0 and C0 signed off (R2, R3) | adds C0 at 1 GHz in A0's outline |
 | 1.2 | fe2d0ea | A0, B0 and C0 signed off, D0 OPEN (R4) | adds D0, three lanes at 850 MHz |
-| 1.2.1 | not yet named | its clean-clone `make signoff` has not run | the testbench takes its lanes from `LANES`, so D0 signs off (DB2) |
+| 1.2.1 | 7a746f4 | A0, B0, C0 and D0 signed off (R5) | the testbench takes its lanes from `LANES`, so D0 signs off (DB2); D0's surviving mutants proved (DB3); layouts and GDS sums are release 1.2's |
 
 The history of each release and the state of each item are kept in the
 integration notes under Release history.
 
 ## Targets and results
 
-Each figure comes from the run named in the last column.
+Each figure comes from the run named in the last column. R5, `make signoff` on a clean clone
+of release 1.2.1 (7a746f4), gave every sign-off figure of this table again.
 
 | target | specification | A0 | B0 | C0 (1 GHz) | D0 (three lanes) | run |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -75,7 +76,7 @@ OpenROAD, Verilator and Yosys.
 | command | result |
 | --- | --- |
 | `make ci` | the test of continuous integration |
-| `make signoff` | all four steppings built to GDS and signed off at both levels, with the own checks of each (116 minutes in R4) |
+| `make signoff` | all four steppings built to GDS and signed off at both levels, with the own checks of each (107 minutes in R5) |
 | `make STEPPING=c0 ...`, `make STEPPING=d0 ...` | the same targets for C0 or D0, into folders ending in `_c0` or `_d0` |
 | `make place-slice`, `make place-top` | synthesis through placement of each level |
 | `make route-slice`, `make final-slice`, `make final-top` | clock tree, routing and GDS, with the slices merged into the top |
@@ -90,9 +91,6 @@ under Build targets. On a clean clone of e517a20 with an empty home folder,
 
 ## Open items
 
-- Release 1.2.1 is not yet made: `make signoff` has not run on a clean
-  clone with the changed testbench. Both D0 levels give SIGNOFF PASS in
-  the build folder (DB2), and `signoff/pending` is empty.
 - The testbench's `sweep` run never checks the table on the last lane: a
   fault that also writes an unaged field on sweep writes is caught there
   for 5 of 16 fields, at four lanes as at three (DB3, `make sweep-probe`).
