@@ -164,7 +164,24 @@ with DB2's counts: ``visibility`` 88 and ``collide`` 15 distinct expected
 decisions at each stepping, ``pointer_rule`` 16,825 at C0 and 16,820 at B0.
 The ``sweep`` runs' traces cover 15,215 core cycles at each stepping.
 
-What this run does not cover: the hand-off (``make handoff check-handoff``),
-which is not part of ``make signoff`` and was not run on this clone; the
-DRC deck's windows that no run drew; and the sweep's table check on the last
-lane (DB3).
+Hand-off
+--------
+
+The hand-off is not part of ``make signoff``. ``make handoff check-handoff
+check-handoff-fault`` ran in the same clone after the run and CI below, in
+286 s, and exited 0. Each of the eight folders, both levels of A0, B0, C0
+and D0, passed its 18 checks, and the fault case failed its seven items::
+
+    check_handoff: 18 checks, 0 failed
+    check_handoff: 18 checks, 7 failed
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of 0a8db96, which adds the sweep probe (DB3)
+and documents to the release commit, with an empty home folder, exited 0 in
+706 s (12 minutes), alone on the machine after the release run. Its steps
+are those of DB2, without the folded-lane check.
+
+What this run does not cover: the DRC deck's windows that no run drew, and
+the sweep's table check on the last lane (DB3).

@@ -344,7 +344,7 @@ the first column. A dash means the stage was not reached.
      - +7.3 (C0 top), +7.6 (D0 top)
      - 0
      - 0 judged
-     - in 107 minutes, exit 0, peak 8.95 GB in one process and 29.8 GB on the machine: SIGNOFF PASS at all eight levels, D0's bench, gatesim, coverage and mutants among them; all eight GDS sums equal to R4's; the 36 four-lane traces equal release 1.2's
+     - in 107 minutes, exit 0, peak 8.95 GB in one process and 29.8 GB on the machine: SIGNOFF PASS at all eight levels, D0's bench, gatesim, coverage and mutants among them; all eight GDS sums equal to R4's; the 36 four-lane traces equal release 1.2's; hand-off of eight folders checked; CI 706 s on 0a8db96
 
 Release runs
 ------------
@@ -403,4 +403,5 @@ gives what each one showed, and the rows above give its figures.
        row, and rebuilt release 1.2's eight GDS files byte for byte. The own
        checks of all four steppings passed, each fault case failing as it
        must. In the same clone the testbench's 36 four-lane traces of A0, C0
-       and B0 were equal to release 1.2's.
+       and B0 were equal to release 1.2's, and the hand-off of all eight
+       folders passed its check.

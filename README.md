@@ -85,9 +85,9 @@ OpenROAD, Verilator and Yosys.
 | `make pictures` | the layout pictures in `runs/images/` |
 
 Every target and the steps of CI are described in `doc/integration.rst`
-under Build targets. On a clean clone of e517a20 with an empty home folder,
-`.ci/run` exited 0 in 18 minutes, with D0's two sign-off runs beside it
-(DB2). Later commits change only documents and run records.
+under Build targets. On a clean clone of 0a8db96 with an empty home folder,
+`.ci/run` exited 0 in 12 minutes (706 s), alone on the machine (R5). Later
+commits change only documents and run records.
 
 ## Open items
 
