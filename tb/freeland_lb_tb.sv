@@ -959,6 +959,94 @@ module freeland_lb_tb;
         end
   endtask
 
+  function automatic bit broadcast_idle();
+    foreach (model.fb_reg_valid[p])
+      if (model.fb_reg_valid[p])
+        return 0;
+    foreach (model.merge_count[q])
+      if (model.merge_count[q] != 0)
+        return 0;
+    foreach (model.bc_valid[i, h])
+      if (model.bc_valid[i][h])
+        return 0;
+    return 1;
+  endfunction
+
+  // The last lane carries the tracked lookups through the first three passes and never gets the
+  // table check. The leaves whose fields were all refreshed ahead of the second pass are written
+  // whole again after the third, alone on the broadcast. After the fourth pass every lane of
+  // every slice looks each of them up sixteen times, so a sweep write that disturbs a fresh field
+  // shows in any lane's copy. The writes must land before the fourth pass reaches their rows.
+  task automatic check_whole_rows(logic [7:0] leaves [$], int longest);
+    logic [15:0] every_field [256];
+    logic [7:0]  whole [$];
+    longint      applied;
+    longint      dropped;
+    longint      written;
+    int          written_cycle;
+    int          check_start;
+    int          lookups;
+    int          aged;
+
+    foreach (leaves[i])
+      if (leaves[i] % 8 < 2)
+        whole.push_back(leaves[i]);
+    foreach (every_field[leaf])
+      every_field[leaf] = 16'hffff;
+    while (directed_fbs.size() > 0 || !broadcast_idle())
+      cycles(1);
+    dropped = model.words_dropped;
+    feed_fields(whole, every_field, 0);
+    applied = model.updates_applied + feed_half0.size() + feed_half1.size();
+    while (model.updates_applied < applied && model.words_dropped == dropped)
+      cycles(1);
+    if (model.words_dropped != dropped)
+      fail("bench: a write of the whole rows was dropped");
+    written = (model.last_update[0] > model.last_update[1]) ? model.last_update[0] : model.last_update[1];
+    written_cycle = cycle_of(written);
+    while (!sweeps_finished(4, longest))
+      cycles(1);
+
+    // Every row visited after its last write, with no field aged
+    for (int s = 0; s < PIPES; s++)
+      foreach (whole[i]) begin
+        int h;
+        int r;
+        h = whole[i][0];
+        r = whole[i][7:1];
+        if (model.visit_cycle[s][h][r] <= written)
+          fail($sformatf("bench: row %0d of half %0d in slice %0d visited in cycle %0d, before its write ended in cycle %0d",
+                         r, h, s, model.visit_cycle[s][h][r], written));
+        if ((model.table_row[s][h][r] & INIT_ROW) != 0)
+          fail($sformatf("bench: row %0d of half %0d in slice %0d has aged fields before its check", r, h, s));
+      end
+
+    // Sixteen lookups of each leaf in a row on every lane, each lane starting at its own leaf
+    log_decisions = 1;
+    check_start = model.cycle + 1;
+    for (int k = 0; k < UPLINKS * whole.size(); k++) begin
+      for (int s = 0; s < PIPES; s++)
+        for (int l = 0; l < LANES; l++)
+          lookup_at(s, l, whole[(k / UPLINKS + l) % whole.size()], model.now + 1, -1, -1, "");
+      cycles(1);
+    end
+    drain();
+    lookups = 0;
+    aged = 0;
+    while (decision_log.size() > 0) begin
+      decision_record_t record;
+      record = decision_log.pop_front();
+      lookups++;
+      aged += record.decision[6:4] == 0;
+    end
+    log_decisions = 0;
+    $display("whole rows written by cycle %0d, checked after pass 4 from cycle %0d: %0d lookups of %0d leaves on every lane, %0d of them on aged fields",
+             written_cycle, check_start, lookups, whole.size(), aged);
+    if (lookups != PIPES * LANES * UPLINKS * whole.size())
+      fail($sformatf("bench: %0d decisions in the check after pass 4, expected %0d", lookups,
+                     PIPES * LANES * UPLINKS * whole.size()));
+  endtask
+
   task automatic test_sweep();
     localparam int TRACKED = 8;
     localparam int CHECK_LANES = LANES - 1;     // the last lane looks up the tracked leaves
@@ -1133,6 +1221,7 @@ module freeland_lb_tb;
       fail("bench: table pattern not written in time");
     log_decisions = 0;
     drain();
+    check_whole_rows(table_leaves, longest);
   endtask
 
   // RUN: MERGE_FULL
