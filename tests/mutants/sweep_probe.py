@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 """Probe of the testbench: sweep writes that also write bit 1 of one unaged field.
 
-'prepare' writes, for one stepping, a copy of its lane whose second table macro takes a
-write mask with bit 4*u+1 added on sweep writes, in one lane instance of slice 6 only, and
-one file list for each lane, field and testbench run, plus a list with no instance mutated
-for each run. 'summary' reads the runs' logs and prints, for each lane, the fields whose
-fault some run caught. A run catches a fault when it does not end with BENCH PASS, or prints
-BENCH FAIL or ERROR. Every run without a fault must pass, and every log must end with a
-BENCH line, or the summary fails.
+'prepare' writes, for one stepping, a copy of its lane in which one table macro (m = 0 or 1)
+takes a write mask with bit 4*u+1 added on sweep writes, in one lane instance of slice 6
+only, and one file list for each macro, lane, field and testbench run, plus a list with no
+instance mutated for each run. 'summary' reads the runs' logs and prints, for each macro and
+lane, the fields whose fault some run caught. A run catches a fault when it does not end with
+BENCH PASS, or prints BENCH FAIL or ERROR. The summary fails when a run without a fault does
+not pass, when a log has no BENCH line, or when a field of some macro and lane is caught by no
+run, unless that field is listed in EXPLAINED with the reason that no lookup can expose it.
 """
 import json
 import pathlib
@@ -15,11 +16,7 @@ import sys
 
 UPLINKS = 16
 SLICE = 6
-MASK = """    .write_data   (write_data(write[1])),
-    .write_mask   (write_mask(write[1]))"""
-PROBED = """    .write_data   (write_data(write[1])),
-    .write_mask   (write_mask(write[1]) | ((probe_on && write[1].valid && write[1].kind == WRITE_SWEEP)
-                                           ? `PROBE_BITS : 64'd0))"""
+MACROS = 2
 MARK = "  // TABLE MACROS\n"
 SWITCH = """  // PROBE: on only in the instance that PROBE_PATH names
   logic probe_on;
@@ -30,15 +27,31 @@ SWITCH = """  // PROBE: on only in the instance that PROBE_PATH names
   end
 """
 
+# (stepping, macro, lane, field): reason. No field needs one with the testbench as it stands.
+EXPLAINED = {}
+
+
+def mask(m):
+    return f"""    .write_data   (write_data(write[{m}])),
+    .write_mask   (write_mask(write[{m}]))"""
+
+
+def probed(m):
+    return f"""    .write_data   (write_data(write[{m}])),
+    .write_mask   (write_mask(write[{m}]) | ((probe_on && `PROBE_MACRO == {m} && write[{m}].valid
+                                           && write[{m}].kind == WRITE_SWEEP) ? `PROBE_BITS : 64'd0))"""
+
 
 def prepare(out, design, bench, lane_file, lanes, period, models):
     out = pathlib.Path(out)
     out.mkdir(parents=True, exist_ok=True)
     text = pathlib.Path(lane_file).read_text()
-    if text.count(MASK) != 1 or text.count(MARK) != 1:
-        sys.exit(f"probe: {lane_file} does not hold the second macro's write mask once")
+    if text.count(MARK) != 1 or any(text.count(mask(m)) != 1 for m in range(MACROS)):
+        sys.exit(f"probe: {lane_file} does not hold each table macro's write mask once")
+    for m in range(MACROS):
+        text = text.replace(mask(m), probed(m))
     lane = out / "lb_lane_probe.sv"
-    lane.write_text(text.replace(MASK, PROBED).replace(MARK, MARK + SWITCH))
+    lane.write_text(text.replace(MARK, MARK + SWITCH))
     spec = json.load(open(design))
     files = [str(lane.resolve()) if f == lane_file else str(pathlib.Path(f).resolve()) for f in spec["files"]]
     if str(lane.resolve()) not in files:
@@ -46,14 +59,15 @@ def prepare(out, design, bench, lane_file, lanes, period, models):
     runs = {"_".join(t.lstrip("+").replace("=", "_") for t in a.split()): a.split()
             for a in spec["bench"]["plusargs"]}
     jobs = []
-    cases = [("none", "none", 0)]
-    cases += [(f"l{l}u{u}", f"freeland_lb_tb.dut.u_slice{SLICE}.lanes[{l}].u_lane", 2 << (4 * u))
-              for l in range(lanes) for u in range(UPLINKS)]
-    for name, path, bits in cases:
+    cases = [("none", "none", 0, 0)]
+    cases += [(f"m{m}l{l}u{u}", f"freeland_lb_tb.dut.u_slice{SLICE}.lanes[{l}].u_lane", m, 2 << (4 * u))
+              for m in range(MACROS) for l in range(lanes) for u in range(UPLINKS)]
+    for name, path, macro, bits in cases:
         for run, plusargs in runs.items():
             stem = out / f"{name}_{run}"
             header = stem.with_suffix(".svh")
-            header.write_text(f'`define PROBE_PATH "{path}"\n`define PROBE_BITS 64\'h{bits:016x}\n')
+            header.write_text(f'`define PROBE_PATH "{path}"\n`define PROBE_MACRO {macro}\n'
+                              f'`define PROBE_BITS 64\'h{bits:016x}\n')
             lines = [str(header.resolve())] + [str(pathlib.Path(m).resolve()) for m in models] + files
             lines += [str(pathlib.Path(bench, "lb_ref_model.sv").resolve()),
                       str(pathlib.Path(bench, "freeland_lb_tb.sv").resolve()),
@@ -65,7 +79,11 @@ def prepare(out, design, bench, lane_file, lanes, period, models):
 
 
 def verdict(log):
-    lines = [l.strip() for l in pathlib.Path(log).read_text(errors="replace").splitlines()]
+    try:
+        text = pathlib.Path(log).read_text(errors="replace")
+    except FileNotFoundError:
+        return None
+    lines = [l.strip() for l in text.splitlines()]
     bench = [l for l in lines if l.startswith("BENCH")]
     if not bench:
         return None
@@ -83,24 +101,30 @@ def summary(out, stepping):
         if v != "passed":
             print(f"probe: {stepping} run {run} without a fault: {v or 'no BENCH line'}")
             status = 1
-    for l in range(cases["lanes"]):
-        caught = []
-        by_run = {}
-        for u in range(UPLINKS):
-            hit = False
-            for run in cases["runs"]:
-                v = verdict(out / f"l{l}u{u}_{run}.log")
-                if v is None:
-                    print(f"probe: {stepping} lane {l} field {u} run {run}: no BENCH line")
+    for m in range(MACROS):
+        for l in range(cases["lanes"]):
+            caught = []
+            by_run = {}
+            for u in range(UPLINKS):
+                hit = False
+                for run in cases["runs"]:
+                    v = verdict(out / f"m{m}l{l}u{u}_{run}.log")
+                    if v is None:
+                        print(f"probe: {stepping} macro {m} lane {l} field {u} run {run}: no BENCH line")
+                        status = 1
+                    elif v == "caught":
+                        hit = True
+                        by_run[run] = by_run.get(run, 0) + 1
+                if hit:
+                    caught.append(u)
+                elif (stepping, m, l, u) in EXPLAINED:
+                    rows.append(f"{stepping} macro {m} lane {l} field {u} not caught: {EXPLAINED[(stepping, m, l, u)]}")
+                else:
+                    print(f"probe: {stepping} macro {m} lane {l} field {u}: caught by no run")
                     status = 1
-                elif v == "caught":
-                    hit = True
-                    by_run[run] = by_run.get(run, 0) + 1
-            if hit:
-                caught.append(u)
-        runs = ", ".join(f"{r} {n}" for r, n in sorted(by_run.items())) or "none"
-        rows.append(f"{stepping} lane {l}: {len(caught):2d} of {UPLINKS} fields caught "
-                    f"({' '.join(map(str, caught))}); catching runs: {runs}")
+            runs = ", ".join(f"{r} {n}" for r, n in sorted(by_run.items())) or "none"
+            rows.append(f"{stepping} macro {m} lane {l}: {len(caught):2d} of {UPLINKS} fields caught "
+                        f"({' '.join(map(str, caught))}); catching runs: {runs}")
     print("\n".join(rows))
     return status
 
