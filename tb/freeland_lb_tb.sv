@@ -972,79 +972,84 @@ module freeland_lb_tb;
     return 1;
   endfunction
 
-  // The last lane carries the tracked lookups through the first three passes and never gets the
-  // table check. The leaves whose fields were all refreshed ahead of the second pass are written
-  // whole again after the third, alone on the broadcast. After the fourth pass every lane of
-  // every slice looks each of them up sixteen times, so a sweep write that disturbs a fresh field
-  // shows in any lane's copy. The writes must land before the fourth pass reaches their rows.
+  // WHOLE ROWS ON EVERY LANE
+  // The last lane carries the tracked lookups through the first three passes. Every lane of every
+  // slice looks up the rows written whole after the third pass, once the fourth has visited them,
+  // so a sweep write that disturbs a fresh field shows in any lane's copy. The writes must land
+  // before the fourth pass reaches their rows.
   task automatic check_whole_rows(logic [7:0] leaves [$], int longest);
     logic [15:0] every_field [256];
-    logic [7:0]  whole [$];
+    logic [7:0]  whole_leaves [$];
     longint      applied;
     longint      dropped;
     longint      written;
-    int          written_cycle;
     int          check_start;
     int          lookups;
-    int          aged;
+    int          other_stamps;
 
+    // Leaves refreshed whole ahead of the second pass
     foreach (leaves[i])
       if (leaves[i] % 8 < 2)
-        whole.push_back(leaves[i]);
+        whole_leaves.push_back(leaves[i]);
     foreach (every_field[leaf])
       every_field[leaf] = 16'hffff;
+
+    // Writes alone on the broadcast
     while (directed_fbs.size() > 0 || !broadcast_idle())
       cycles(1);
     dropped = model.words_dropped;
-    feed_fields(whole, every_field, 0);
+    feed_fields(whole_leaves, every_field, 0);
     applied = model.updates_applied + feed_half0.size() + feed_half1.size();
     while (model.updates_applied < applied && model.words_dropped == dropped)
       cycles(1);
     if (model.words_dropped != dropped)
       fail("bench: a write of the whole rows was dropped");
     written = (model.last_update[0] > model.last_update[1]) ? model.last_update[0] : model.last_update[1];
-    written_cycle = cycle_of(written);
+
+    // Fourth pass
     while (!sweeps_finished(4, longest))
       cycles(1);
-
-    // Every row visited after its last write, with no field aged
     for (int s = 0; s < PIPES; s++)
-      foreach (whole[i]) begin
+      foreach (whole_leaves[i]) begin
         int h;
         int r;
-        h = whole[i][0];
-        r = whole[i][7:1];
+        h = whole_leaves[i][0];
+        r = whole_leaves[i][7:1];
         if (model.visit_cycle[s][h][r] <= written)
-          fail($sformatf("bench: row %0d of half %0d in slice %0d visited in cycle %0d, before its write ended in cycle %0d",
-                         r, h, s, model.visit_cycle[s][h][r], written));
+          fail($sformatf("bench: row %0d of half %0d in slice %0d visited in cycle %0d, before the last write of the whole rows in cycle %0d",
+                         r, h, s, cycle_of(model.visit_cycle[s][h][r]), cycle_of(written)));
         if ((model.table_row[s][h][r] & INIT_ROW) != 0)
           fail($sformatf("bench: row %0d of half %0d in slice %0d has aged fields before its check", r, h, s));
       end
 
-    // Sixteen lookups of each leaf in a row on every lane, each lane starting at its own leaf
+    // Lookups on every lane
     log_decisions = 1;
     check_start = model.cycle + 1;
-    for (int k = 0; k < UPLINKS * whole.size(); k++) begin
+    for (int k = 0; k < UPLINKS * whole_leaves.size(); k++) begin
       for (int s = 0; s < PIPES; s++)
         for (int l = 0; l < LANES; l++)
-          lookup_at(s, l, whole[(k / UPLINKS + l) % whole.size()], model.now + 1, -1, -1, "");
+          lookup_at(s, l, whole_leaves[(k / UPLINKS + l) % whole_leaves.size()], model.now + 1, -1, -1, "");
       cycles(1);
     end
     drain();
+
+    // Every leaf has fields at metric 1 and none aged, so every decision must carry stamp 1.
     lookups = 0;
-    aged = 0;
+    other_stamps = 0;
     while (decision_log.size() > 0) begin
       decision_record_t record;
       record = decision_log.pop_front();
       lookups++;
-      aged += record.decision[6:4] == 0;
+      other_stamps += record.decision[6:4] != 1;
     end
     log_decisions = 0;
-    $display("whole rows written by cycle %0d, checked after pass 4 from cycle %0d: %0d lookups of %0d leaves on every lane, %0d of them on aged fields",
-             written_cycle, check_start, lookups, whole.size(), aged);
-    if (lookups != PIPES * LANES * UPLINKS * whole.size())
+    $display("whole rows written by cycle %0d, checked after pass 4 from cycle %0d: %0d lookups of %0d leaves on every lane, %0d of them with a stamp other than 1",
+             cycle_of(written), check_start, lookups, whole_leaves.size(), other_stamps);
+    if (lookups != PIPES * LANES * UPLINKS * whole_leaves.size())
       fail($sformatf("bench: %0d decisions in the check after pass 4, expected %0d", lookups,
-                     PIPES * LANES * UPLINKS * whole.size()));
+                     PIPES * LANES * UPLINKS * whole_leaves.size()));
+    if (other_stamps != 0)
+      fail($sformatf("bench: %0d decisions in the check after pass 4 have a stamp other than 1", other_stamps));
   endtask
 
   task automatic test_sweep();
