@@ -297,6 +297,14 @@ the first column. A dash means the stage was not reached.
      - -
      - -
      - 6 and 22 proved by k-induction (C0's 7 and 22 on the same instances); fault target fails on two caught mutants and the sweep-arm fault; sweep-write faults on the last lane caught for 5 of 16 fields at A0, C0 and D0
+   * - B4 (``b4_sweep_every_lane.rst``)
+     - testbench: ``sweep`` checks whole rows on every lane after a fourth pass; probe of both table macros
+     - -
+     - -
+     - -
+     - -
+     - -
+     - every field of both macros caught on every lane at A0, C0 and D0 (``make sweep-probe``); the 33 traces of the other runs equal release 1.2.1's, ``sweep``'s released trace the first part of the new one (3,392 cycles and 31,744 checked lookups added)
    * - DS1 (``ds1_d0_slice_first.rst``)
      - D0 slice, first synthesis and placement
      - +154.0 at placement
@@ -345,6 +353,14 @@ the first column. A dash means the stage was not reached.
      - 0
      - 0 judged
      - in 107 minutes, exit 0, peak 8.95 GB in one process and 29.8 GB on the machine: SIGNOFF PASS at all eight levels, D0's bench, gatesim, coverage and mutants among them; all eight GDS sums equal to R4's; the 36 four-lane traces equal release 1.2's; hand-off of eight folders checked; CI 706 s on 0a8db96
+   * - R6 (``r6_release_signoff.rst``)
+     - clean clone of 47ad079 (release 1.2.2) beside the locked limits: ``make signoff``, four steppings in two streams, the lock and the record compared, own checks of all four steppings
+     - +16.3 (C0 top), +81.0 (A0 top), +124.1 (D0 top)
+     - 0
+     - +7.3 (C0 top), +7.6 (D0 top)
+     - 0
+     - 0 judged
+     - in 116 minutes, exit 0, peak 8.96 GB in one process and 28.3 GB on the machine: SIGNOFF PASS at all eight levels with every figure of R5; all eight GDS sums equal to R5's
 
 Release runs
 ------------
@@ -405,3 +421,13 @@ gives what each one showed, and the rows above give its figures.
        must. In the same clone the testbench's 36 four-lane traces of A0, C0
        and B0 were equal to release 1.2's, and the hand-off of all eight
        folders passed its check.
+   * - 1.2.2
+     - 47ad079
+     - R6
+     - Beside the locked limits, ``make signoff`` ran as one command in 116
+       minutes and exited 0. All eight levels gave SIGNOFF PASS with the lock
+       and the record compared, with no pending row, every sign-off figure
+       equal to R5's and release 1.2.1's eight GDS files rebuilt byte for
+       byte. The own checks of all four steppings passed, each fault case
+       failing as it must. The testbench's longer ``sweep`` found no fault
+       in a released stepping.
