@@ -614,7 +614,7 @@ unless ``STEPPING`` names another stepping, and B0 has targets of its own.
        both. The second builds C0 to GDS and signs it off, then D0 in the
        same way, and runs the own checks of both.
        ``SIGNOFF_FLAGS=--record`` records the runs. The target took 116
-       minutes in R4 and 107 in R5.
+       minutes in R4, 107 in R5 and 116 in R6.
    * - ``make <target> STEPPING=c0``, ``make <target> STEPPING=d0``
      - the same targets for C0 or D0, from their own file lists,
        constraints and settings, into folders ending in ``_c0`` or ``_d0``
@@ -636,8 +636,10 @@ unless ``STEPPING`` names another stepping, and B0 has targets of its own.
        equal to the lane at its ports, each with a ``-fault`` target
    * - ``make sweep-probe``
      - a measurement of the testbench: every sign-off run of A0, C0 and D0
-       with one sweep-write fault at a time in one lane's table, and the
-       fields that some run caught, lane by lane (DB3)
+       with one sweep-write fault at a time in one table macro of one lane,
+       and the fields that some run caught, macro by macro and lane by lane.
+       It fails unless every field is caught (DB3, B4), and its ``-fault``
+       target must fail on three changed copies of D0's results.
    * - ``make status-test``
      - a directed check of a slice's status register on the RTL of all three
        steppings at both clock periods, with its ``-fault`` target
@@ -662,10 +664,12 @@ unless ``STEPPING`` names another stepping, and B0 has targets of its own.
      - the top's part of each slice port budget that the top's placement
        sets, measured on the routed top (any stepping)
    * - ``make bench-trace``
-     - every sign-off test of A0, B0 and C0 on release 1.2's testbench and
-       on this one, with a trace of every value driven and read; the 36
-       pairs must be equal (reads the repository's history; not in CI),
-       with its ``-fault`` target
+     - every sign-off test of A0, B0 and C0 on release 1.2.1's testbench
+       and on this one, with a trace of every value driven and read. The 33
+       pairs of the runs other than ``sweep`` must be equal, and each
+       released ``sweep`` trace must be the first part of the new one, whose
+       added lines are counted (B4). It reads the repository's history, so
+       it is not in CI, and it has a ``-fault`` target.
    * - ``make pictures``
      - the small layout pictures in ``runs/images/`` (C0's and D0's with
        ``STEPPING=c0`` or ``STEPPING=d0``)
@@ -893,6 +897,45 @@ The commits after the release add the sweep probe (``make sweep-probe``,
 DB3), which measures the testbench and is not part of ``make signoff``,
 and change run records and documents.
 
+Release 1.2.2
+~~~~~~~~~~~~~
+
+Release 1.2.2 is commit 47ad079. It changes the testbench and nothing of
+the design or layouts. ``sweep`` writes the leaves whose fields were all
+fresh after its second pass whole again after its third, and every lane of
+every slice looks each of them up after the fourth (B4). Every field of
+both table macros is then caught on every lane by ``make sweep-probe``,
+where the last lane had caught 5 of 16 (DB3). The other eleven runs drive
+and check exactly as release 1.2.1's, and ``sweep``'s released trace is the
+first part of the new one (``make bench-trace``, B4).
+
+``make signoff`` on a clean clone of the release commit beside the locked
+limits exited 0 in 116 minutes, with a peak of 8.96 GB in one process and
+28.3 GB on the machine (R6). All eight levels gave SIGNOFF PASS with the
+lock and the record compared. Every sign-off figure, the surviving mutants
+among them, is R5's, and all eight GDS files are release 1.2.1's, byte for
+byte. The stronger ``sweep`` found no fault in a released stepping.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, stepping
+     - sign-off
+     - runs
+   * - ``lb_slice`` and ``freeland_lb`` A0
+     - SIGNOFF PASS
+     - R6
+   * - ``lb_slice_b0`` and ``freeland_lb_b0`` B0
+     - SIGNOFF PASS, no cell added, removed, resized or moved
+     - R6
+   * - ``lb_slice_c0`` and ``freeland_lb_c0`` C0
+     - SIGNOFF PASS at 1 GHz
+     - R6
+   * - ``lb_slice_d0`` and ``freeland_lb_d0`` D0
+     - SIGNOFF PASS, ``levels`` on the slice's run; mutants 28 of 30 at the
+       top, with the two survivors proved (DB3)
+     - R6
+
 State of the work
 ~~~~~~~~~~~~~~~~~
 
@@ -912,9 +955,11 @@ State of the work
        (``d0/rtl/``, ``LANES`` = 3).
    * - testbench and reference model
      - The reference model is locked. The testbench takes its lanes from
-       ``LANES`` (DB2) and is locked again as release 1.2.1 holds it. Twelve
-       runs pass at both levels of all four steppings (R5). Coverage is 99.59% of lines and 99.46% of
-       branches at the A0 top, and 99.627% and 99.49% at the C0 top. Every
+       ``LANES`` (DB2), and its ``sweep`` run checks the table on every lane
+       after a fourth pass (B4). It is to be locked again as release 1.2.2
+       holds it. Twelve runs pass at both levels of all four steppings
+       (R6). Coverage is 99.59% of lines and 99.46% of branches at the A0
+       top, and 99.627% and 99.49% at the C0 top. Every
        mutant is caught in the A0 slice, and the three survivors at the A0
        top are proved equal to the RTL at the lane's ports (B3). On C0 the
        one survivor in the slice is caught by a directed check of the status
@@ -934,7 +979,7 @@ State of the work
    * - D0 slice and top
      - Routed at 850 MHz with three lanes in outlines of 10,349 um2 and
        99,772 um2, GDS, whole sign-off SIGNOFF PASS at both levels (DB2,
-       R5). The top's first global
+       R5, R6). The top's first global
        route is free of overflow (DT1), and flat timing is positive at both
        corners (DT2).
    * - hand-off views
@@ -946,20 +991,14 @@ State of the work
      - All pass on all four steppings, and each fails on its fault input
        (``make own-checks own-checks-b0``, ``make STEPPING=c0 own-checks``,
        ``make STEPPING=d0 own-checks``). ``make signoff`` runs them in R3,
-       and with D0 in R4 and R5.
+       and with D0 in R4 to R6.
 
 Open items and weaknesses
 -------------------------
 
-Two items are open:
-
-- The testbench's ``sweep`` run never checks the table on the last lane,
-  where a sweep write that also writes an unaged field is caught for 5 of
-  16 fields at every stepping (DB3, see D0 below). Closing it changes what
-  ``sweep`` drives at four lanes.
-- A first global route of the C0 top free of overflow before the router's
-  extra iterations, which the plan asked for and no build reached. CT1 gives
-  the cause and the limit (see C0 below).
+One item is open: a first global route of the C0 top free of overflow
+before the router's extra iterations, which the plan asked for and no build
+reached. CT1 gives the cause and the limit (see C0 below).
 
 The runs also show the weaknesses below, which stay as they are.
 
@@ -1058,15 +1097,12 @@ D0
   (DB3, ``make mutant-proofs-d0``). Mutant 6 is reported against the
   sweep's line of ``d0/rtl/lb_pkg.sv``, but it clears a mask bit on
   initialization writes only.
-- ``sweep`` checks the table on lanes 0 to ``LANES``-2 and never on the
-  last lane, which carries its tracked lookups. A sweep write that also
-  writes bit 1 of an unaged field in one lane's table is caught on the last
-  lane for 5 of 16 fields, at A0 and C0 (lane 3) as at D0 (lane 2), and on
-  the other lanes for 12 to 16 (DB3, ``make sweep-probe``). The released
-  testbench has the same gap at four lanes. Closing it changes what
-  ``sweep`` drives at four lanes, so it is left for a later testbench
-  change. At three lanes the table check also runs on two lanes where four
-  lanes give it three.
+- ``sweep`` checks the table on lanes 0 to ``LANES``-2 after its second and
+  third passes, and on every lane only after its fourth, through the 62
+  leaves whose fields are all fresh then (B4). At three lanes the first
+  check runs on two lanes where four lanes give it three. The whole-row
+  writes land about 470 cycles ahead of the fourth pass at three lanes, a
+  margin that rests on the pass schedule and that the bench checks.
 - The flow's timing by the slices' models gives the top-launched reset
   paths through a slice 44.6 ps more setup slack than flat timing (DT2).
   Flat timing keeps +156.5 ps on the worst of them, so D0 keeps A0's 10 ps

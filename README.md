@@ -23,14 +23,14 @@ Each run named below has its record, with its commit, in `runs/`.
 
 | level | stepping | sign-off | runs |
 | --- | --- | --- | --- |
-| `lb_slice` | A0 | SIGNOFF PASS | S8, R1 to R5 |
-| `freeland_lb` | A0 | SIGNOFF PASS | T7, R1 to R5 |
-| `lb_slice_b0` | B0 | SIGNOFF PASS, no cell added, removed, resized or moved | E1, R1, R3 to R5 |
-| `freeland_lb_b0` | B0 | SIGNOFF PASS, no cell added, removed, resized or moved | E2, R1, R3 to R5 |
-| `lb_slice_c0` | C0 | SIGNOFF PASS at 1 GHz | CS3, R2 to R5 |
-| `freeland_lb_c0` | C0 | SIGNOFF PASS at 1 GHz, ports, pins and outline held to A0's routed top | R2 to R5 |
-| `lb_slice_d0` | D0 | SIGNOFF PASS | DS2, DB2, R5 |
-| `freeland_lb_d0` | D0 | SIGNOFF PASS, its two surviving mutants proved equal at the lane's ports | DT2, DB2, DB3, R5 |
+| `lb_slice` | A0 | SIGNOFF PASS | S8, R1 to R6 |
+| `freeland_lb` | A0 | SIGNOFF PASS | T7, R1 to R6 |
+| `lb_slice_b0` | B0 | SIGNOFF PASS, no cell added, removed, resized or moved | E1, R1, R3 to R6 |
+| `freeland_lb_b0` | B0 | SIGNOFF PASS, no cell added, removed, resized or moved | E2, R1, R3 to R6 |
+| `lb_slice_c0` | C0 | SIGNOFF PASS at 1 GHz | CS3, R2 to R6 |
+| `freeland_lb_c0` | C0 | SIGNOFF PASS at 1 GHz, ports, pins and outline held to A0's routed top | R2 to R6 |
+| `lb_slice_d0` | D0 | SIGNOFF PASS | DS2, DB2, R5, R6 |
+| `freeland_lb_d0` | D0 | SIGNOFF PASS, its two surviving mutants proved equal at the lane's ports | DT2, DB2, DB3, R5, R6 |
 
 | release | commit | state | content |
 | --- | --- | --- | --- |
@@ -39,14 +39,15 @@ Each run named below has its record, with its commit, in `runs/`.
 | 1.1 | 45ea86e | A0, B0 and C0 signed off (R2, R3) | adds C0 at 1 GHz in A0's outline |
 | 1.2 | fe2d0ea | A0, B0 and C0 signed off, D0 OPEN (R4) | adds D0, three lanes at 850 MHz |
 | 1.2.1 | 7a746f4 | A0, B0, C0 and D0 signed off (R5) | the testbench takes its lanes from `LANES`, so D0 signs off (DB2); D0's surviving mutants proved (DB3); layouts and GDS sums are release 1.2's |
+| 1.2.2 | 47ad079 | A0, B0, C0 and D0 signed off (R6) | `sweep` checks the table on every lane after a fourth pass, and the sweep probe catches every field of both macros on every lane (B4); layouts and GDS sums are release 1.2.1's |
 
 The history of each release and the state of each item are kept in the
 integration notes under Release history.
 
 ## Targets and results
 
-Each figure comes from the run named in the last column. R5, `make signoff` on a clean clone
-of release 1.2.1 (7a746f4), gave every sign-off figure of this table again.
+Each figure comes from the run named in the last column. R6, `make signoff` on a clean clone
+of release 1.2.2 (47ad079), gave every sign-off figure of this table again.
 
 | target | specification | A0 | B0 | C0 (1 GHz) | D0 (three lanes) | run |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -76,12 +77,13 @@ OpenROAD, Verilator and Yosys.
 | command | result |
 | --- | --- |
 | `make ci` | the test of continuous integration |
-| `make signoff` | all four steppings built to GDS and signed off at both levels, with the own checks of each (107 minutes in R5) |
+| `make signoff` | all four steppings built to GDS and signed off at both levels, with the own checks of each (116 minutes in R6) |
 | `make STEPPING=c0 ...`, `make STEPPING=d0 ...` | the same targets for C0 or D0, into folders ending in `_c0` or `_d0` |
 | `make place-slice`, `make place-top` | synthesis through placement of each level |
 | `make route-slice`, `make final-slice`, `make final-top` | clock tree, routing and GDS, with the slices merged into the top |
 | `make own-checks`, `make own-checks-b0` | the project's own checks, each with a `-fault` target that must fail |
 | `make handoff`, `make check-handoff` | the hand-off views of every stepping and level in `build/handoff/`, and their check |
+| `make sweep-probe`, `make bench-trace` | the probe of the sweep's table check and the testbench trace against release 1.2.1, each with a `-fault` target (B4) |
 | `make pictures` | the layout pictures in `runs/images/` |
 
 Every target and the steps of CI are described in `doc/integration.rst`
@@ -91,13 +93,8 @@ commits change only documents and run records.
 
 ## Open items
 
-- The testbench's `sweep` run never checks the table on the last lane: a
-  fault that also writes an unaged field on sweep writes is caught there
-  for 5 of 16 fields, at four lanes as at three (DB3, `make sweep-probe`).
-  Closing the gap changes what `sweep` drives at four lanes, so it waits
-  for a later testbench change.
-- No build of the C0 top reached a first global route free of overflow
-  before the router's extra iterations, as the plan asked (CT1).
+No build of the C0 top reached a first global route free of overflow before
+the router's extra iterations, as the plan asked (CT1).
 
 The weaknesses that stay as they are, for each stepping, are listed in the
 integration notes under Open items and weaknesses.
