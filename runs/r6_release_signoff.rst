@@ -145,5 +145,13 @@ runs on the A0 slice's final netlist took 102 to 112 s each inside that
 item. After the run, on a quiet machine, the same build took 19.7 and 21.8 s
 for ``sweep`` against 15.3 s for release 1.2.1's testbench (B4).
 
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of 41afeb1, which adds the records and
+documents of this release to the release commit, with an empty home folder,
+exited 0 in 797 s (13 minutes), alone on the machine after the release run
+(R5: 706 s). Its steps are those of R5.
+
 What this run does not cover: the DRC deck's windows that no run drew. The
 hand-off views were not rebuilt, since no layout changed.

@@ -360,7 +360,7 @@ the first column. A dash means the stage was not reached.
      - +7.3 (C0 top), +7.6 (D0 top)
      - 0
      - 0 judged
-     - in 116 minutes, exit 0, peak 8.96 GB in one process and 28.3 GB on the machine: SIGNOFF PASS at all eight levels with every figure of R5; all eight GDS sums equal to R5's
+     - in 116 minutes, exit 0, peak 8.96 GB in one process and 28.3 GB on the machine: SIGNOFF PASS at all eight levels with every figure of R5; all eight GDS sums equal to R5's; CI 797 s on 41afeb1
 
 Release runs
 ------------
