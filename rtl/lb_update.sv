@@ -65,18 +65,20 @@ module lb_update
   end
 
   // SWEEP PERIOD
-  logic [19:0] period_count;
+  // Passes start every T + 16 cycles, where T is the timeout in SWEEP_PERIOD. The count is one
+  // bit wider than T, since it reaches T + 15.
+  logic [20:0] period_count;
   logic        period_end;
   logic        pass_start;   // a pass starts at the broadcast input this cycle
 
-  assign period_end = period_count >= sweep_period - 20'd1;
+  assign period_end = period_count >= {1'b0, sweep_period} + 21'd15;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       period_count <= '0;
       pass_start <= 1'b0;
     end else if (init_done_q) begin
-      period_count <= period_end ? '0 : period_count + 20'd1;
+      period_count <= period_end ? '0 : period_count + 21'd1;
       pass_start <= period_end;
     end
   end
@@ -84,11 +86,28 @@ module lb_update
   // SWEEP PASSES
   // The pass registers trail the broadcast input by one cycle, as the update registers do.
   // A visit is then decided against the broadcast cycle that it must keep clear of.
+  // Row r of a pass is visited no sooner than 16r cycles into it. Every 16th broadcast cycle is
+  // held at the top, so each row is visited within its 16 cycles, and two visits of one row lie
+  // between the pass period less 15 and the pass period plus 15 cycles apart, whatever the
+  // updates of either half do. The pass count stops at its last value.
+  logic [10:0]     pass_count;
   logic [1:0]      pass_active;
   logic [1:0][6:0] pass_row;
   logic [1:0]      visit;
 
-  assign visit = pass_active & ~update_valid;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pass_count <= '0;
+    else if (pass_start)
+      pass_count <= '0;
+    else if (pass_count != '1)
+      pass_count <= pass_count + 11'd1;
+  end
+
+  always_comb begin
+    for (int h = 0; h < 2; h++)
+      visit[h] = pass_active[h] & ~update_valid[h] & (pass_row[h] <= pass_count[10:4]);
+  end
 
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
@@ -106,6 +125,12 @@ module lb_update
   end
 
   assign sweep_busy = |pass_active;
+
+  // A row still to be visited in the last of its 16 cycles is visited in that cycle.
+  for (genvar h = 0; h < 2; h++) begin : schedule
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      !(pass_active[h] && pass_count[3:0] == 4'hf && pass_row[h] == pass_count[10:4] && !visit[h]));
+  end
 
   // REFRESH MAP ACCESS
   assign refresh_set = update_valid;

@@ -5,6 +5,8 @@ package lb_ref_model;
   localparam int RESET_DELAY = 3;         // two synchronizer stages and the reset register
   localparam int HOLD_CYCLES = 128;
   localparam int HOLD_PERIOD = 16;
+  localparam int PASS_EXTRA = 16;   // a pass starts every SWEEP_PERIOD + PASS_EXTRA cycles
+  localparam int ROW_CYCLES = 16;   // row r of a pass is visited no sooner than ROW_CYCLES * r into it
   localparam int MERGE_DEPTH = 4;
   localparam int MERGE_QUEUES = 2 * PIPES;
   localparam int DECISION_DELAY = 6;
@@ -472,14 +474,14 @@ package lb_ref_model;
             table_row[s][h][r][4*u +: 4] = {1'b0, w[2:0]};
             refresh[s][h][r][u] = 1'b1;
           end
-          else if (pass_active[s][h])
+          else if (pass_active[s][h] && now - pass_start[s] >= ROW_CYCLES * pass_row[s][h])
             sweep(s, h);
         end
         if (cycle >= INIT_CYCLES) begin
           bit fire;
-          fire = period_count[s] >= sweep_period[s] - 1;
+          fire = period_count[s] >= sweep_period[s] + PASS_EXTRA - 1;
           if (write_pending && write_hop == hop_of_slice(s) && write_addr == ADDR_SWEEP_PERIOD &&
-              fire != (period_count[s] >= stored_period(write_value) - 1))
+              fire != (period_count[s] >= stored_period(write_value) + PASS_EXTRA - 1))
             write_ambiguous = 1;
           if (fire) begin
             period_count[s] = 0;
