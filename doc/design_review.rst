@@ -33,8 +33,10 @@ for D0).
        field aged.
      - serious
      - Each slice keeps a refresh map of one flop per field, set by each
-       update. The sweeper ages only fields whose bit is clear, so a metric is
-       masked between T - 2,048 and 2T + 2,048 cycles after its last update.
+       update. The sweeper ages only fields whose bit is clear, and visits
+       each row of a pass in a fixed window of 16 cycles, so a metric is aged
+       no sooner than T cycles after its last update (bounds in the Freeland-LB
+       interface specification, Sweep).
        Each slice keeps a map of its own because each has its own timeout.
      - ``test=sweep``, ``test=visibility``
      - Passes (B1)

@@ -318,24 +318,27 @@ Sweep
 
 ``SWEEP_PERIOD`` holds the timeout ``T`` of a slice, at least 4,096 cycles. A
 period counter starts at 0 when initialization ends (cycle 130), counts up by
-one every cycle, and in a cycle in which it has reached ``T - 1`` or more it
-returns to 0 and a pass starts in the next cycle. A pass starts at row 0 of
-both halves and covers rows 0 to 127 of each half. A pass that is still running
-when the next one starts begins again at row 0, which cannot happen while the
-top leaves its held cycles.
+one every cycle, and in a cycle in which it has reached ``T + 15`` or more it
+returns to 0 and a pass starts in the next cycle, so passes start every
+``T + 16`` cycles. A pass starts at row 0 of both halves and covers rows 0 to
+127 of each half. Let the first cycle of a pass be its cycle 0. A pass that is
+still running when the next one starts begins again at row 0, which cannot
+happen while the top leaves its held cycles.
 
 Let ``c`` be a cycle in which the broadcast input carries no update for half
-``h`` and a pass is at row ``r`` of that half. In cycle ``c+1`` the sweeper
-reads the refresh bits of row ``r`` of half ``h``, sets the age bit of every
-field of that row whose refresh bit is clear, clears the 16 refresh bits of
-that row and moves to row ``r+1``. That write obeys the visibility rule with
-``U = c``. An update at the broadcast input in cycle ``U`` sets its field's
-refresh bit at the end of cycle ``U+1``. Initialization and a core reset clear
-every refresh bit.
+``h``, and a pass is at row ``r`` of that half and at its cycle ``16r`` or
+later. In cycle ``c+1`` the sweeper reads the refresh bits of row ``r`` of
+half ``h``, sets the age bit of every field of that row whose refresh bit is
+clear, clears the 16 refresh bits of that row and moves to row ``r+1``. That
+write obeys the visibility rule with ``U = c``. An update at the broadcast
+input in cycle ``U`` sets its field's refresh bit at the end of cycle ``U+1``.
+Initialization and a core reset clear every refresh bit.
 
-A field last updated in cycle ``U`` is therefore aged between ``T - 2,048`` and
-``2T + 2,048`` cycles after ``U``, never sooner. A pass ends after at most
-2,048 cycles, because every 16th cycle is held at the top.
+Since every 16th cycle is held at the top, row ``r`` is visited in cycles
+``16r`` to ``16r + 15`` of every pass, whatever the updates of either half,
+and a pass ends after at most 2,048 cycles. A field last updated in cycle
+``U`` is therefore aged between ``T + 2`` and ``2T + 46`` cycles after ``U``:
+lookups accepted up to cycle ``U + T + 2`` still see its metric.
 
 Initialization and resets
 -------------------------
@@ -438,7 +441,8 @@ Slice registers (hops 1 to 8):
      - read/write
      - 0x10000
      - timeout ``T`` in cycles, bits ``[19:0]``; a written value below 4,096
-       is stored as 4,096
+       is stored as 4,096; a metric is kept at least ``T`` cycles and passes
+       start every ``T + 16`` cycles (see Sweep)
    * - 0x01
      - ``SLICE_STATUS``
      - read

@@ -181,7 +181,11 @@ lane counts, and the top's counters saturate.
 
 The refresh map holds 4,096 flops outside the macros. An update sets its
 field's bit as it enters the slice, and a sweep visit ages only the fields
-whose bit is clear and then clears the row. The map is the largest unit of
+whose bit is clear and then clears the row. A pass visits each row in its own
+window of 16 cycles, which a held broadcast cycle guarantees, so two visits of
+a row lie one pass period apart within 15 cycles, and passes start every
+T + 16 cycles so that no metric is aged sooner than the timeout T (bounds in
+the interface specification, Sweep). The map is the largest unit of
 the slice. With its set and read logic it takes 12,851 of the slice's 26,697
 synthesized cells (S1), about half and not the third that we first assumed,
 because every one of its flops needs a gate of its own to set and clear it.
