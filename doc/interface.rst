@@ -173,8 +173,9 @@ in two ``fakeregfile_128x64`` macros. The macro of half ``h`` holds the leaves
 with ``leaf[0] = h``, at row ``leaf[7:1]``. Field ``u`` of a row is bits
 ``[4u+3:4u]``, with the age bit at ``4u+3`` and the metric below it.
 
-Every copy of the block sees the same writes in the same cycle, so all copies
-hold the same contents. Three kinds of write reach a half:
+Every lane of a slice sees the same writes in the same cycle. Updates and
+initialization reach every slice in the same cycle, and sweep writes follow the
+slice's own ``SWEEP_PERIOD``. Three kinds of write reach a half:
 
 - an update writes one field with age 0 and the metric of the feedback word;
 - a sweep write sets the age bit of the fields of one row that no update has
@@ -218,9 +219,9 @@ therefore rotates through a tie set that stays the same (with ties on uplinks
 3 and 9 and ``ptr = 0``, lookups choose 3, 9, 3, 9), where A0 chooses 3 until
 the pointer has passed it.
 
-The decision ``{stamp, uplink}`` is offered on ``dec_valid`` in cycle ``t+6``
-when the lane's decision queue is empty and ``dec_ready`` is high in the cycles
-before. Decisions of a lane leave in the order in which its descriptors were
+The decision ``{stamp, uplink}`` is offered on ``dec_valid`` from cycle
+``t+6`` or from the cycle after the lane's previous decision leaves, whichever
+is later. Decisions of a lane leave in the order in which its descriptors were
 accepted. Lanes are independent, and the order between lanes is free.
 
 Update visibility
@@ -302,10 +303,11 @@ eight reports of cycle ``d`` is added to the counter of their uplink at the end
 of cycle ``d+2``, and the counter saturates at 2^24-1. A decay step at the end
 of a cycle replaces every counter ``C`` by ``C - (C >> DECAY_SHIFT)``, with any
 addition of that cycle applied to the result. Decay steps come every
-``DECAY_INTERVAL`` cycles: an interval counter starts at 0 after reset, counts
-up by one every cycle, and in a cycle in which it has reached
+``DECAY_INTERVAL`` cycles: a 16-bit interval counter starts at 0 after reset,
+counts up by one every cycle, and in a cycle in which it has reached
 ``DECAY_INTERVAL - 1`` or more, the decay step is taken and the counter
-returns to 0. ``DECAY_INTERVAL = 0`` turns decay off.
+returns to 0. ``DECAY_INTERVAL = 0`` turns decay off, and the counter then
+keeps counting and wraps at 2^16.
 
 The local metric of uplink ``u`` is ``min(7, C_u >> METRIC_SHIFT)``. The metric
 computed from the counter value written at the end of cycle ``c`` is at every
@@ -367,13 +369,12 @@ or the ring domain.
 
 A ring reset clears the ring stages and the ring side of every node's
 handshake, and nothing in the core domain. Frames in the ring while the ring
-stages are in reset are discarded. ``ring_in_ready`` is low in every
-``ring_clk`` cycle in which the ring stages are held in reset, including the
-first cycle after ``ring_rst_n`` returns high while the synchronizer still
-holds the reset. A frame offered before ``ring_in_ready`` falls (in the two or
-three cycles that the synchronizer takes) is accepted and then lost to the
-reset. An access that a node had started before a ring reset may or may not
-reach the register file, and no response comes for it.
+stages are in reset are discarded. ``ring_in_ready`` follows ``ring_rst_n``
+two or three ``ring_clk`` cycles later, at both edges, and is low in every
+cycle in which the ring stages are held in reset. A frame offered before
+``ring_in_ready`` falls is accepted and then lost to the reset. An access that
+a node had started before a ring reset may or may not reach the register file,
+and no response comes for it.
 
 Register ring
 -------------
@@ -389,10 +390,11 @@ a request.
 A node that is idle when a request for it arrives takes it, and the slot
 leaves the node empty. It raises a request to its register file in the core
 domain, which performs the access once, and the node puts its response, with
-hop 0 and status done, into the first cycle in which its input slot is empty
-after the access ends. A read's response carries the register's value; a
-write's response carries the written data. An access takes about six ring
-cycles in the node.
+status done, into the first cycle in which its input slot is empty after the
+access ends. A read's response carries the register's value, and a write's
+response carries the data field of its request unchanged. Every response that
+a node sends (done, busy or error) has hop 0 and the write bit and address of
+its request. An access takes about six ring cycles in the node.
 
 - A request that finds its node busy leaves the node as a response with
   status busy and its data unchanged. A node is busy from taking a request
@@ -411,20 +413,21 @@ cycles in the node.
 - An access whose acknowledge the node already holds when a core reset
   starts was performed once. Its response has status done, unless it leaves
   while the node sees the core in reset, when it has status error.
-- The data field of an error response is not specified.
+- An access answered with error may have been performed, before or after the
+  core reset. The data field of an error response is not specified.
 
-The master keeps at most one request outstanding on the ring. It sends the
-next request only after the response to the last one, or the request itself,
-has come out at ``ring_out``. With several requests in flight, a node's
-response can find no empty slot for as long as requests keep arriving, so
-this rule is part of the interface, and the testbench asserts it.
+The master keeps at most one request outstanding on the ring. It may offer
+the next request from the ``ring_clk`` cycle in which the response to the last
+one, or the request itself, is at ``ring_out``. With several requests in
+flight, a node's response can find no empty slot for as long as requests keep
+arriving, so this rule is part of the interface, and the testbench asserts it.
 
 Registers
 ---------
 
 Addresses are word addresses in the 8-bit address field. Reads of an unused
-address return 0, and writes there are ignored. Both register files are in the
-core domain.
+address return 0. Writes to an unused address or to a read-only register are
+ignored. Both register files are in the core domain.
 
 Slice registers (hops 1 to 8):
 
@@ -440,14 +443,17 @@ Slice registers (hops 1 to 8):
      - ``SWEEP_PERIOD``
      - read/write
      - 0x10000
-     - timeout ``T`` in cycles, bits ``[19:0]``; a written value below 4,096
-       is stored as 4,096; a metric is kept at least ``T`` cycles and passes
-       start every ``T + 16`` cycles (see Sweep)
+     - timeout ``T`` in cycles, bits ``[19:0]``. A write stores bits
+       ``[19:0]`` of its data, or 4,096 when they are below 4,096. A metric
+       is kept at least ``T`` cycles, and passes start every ``T + 16``
+       cycles (see Sweep).
    * - 0x01
      - ``SLICE_STATUS``
      - read
      - 0x1
-     - bit 0 initialization running, bit 1 sweep pass running
+     - bit 0 initialization running, 1 through cycle 129 after a core reset.
+       Bit 1 sweep pass running, 1 from the cycle after a pass starts until
+       both halves have visited row 127.
 
 Top registers (hop 0):
 
