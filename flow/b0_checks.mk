@@ -99,26 +99,32 @@ xcheck-b0: $(B0_SOURCES)
 
 # FLAT TIMING AND CLOCK WINDOW
 # B0 keeps its parasitics a corner a file at both levels, so each session reads those of its
-# own corner.
+# own corner. B0 is timed with A0's constraints in both modes.
 TIMING_B0 := $(CHECKS_B0)/timing
 FLAT_INPUTS_B0 := $(TOP_B0)/final.v $(TOP_B0)/final.slow.spef $(TOP_B0)/final.fast.spef $(SLICE_B0)/final.v \
   $(SLICE_B0)/final.slow.spef $(SLICE_B0)/final.fast.spef $(MACRO_LIB)
 
-# $(call flat_session_b0,CORNER,SCRIPT,LOG)
+# $(call flat_session_b0,CORNER,SCRIPT,LOG[,SDC]) reads the functional constraints unless SDC
+# names others.
 flat_session_b0 = $(if $(value timing),,$(error no timing command is defined for the layout tool)) \
-  CORNER=$(1) TIMING_SDC=$(TOP_SDC) TOP_SPEF=$(TOP_B0)/final.$(1).spef SLICE_SPEF=$(SLICE_B0)/final.$(1).spef \
+  CORNER=$(1) TIMING_SDC=$(or $(4),$(TOP_SDC)) TOP_SPEF=$(TOP_B0)/final.$(1).spef SLICE_SPEF=$(SLICE_B0)/final.$(1).spef \
   TOP_NETLIST=$(TOP_B0)/final.v SLICE_NETLIST=$(SLICE_B0)/final.v \
   TIMING_LIBS="$(if $(filter fast,$(1)),$(FAST_KIT_LIBS),$(KIT_LIBS)) $(MACRO_LIB)" \
   $(call timing,$(2)) > $(3) 2>&1; status=$$?; grep -E '^(flat_timing|clock_window|unannotated|Error)' $(3)
 
-flat-timing-b0: $(FLAT_INPUTS_B0) scripts/flat_timing.tcl
+# $(call flat_judged_b0,CORNER,MODE,SDC) runs one session of the flat check and judges it as A0's.
+flat_judged_b0 = $(call flat_mode,$(1),$(2)) \
+  $(call flat_session_b0,$(1),scripts/flat_timing.tcl,$(TIMING_B0)/flat_$(1)_$(2).log,$(3)); \
+  $(call flat_verdict,$(1),$(2),$(TIMING_B0)/flat_$(1)_$(2).log,flat_passes)
+
+flat-timing-b0: $(FLAT_INPUTS_B0) $(TOP_SHIFT_SDC) scripts/flat_timing.tcl
 	mkdir -p $(TIMING_B0)
-	$(call flat_session_b0,slow,scripts/flat_timing.tcl,$(TIMING_B0)/flat_slow.log); \
-	  test $$status -eq 0 && grep -q '^flat_timing slow setup wns_ps [0-9.]* tns_ps [-0-9.]* paths 0$$' \
-	    $(TIMING_B0)/flat_slow.log
-	$(call flat_session_b0,fast,scripts/flat_timing.tcl,$(TIMING_B0)/flat_fast.log); \
-	  test $$status -eq 0 && grep -q '^flat_timing fast hold wns_ps [0-9.]* tns_ps [-0-9.]* paths 0$$' \
-	    $(TIMING_B0)/flat_fast.log
+	failed=0; \
+	  $(call flat_judged_b0,slow,func,$(TOP_SDC)); \
+	  $(call flat_judged_b0,fast,func,$(TOP_SDC)); \
+	  $(call flat_judged_b0,slow,shift,$(TOP_SHIFT_SDC)); \
+	  $(call flat_judged_b0,fast,shift,$(TOP_SHIFT_SDC)); \
+	  test $$failed -eq 0
 
 clock-window-b0: $(FLAT_INPUTS_B0) scripts/flat_timing.tcl scripts/clock_window.tcl flow/scripts/clock_arrival.tcl
 	mkdir -p $(TIMING_B0)
