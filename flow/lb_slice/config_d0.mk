@@ -10,3 +10,10 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/lb_slice_d0_func.sdc
 # The ring's input and output bits stand in pairs at the middle of the spine edge, so that
 # every hop of the ring at the top is one slice pitch long.
 export SLICE_RING_PINS = middle
+
+# FLOORPLAN
+# The slice keeps D0's outline of 80.19 x 129.06 um, inside its area goal of 10,400 um2, where
+# the utilization target alone would add a pair of rows for a few more cells. The floorplan
+# stops if the cells take more than 55% of that outline.
+export FLOORPLAN_HEIGHT = 129.06
+export FLOORPLAN_UTILIZATION_MAX = 55
