@@ -1,12 +1,15 @@
-# SLEW ON THE GLOBAL ROUTES
-# Timing repair on the global routes can leave a small driver on a wide net whose routed slew
-# then reads over the estimate (an A0 slice inverter reached 326 ps, over the 320 ps limit).
-# Design rules are repaired once more after it, with margin, as at the top.
+# SCAN ENABLE TREE
+# The constraints hold scan_en constant, so the flow's repair on the global routes passes over
+# its tree, which sign-off checks all the same. The tree is repaired here on the same
+# parasitics with the case analysis lifted, with the top's margins. Without this, an inverter
+# of the A0 slice's tree drove nine loads at 326 ps once routed, over the 320 ps limit.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
-global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_post_slew.rpt]
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_post_scan_enable.rpt]
 estimate_parasitics -global_routing
 
 # JUDGE THE GLOBAL ROUTE
