@@ -12,6 +12,8 @@ module freeland_lb_tb;
   localparam int  RING_TIMEOUT = 400;        // ring cycles
   localparam int  START_RESET_CYCLES = 60;
   localparam int  START_RING_RESET_CYCLES = 6;
+  localparam int  PASS_EXTRA_CYCLES = 16;    // a pass starts every SWEEP_PERIOD + 16 cycles
+  localparam int  ROW_WINDOW = 16;           // row r is due in cycles 16r to 16r + 15 of a pass
 
   typedef enum int {
     EXPECT_DONE,
@@ -713,6 +715,16 @@ module freeland_lb_tb;
       fail($sformatf("hop %0d address 0x%02h read 0x%08h, expected 0x%08h", hop, addr, value, expected));
   endtask
 
+  // A field updated in cycle U still shows its metric to lookups accepted up to U + T + 2, and the
+  // sweep write that ages it comes no later than cycle U + 2T + 46.
+  function automatic longint kept_cycles(int period);
+    return period + 2;
+  endfunction
+
+  function automatic longint aged_cycles(int period);
+    return 2 * period + 46;
+  endfunction
+
   function automatic int cycle_of(longint at);
     return model.cycle + int'(at - model.now);
   endfunction
@@ -913,27 +925,50 @@ module freeland_lb_tb;
     preset_leaf(leaf_c | 8'h01, 7, 9, 3);
     while (model.pass_start[0] != model.now)
       cycles(1);
-    if (model.held_cycle(cycle_of(model.now + 2)))
-      fail("bench: the pass starts with a held cycle ahead");
-    at = model.now;
-    update = at + 4;
-    // The sweeper visits rows 0 to 3 in cycles at to at+3, skips the update and then visits row 4.
+
+    // Row 4 is due from cycle 64 of the pass. The update takes the broadcast in that cycle, so
+    // each half visits the row in the next one.
+    update = model.now + ROW_WINDOW * leaf_c[7:1];
+    at = update - 4;
+    if (model.held_cycle(cycle_of(at + 2)))
+      fail("bench: a held cycle falls on the grant of the update ahead of the sweeper");
     send_feedback(1, leaf_c, 9, 5, at);
     send_feedback(6, leaf_c | 8'h01, 9, 5, at);
-    for (int r = 0; r < case_rounds(8); r++)
+    for (int r = 0; r < case_rounds(10); r++)
       for (int h = 0; h < 2; h++) begin
         int n;
-        n = 8 * r + 4 * h;
+        n = 10 * r + 5 * h;
         lookup_at((h + r) % PIPES, n % LANES, leaf_c | h[7:0], update, 0, 9, "lookup before the update ahead of the sweeper");
         lookup_at((h + r) % PIPES, (n + 1) % LANES, leaf_c | h[7:0], update + 1, 5, 9, "lookup after the update ahead of the sweeper");
-        lookup_at((h + r) % PIPES, (n + 2) % LANES, leaf_c | h[7:0], update + 3, 5, 9, "lookup just after the sweeper's visit");
-        lookup_at((h + 2 + r) % PIPES, (n + 3) % LANES, leaf_c | h[7:0], update + 40, 5, 9, "lookup after the pass");
+        lookup_at((h + r) % PIPES, (n + 2) % LANES, leaf_c | h[7:0], update + 2, 5, 9, "lookup in the first cycle after the sweeper's visit");
+        lookup_at((h + r) % PIPES, (n + 3) % LANES, leaf_c | h[7:0], update + 3, 5, 9, "lookup just after the sweeper's visit");
+        lookup_at((h + 2 + r) % PIPES, (n + 4) % LANES, leaf_c | h[7:0], update + 40, 5, 9, "lookup well after the sweeper's visit");
       end
     wait_absolute(update + 60);
     for (int h = 0; h < 2; h++)
-      if (model.visit_cycle[0][h][4] != update + 1)
-        fail($sformatf("bench: row 4 of half %0d visited in cycle %0d, planned %0d", h, model.visit_cycle[0][h][4], update + 1));
+      if (model.last_update[h] != update)
+        fail($sformatf("bench: the update ahead of the sweeper reached half %0d in cycle %0d, planned %0d", h, model.last_update[h], update));
+    for (int s = 0; s < PIPES; s++)
+      for (int h = 0; h < 2; h++)
+        if (model.visit_cycle[s][h][4] != update + 1)
+          fail($sformatf("bench: row 4 of half %0d in slice %0d visited in cycle %0d, planned %0d", h, s,
+                         model.visit_cycle[s][h][4], update + 1));
+
+    // Every lane once the pass has ended
+    while (model.pass_active[0][0] || model.pass_active[0][1])
+      cycles(1);
+    for (int h = 0; h < 2; h++)
+      for (int p = 0; p < PIPES; p++)
+        for (int l = 0; l < LANES; l++)
+          lookup_at(p, l, leaf_c | h[7:0], model.now + 1 + h, 5, 9, "lookup after the pass");
+    cycles(20);
     drain();
+
+    // A refresh kept for its timeout, from a core reset
+    rst_drive = 0;
+    cycles(30);
+    rst_drive = 1;
+    timeout_case();
   endtask
 
   // RUN: SWEEP
@@ -945,7 +980,7 @@ module freeland_lb_tb;
     for (int s = 0; s < PIPES; s++)
       if (model.pass_active[s][0] || model.pass_active[s][1])
         return 0;
-    return model.cycle > INIT_CYCLES + pass * longest;
+    return model.cycle > INIT_CYCLES + pass * (longest + PASS_EXTRA_CYCLES);
   endfunction
 
   task automatic feed_fields(logic [7:0] leaves [$], logic [15:0] fields [256], bit complement);
@@ -975,36 +1010,18 @@ module freeland_lb_tb;
   // WHOLE ROWS ON EVERY LANE
   // The last lane carries the tracked lookups through the first three passes. Every lane of every
   // slice looks up the rows written whole after the third pass, once the fourth has visited them,
-  // so a sweep write that disturbs a fresh field shows in any lane's copy. The writes must land
-  // before the fourth pass reaches their rows.
-  task automatic check_whole_rows(logic [7:0] leaves [$], int longest);
-    logic [15:0] every_field [256];
-    logic [7:0]  whole_leaves [$];
-    longint      applied;
-    longint      dropped;
-    longint      written;
-    int          check_start;
-    int          lookups;
-    int          other_stamps;
+  // so a sweep write that disturbs a fresh field shows in any lane's copy. The rows are written
+  // during the check after the third pass, each once that check has looked it up, and the writes
+  // must land before the fourth pass reaches any of them.
+  task automatic check_whole_rows(logic [7:0] whole_leaves [$], int longest, longint written);
+    int check_start;
+    int lookups;
+    int other_stamps;
 
-    // Leaves refreshed whole ahead of the second pass
-    foreach (leaves[i])
-      if (leaves[i] % 8 < 2)
-        whole_leaves.push_back(leaves[i]);
-    foreach (every_field[leaf])
-      every_field[leaf] = 16'hffff;
-
-    // Writes alone on the broadcast
-    while (directed_fbs.size() > 0 || !broadcast_idle())
-      cycles(1);
-    dropped = model.words_dropped;
-    feed_fields(whole_leaves, every_field, 0);
-    applied = model.updates_applied + feed_half0.size() + feed_half1.size();
-    while (model.updates_applied < applied && model.words_dropped == dropped)
-      cycles(1);
-    if (model.words_dropped != dropped)
-      fail("bench: a write of the whole rows was dropped");
-    written = (model.last_update[0] > model.last_update[1]) ? model.last_update[0] : model.last_update[1];
+    if (written < 0) begin
+      fail("bench: the whole rows were not written during the check after pass 3");
+      return;
+    end
 
     // Fourth pass
     while (!sweeps_finished(4, longest))
@@ -1059,8 +1076,12 @@ module freeland_lb_tb;
     int          tracked_uplink [TRACKED];
     longint      tracked_update [TRACKED];
     int          tracked_time [TRACKED];
+    int          first_pass;
     logic [7:0]  kept_leaf;
     logic [7:0]  table_leaves [$];
+    logic [7:0]  whole_leaves [$];
+    logic [7:0]  late_leaves [$];      // order of the check after pass 3, the whole leaves first
+    logic [7:0]  looked_up [$];
     int          check_length;
     logic [15:0] all_fields [256];
     logic [15:0] refreshed [256];
@@ -1076,6 +1097,11 @@ module freeland_lb_tb;
     int          table_lookups;
     int          table_aged;
     longint      check_cycle [2];
+    int          whole_fed;
+    longint      whole_dropped;
+    longint      whole_written;
+    longint      earliest_aged;     // least age less T of an aged decision
+    longint      latest_fresh;      // greatest age less 2T of a fresh decision
 
     // Tracked fields are updated once, the kept leaf is refreshed often, the rest of the table follows a pattern.
     kept_leaf = 8'h5c;
@@ -1084,7 +1110,16 @@ module freeland_lb_tb;
       tracked_uplink[i] = (i * 7 + 3) % UPLINKS;
       tracked_update[i] = -1;
     end
-    tracked_time = '{400, 2600, 4150, 4240, 4300, 4700, 6200, 4260};
+    // Tracked fields 3 to 5 meet the first visit of their rows. A field is written five cycles
+    // after its time. Field 3 lands in the first cycle of its row's window in slice 0, so that
+    // the visit follows it by one cycle, field 4 just after the visit in slice 7 and field 5 just
+    // before it in slice 7.
+    first_pass = INIT_CYCLES + MIN_SWEEP_PERIOD + PASS_EXTRA_CYCLES;
+    tracked_time = '{400, 2600, 4150,
+                     first_pass + ROW_WINDOW * tracked_leaf[3][7:1] - 5,
+                     first_pass + 32 * (PIPES - 1) + ROW_WINDOW * tracked_leaf[4][7:1] + 2,
+                     first_pass + 32 * (PIPES - 1) + ROW_WINDOW * tracked_leaf[5][7:1] - 8,
+                     6200, 4260};
     for (int leaf = 0; leaf < 256; leaf++) begin
       bit special;
       special = leaf == kept_leaf;
@@ -1096,6 +1131,13 @@ module freeland_lb_tb;
         table_leaves.push_back(leaf);
     end
     check_length = (table_leaves.size() + CHECK_LANES - 1) / CHECK_LANES;
+    foreach (table_leaves[i])
+      if (table_leaves[i] % 8 < 2)
+        whole_leaves.push_back(table_leaves[i]);
+    late_leaves = whole_leaves;
+    foreach (table_leaves[i])
+      if (table_leaves[i] % 8 >= 2)
+        late_leaves.push_back(table_leaves[i]);
 
     bring_up();
     wait_cycle(INIT_CYCLES);
@@ -1114,7 +1156,12 @@ module freeland_lb_tb;
     stage = 0;
     stage_start = 0;
     table_start = 0;
-    end_at = model.reset_release + INIT_CYCLES + 3 * longest + 2048;
+    whole_fed = 0;
+    whole_dropped = 0;
+    whole_written = -1;
+    earliest_aged = 1_000_000;
+    latest_fresh = -1_000_000;
+    end_at = model.reset_release + INIT_CYCLES + 3 * (longest + PASS_EXTRA_CYCLES) + 2048;
     while (model.now < end_at || stage < 5) begin
       longint c;
       c = model.now;
@@ -1159,8 +1206,24 @@ module freeland_lb_tb;
             int j;
             j = int'((c + 1 - table_start) / 16) * CHECK_LANES + l;
             if (j < table_leaves.size())
-              lookup_at(s, l, table_leaves[j], c + 1, -1, -1, "");
+              lookup_at(s, l, (stage == 2) ? table_leaves[j] : late_leaves[j], c + 1, -1, -1, "");
           end
+
+      // Whole rows rewritten behind the check after pass 3
+      if (stage == 4 && c + 1 > table_start && (c + 1 - table_start) % 16 == 0 && whole_fed < whole_leaves.size()) begin
+        if (whole_fed == 0)
+          whole_dropped = model.words_dropped;
+        looked_up.delete();
+        while (whole_fed < whole_leaves.size() && whole_fed < (c + 1 - table_start) / 16 * CHECK_LANES)
+          looked_up.push_back(whole_leaves[whole_fed++]);
+        feed_fields(looked_up, all_fields, 0);
+      end
+      if (whole_fed == whole_leaves.size() && whole_written < 0 && feed_half0.size() + feed_half1.size() == 0 &&
+          broadcast_idle()) begin
+        whole_written = (model.last_update[0] > model.last_update[1]) ? model.last_update[0] : model.last_update[1];
+        if (model.words_dropped != whole_dropped)
+          fail("bench: a write of the whole rows was dropped");
+      end
 
       // Refresh the kept leaf and the other fields of the tracked leaves
       if (c >= refresh_at) begin
@@ -1206,13 +1269,19 @@ module freeland_lb_tb;
             age = record.accept - tracked_update[i];
             if (record.decision[6:4] == 0) begin
               aged_seen++;
-              if (age <= period - 2048)
-                fail($sformatf("field %0d of leaf 0x%02h aged %0d cycles after its update in slice %0d",
-                               tracked_uplink[i], tracked_leaf[i], age, record.pipe));
+              if (age - period < earliest_aged)
+                earliest_aged = age - period;
+              if (age <= kept_cycles(period))
+                fail($sformatf("field %0d of leaf 0x%02h aged %0d cycles after its update in slice %0d, within T + 2 = %0d",
+                               tracked_uplink[i], tracked_leaf[i], age, record.pipe, kept_cycles(period)));
             end
-            else if (age > 2 * period + 2048)
-              fail($sformatf("field %0d of leaf 0x%02h still fresh %0d cycles after its update in slice %0d",
-                             tracked_uplink[i], tracked_leaf[i], age, record.pipe));
+            else begin
+              if (age - 2 * period > latest_fresh)
+                latest_fresh = age - 2 * period;
+              if (age > aged_cycles(period))
+                fail($sformatf("field %0d of leaf 0x%02h still fresh %0d cycles after its update in slice %0d, beyond 2T + 46 = %0d",
+                               tracked_uplink[i], tracked_leaf[i], age, record.pipe, aged_cycles(period)));
+            end
           end
         if (record.leaf == kept_leaf && record.accept > kept_from && record.decision[6:4] != 3)
           fail($sformatf("refreshed leaf 0x%02h decided stamp %0d in slice %0d", kept_leaf, record.decision[6:4], record.pipe));
@@ -1220,13 +1289,148 @@ module freeland_lb_tb;
     end
     $display("table checked after passes 2 and 3 from cycles %0d and %0d: %0d lookups, %0d of them on aged fields",
              check_cycle[0], check_cycle[1], table_lookups, table_aged);
+    $display("tracked fields aged at T + %0d at the earliest and fresh at 2T + %0d at the latest, against T + 3 and 2T + 46",
+             earliest_aged, latest_fresh);
     if (aged_seen == 0 || table_aged == 0)
       fail("bench: no field was seen aged");
     if (feed_half0.size() + feed_half1.size() > 0)
       fail("bench: table pattern not written in time");
     log_decisions = 0;
     drain();
-    check_whole_rows(table_leaves, longest);
+    check_whole_rows(whole_leaves, longest, whole_written);
+  endtask
+
+  // VISIBILITY: TIMEOUT CASE
+  // Every lane looks up leaf 0xfe, row 127 of half 0, in every cycle. Its fields keep their
+  // initial values, so all 16 uplinks tie until field 5 is written with metric 7. That write
+  // lands shortly before the first pass visits the row, while updates in every cycle hold the
+  // sweeper of half 0 to one row a window.
+  localparam logic [7:0] TIMEOUT_LEAF = 8'hfe;
+  localparam int         TIMEOUT_UPLINK = 5;
+  localparam int         TIMEOUT_PERIOD = 32'h1000;
+
+  longint timeout_update;                 // U, or -1 until the write reaches the slices
+  longint uplink_before [PIPES][LANES];   // last lookup up to U that chose the uplink
+  longint uplink_again [PIPES][LANES];    // first lookup after U that chose it
+  int     early_lanes;                    // lanes that chose it again by U + T + 2
+
+  task automatic timeout_cycle();
+    cycles(1);
+    if (timeout_update < 0 && model.table_row[0][0][TIMEOUT_LEAF[7:1]][4 * TIMEOUT_UPLINK +: 4] == 4'b0111)
+      timeout_update = model.last_update[0];
+    while (decision_log.size() > 0) begin
+      decision_record_t record;
+      record = decision_log.pop_front();
+      if (record.leaf != TIMEOUT_LEAF || record.decision[3:0] != TIMEOUT_UPLINK)
+        continue;
+      if (timeout_update < 0 || record.accept <= timeout_update)
+        uplink_before[record.pipe][record.lane] = record.accept;
+      else if (uplink_again[record.pipe][record.lane] < 0) begin
+        uplink_again[record.pipe][record.lane] = record.accept;
+        if (record.accept <= timeout_update + kept_cycles(TIMEOUT_PERIOD)) begin
+          if (early_lanes == 0)
+            fail($sformatf("pipeline %0d lane %0d chose uplink %0d for leaf 0x%02h accepted in cycle %0d, %0d cycles after its update in cycle %0d, within T + 2 = %0d",
+                           record.pipe, record.lane, TIMEOUT_UPLINK, TIMEOUT_LEAF, cycle_of(record.accept),
+                           record.accept - timeout_update, cycle_of(timeout_update), kept_cycles(TIMEOUT_PERIOD)));
+          early_lanes++;
+        end
+      end
+    end
+  endtask
+
+  task automatic timeout_case();
+    longint first_start;
+    longint sent;
+    longint deadline;
+    longint earliest;
+    longint latest;
+    int     waiting;
+    foreach (uplink_before[p, l]) begin
+      uplink_before[p][l] = -1;
+      uplink_again[p][l] = -1;
+    end
+    timeout_update = -1;
+    early_lanes = 0;
+    leaf_pool.delete();
+    leaf_pool.push_back(TIMEOUT_LEAF);
+    length_fixed = 0;
+    set_lanes(LANE_FULL);
+    set_ready(READY_HIGH);
+    log_decisions = 1;
+    wait_cycle(INIT_CYCLES);
+    for (int hop = 1; hop <= LAST_HOP; hop++)
+      ring_write(hop, ADDR_SWEEP_PERIOD, TIMEOUT_PERIOD);
+
+    // First pass, with an update of half 0 in every cycle that is not held
+    while (model.pass_start[0] != model.now)
+      timeout_cycle();
+    first_start = model.now;
+    for (int s = 1; s < PIPES; s++)
+      if (model.pass_start[s] != first_start)
+        fail($sformatf("bench: slice %0d started its first pass in cycle %0d, slice 0 in cycle %0d", s,
+                       cycle_of(model.pass_start[s]), cycle_of(first_start)));
+    sent = -1;
+    while (model.pass_active[0][0]) begin
+      for (int p = 1; p < PIPES; p++)
+        send_feedback(p, {7'(rng.below(100)), 1'b0}, rng.below(UPLINKS), 3, model.now);
+      if (sent < 0 && model.pass_row[0][0] == ROWS - 2) begin
+        sent = model.now;
+        send_feedback(0, TIMEOUT_LEAF, TIMEOUT_UPLINK, 7, sent);
+      end
+      timeout_cycle();
+    end
+    for (int i = 0; i < 64 && timeout_update < 0; i++)
+      timeout_cycle();
+    if (timeout_update < 0) begin
+      fail($sformatf("bench: the write of leaf 0x%02h sent in cycle %0d did not reach the slices",
+                     TIMEOUT_LEAF, cycle_of(sent)));
+      drain();
+      return;
+    end
+    for (int s = 0; s < PIPES; s++)
+      if (model.visit_cycle[s][0][TIMEOUT_LEAF[7:1]] <= timeout_update)
+        fail($sformatf("bench: row 127 of half 0 in slice %0d visited in cycle %0d, before its update in cycle %0d", s,
+                       cycle_of(model.visit_cycle[s][0][TIMEOUT_LEAF[7:1]]), cycle_of(timeout_update)));
+
+    // Second pass, without updates. The field is aged by cycle U + 2T + 46, and from U + 2T + 47
+    // all 16 uplinks tie again. Sixteen lookups in a row then choose every uplink once under
+    // either pointer rule, so each lane must have chosen uplink 5 again by U + 2T + 62.
+    deadline = timeout_update + aged_cycles(TIMEOUT_PERIOD) + UPLINKS;
+    do begin
+      timeout_cycle();
+      waiting = 0;
+      foreach (uplink_again[p, l])
+        waiting += uplink_again[p][l] < 0;
+    end while (waiting > 0 && model.now <= deadline + DECISION_DELAY + 1);
+    if (model.pass_start[0] == first_start || model.last_update[0] >= model.pass_start[0])
+      fail($sformatf("bench: half 0 last updated in cycle %0d, the second pass started in cycle %0d",
+                     cycle_of(model.last_update[0]), cycle_of(model.pass_start[0])));
+
+    // Every lane
+    earliest = -1;
+    latest = -1;
+    foreach (uplink_again[p, l]) begin
+      if (uplink_before[p][l] < timeout_update - (UPLINKS - 1))
+        fail($sformatf("bench: pipeline %0d lane %0d did not choose uplink %0d in its 16 lookups up to cycle %0d",
+                       p, l, TIMEOUT_UPLINK, cycle_of(timeout_update)));
+      if (uplink_again[p][l] < 0 || uplink_again[p][l] > deadline)
+        fail($sformatf("pipeline %0d lane %0d did not choose uplink %0d again by cycle %0d, U + 2T + 62, after its update in cycle %0d",
+                       p, l, TIMEOUT_UPLINK, cycle_of(deadline), cycle_of(timeout_update)));
+      else begin
+        if (earliest < 0 || uplink_again[p][l] < earliest)
+          earliest = uplink_again[p][l];
+        if (uplink_again[p][l] > latest)
+          latest = uplink_again[p][l];
+      end
+    end
+    $display("timeout: leaf 0x%02h uplink %0d sent in cycle %0d and written at the slices in cycle %0d (U), T = %0d",
+             TIMEOUT_LEAF, TIMEOUT_UPLINK, cycle_of(sent), cycle_of(timeout_update), TIMEOUT_PERIOD);
+    $display("timeout: uplink %0d chosen again from cycle %0d (age %0d) on the first lane to cycle %0d (age %0d) on the last of %0d, %0d of them by U + T + 2 = %0d, all due by U + 2T + 62 = %0d",
+             TIMEOUT_UPLINK, cycle_of(earliest), earliest - timeout_update, cycle_of(latest), latest - timeout_update,
+             PIPES * LANES - waiting, early_lanes, cycle_of(timeout_update + kept_cycles(TIMEOUT_PERIOD)), cycle_of(deadline));
+    log_decisions = 0;
+    decision_log.delete();
+    drain();
   endtask
 
   // RUN: MERGE_FULL
@@ -1683,6 +1887,7 @@ module freeland_lb_tb;
     longint     at;
     longint     update;
     longint     start;
+    longint     due;
     leaf_x = 8'h2a;
     leaf_y = 8'h64;
     leaf_z = 8'h65;
@@ -1747,6 +1952,10 @@ module freeland_lb_tb;
     preset_leaf(leaf_p, 6, -1, 2);
     preset_leaf(leaf_q, 6, -1, 3);
     wait_cycle(INIT_CYCLES + MIN_SWEEP_PERIOD + 200);
+    for (int s = 0; s < PIPES; s++)
+      for (int h = 0; h < 2; h++)
+        if (model.visit_cycle[s][h][leaf_p[7:1]] < 0)
+          fail($sformatf("bench: row 10 of half %0d in slice %0d not yet visited by the first pass", h, s));
     preset_leaf(leaf_p, 6, 3, 4);
     preset_leaf(leaf_q, 6, 8, 5);
 
@@ -1754,26 +1963,41 @@ module freeland_lb_tb;
     while (model.pass_start[0] != model.now || model.cycle < INIT_CYCLES + MIN_SWEEP_PERIOD + 400)
       cycles(1);
     start = model.now;
-    if (model.held_cycle(cycle_of(start + 8)) || model.held_cycle(cycle_of(start + 9)))
+
+    // Row 10 is due from cycle 160 of the pass. Half 0's update takes that cycle and moves its
+    // visit to the next, while half 1 is visited in it and updated in the next.
+    due = start + ROW_WINDOW * leaf_p[7:1];
+    if (model.held_cycle(cycle_of(due - 2)) || model.held_cycle(cycle_of(due - 1)))
       fail("bench: a held cycle falls on the planned updates");
-    send_feedback(6, leaf_p, 3, 2, start + 6);
-    send_feedback(7, leaf_q, 8, 5, start + 7);
+    send_feedback(6, leaf_p, 3, 2, due - 4);
+    send_feedback(7, leaf_q, 8, 5, due - 3);
     for (int r = 0; r < case_rounds(8); r++) begin
       int n;
       n = 8 * r;
-      lookup_at((3 + r) % PIPES, n % LANES, leaf_p, start + 10, 6, -1, "lookup of row 10 in half 0 before the update");
-      lookup_at((3 + r) % PIPES, (n + 1) % LANES, leaf_p, start + 11, 2, 3, "lookup of row 10 in half 0 after the update");
-      lookup_at((3 + r) % PIPES, (n + 2) % LANES, leaf_p, start + 12, 2, 3, "lookup of row 10 in half 0 after the visit");
-      lookup_at((3 + r) % PIPES, (n + 3) % LANES, leaf_p, start + 40, 2, 3, "lookup of row 10 in half 0 after the pass");
-      lookup_at((4 + r) % PIPES, (n + 4) % LANES, leaf_q, start + 10, 6, -1, "lookup of row 10 in half 1 before the visit");
-      lookup_at((4 + r) % PIPES, (n + 5) % LANES, leaf_q, start + 11, 0, 8, "lookup of row 10 in half 1 after the visit");
-      lookup_at((4 + r) % PIPES, (n + 6) % LANES, leaf_q, start + 12, 5, 8, "lookup of row 10 in half 1 after the update");
-      lookup_at((4 + r) % PIPES, (n + 7) % LANES, leaf_q, start + 40, 5, 8, "lookup of row 10 in half 1 after the pass");
+      lookup_at((3 + r) % PIPES, n % LANES, leaf_p, due, 6, -1, "lookup of row 10 in half 0 before the update");
+      lookup_at((3 + r) % PIPES, (n + 1) % LANES, leaf_p, due + 1, 2, 3, "lookup of row 10 in half 0 after the update");
+      lookup_at((3 + r) % PIPES, (n + 2) % LANES, leaf_p, due + 2, 2, 3, "lookup of row 10 in half 0 after the visit");
+      lookup_at((3 + r) % PIPES, (n + 3) % LANES, leaf_p, due + 30, 2, 3, "lookup of row 10 in half 0 well after the visit");
+      lookup_at((4 + r) % PIPES, (n + 4) % LANES, leaf_q, due, 6, -1, "lookup of row 10 in half 1 before the visit");
+      lookup_at((4 + r) % PIPES, (n + 5) % LANES, leaf_q, due + 1, 0, 8, "lookup of row 10 in half 1 after the visit");
+      lookup_at((4 + r) % PIPES, (n + 6) % LANES, leaf_q, due + 2, 5, 8, "lookup of row 10 in half 1 after the update");
+      lookup_at((4 + r) % PIPES, (n + 7) % LANES, leaf_q, due + 30, 5, 8, "lookup of row 10 in half 1 well after the update");
     end
-    wait_absolute(start + 60);
-    if (model.visit_cycle[0][0][10] != start + 11 || model.visit_cycle[0][1][10] != start + 10)
-      fail($sformatf("bench: rows 10 visited in cycles %0d and %0d, planned %0d and %0d",
-                     model.visit_cycle[0][0][10], model.visit_cycle[0][1][10], start + 11, start + 10));
+    wait_absolute(due + 50);
+    for (int s = 0; s < PIPES; s++)
+      if (model.visit_cycle[s][0][10] != due + 1 || model.visit_cycle[s][1][10] != due)
+        fail($sformatf("bench: rows 10 of slice %0d visited in cycles %0d and %0d, planned %0d and %0d", s,
+                       model.visit_cycle[s][0][10], model.visit_cycle[s][1][10], due + 1, due));
+
+    // Every lane once the pass has ended
+    while (model.pass_active[0][0] || model.pass_active[0][1])
+      cycles(1);
+    for (int p = 0; p < PIPES; p++)
+      for (int l = 0; l < LANES; l++) begin
+        lookup_at(p, l, leaf_p, model.now + 1, 2, 3, "lookup of row 10 in half 0 after the pass");
+        lookup_at(p, l, leaf_q, model.now + 2, 5, 8, "lookup of row 10 in half 1 after the pass");
+      end
+    cycles(20);
     drain();
   endtask
 
@@ -1836,6 +2060,7 @@ module freeland_lb_tb;
     case (test_name)
       "sweep":       limit_ns = 30_000;
       "collide":     limit_ns = 16_000;
+      "visibility":  limit_ns = 32_000;
       "merge_full":  limit_ns = 16_000;
       "ring_access": limit_ns = 40_000;
       "load":        limit_ns = 16_000;
