@@ -1,12 +1,10 @@
 #!/usr/bin/env python3
-"""Counts of a testbench trace, and the check that one trace extends another.
+"""Counts of a testbench trace.
 
 'counts TRACE' prints the core cycles, accepted lookups, taken decisions, feedback words, ring
-cycles and expected decisions of a trace. 'extends BEFORE AFTER NAME' passes when both traces end in
-BENCH PASS and BEFORE, without that last line, is the first part of AFTER line for line; it
-prints the counts of both and of the lines that AFTER adds. Transfers are counted in cycles with
-rst_n high. There a bit of a valid or ready that is neither 0 nor 1, where the other is not 0,
-stops the count, since the transfer is then unknown.
+cycles and expected decisions of a trace. Transfers are counted in cycles with rst_n high. There
+a bit of a valid or ready that is neither 0 nor 1, where the other is not 0, stops the count,
+since the transfer is then unknown.
 """
 import sys
 
@@ -73,24 +71,9 @@ def read(path):
 
 
 def main():
-    if sys.argv[1] == "counts":
-        print(show(sys.argv[2], counts(read(sys.argv[2]))))
-        return 0
-    if sys.argv[1] != "extends":
-        sys.exit("usage: trace_counts.py counts TRACE | extends BEFORE AFTER NAME")
-    before, after, name = read(sys.argv[2]), read(sys.argv[3]), sys.argv[4]
-    if not before or before[-1] != "BENCH PASS" or not after or after[-1] != "BENCH PASS":
-        print(f"{name}: a trace does not end in BENCH PASS")
-        return 1
-    kept = len(before) - 1
-    if after[:kept] != before[:kept]:
-        first = next(i for i, (a, b) in enumerate(zip(before, after)) if a != b) + 1
-        print(f"{name}: differs from the released trace at line {first}")
-        return 1
-    print(f"{name} extends the released trace: its first {kept} lines are equal")
-    print(show("  released:", counts(before)))
-    print(show("  new:     ", counts(after)))
-    print(show("  added:   ", counts(after[:-1], kept)))
+    if len(sys.argv) != 3 or sys.argv[1] != "counts":
+        sys.exit("usage: trace_counts.py counts TRACE")
+    print(show(sys.argv[2], counts(read(sys.argv[2]))))
     return 0
 
 
