@@ -130,10 +130,12 @@ module lb_update
 
   assign sweep_busy = |pass_active;
 
-  // A row still to be visited in the last of its 16 cycles is visited in that cycle.
+  // A row still to be visited in the last of its 16 cycles is visited in that cycle. A pass
+  // that starts leaves its row, so that cycle is not checked. It is also the state of every
+  // register set to 1 at power-up, before the reset reaches the slice.
   for (genvar h = 0; h < 2; h++) begin : schedule
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      !(pass_active[h] && pass_count[3:0] == 4'hf && pass_row[h] == pass_count[10:4] && !visit[h]));
+      !(pass_active[h] && !pass_start && pass_count[3:0] == 4'hf && pass_row[h] == pass_count[10:4] && !visit[h]));
   end
 
   // REFRESH MAP ACCESS
