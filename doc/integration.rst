@@ -638,7 +638,7 @@ unless ``STEPPING`` names another stepping, and B0 has targets of its own.
      - a measurement of the testbench: every sign-off run of A0, C0 and D0
        with one sweep-write fault at a time in one table macro of one lane,
        and the fields that some run caught, macro by macro and lane by lane.
-       It fails unless every field is caught (DB3, B4), and its ``-fault``
+       It fails unless every field is caught (DB3, B4, B5), and its ``-fault``
        target must fail on three changed copies of D0's results.
    * - ``make status-test``
      - a directed check of a slice's status register on the RTL of all three
@@ -664,12 +664,14 @@ unless ``STEPPING`` names another stepping, and B0 has targets of its own.
      - the top's part of each slice port budget that the top's placement
        sets, measured on the routed top (any stepping)
    * - ``make bench-trace``
-     - every sign-off test of A0, B0 and C0 on release 1.2.1's testbench
-       and on this one, with a trace of every value driven and read. The 33
-       pairs of the runs other than ``sweep`` must be equal, and each
-       released ``sweep`` trace must be the first part of the new one, whose
-       added lines are counted (B4). It reads the repository's history, so
-       it is not in CI, and it has a ``-fault`` target.
+     - every sign-off test of A0, B0 and C0 on release 1.2.2's testbench
+       and on this one, with a trace of every value driven and read, on the
+       current RTL and reference model. The 27 pairs of the runs other than
+       ``visibility``, ``sweep`` and ``collide`` must be equal. Those three
+       plan their cycles in the sweeper's visit windows, so they run on this
+       testbench alone, must pass and are counted (B5). It reads the
+       repository's history, so it is not in CI, and it has a ``-fault``
+       target.
    * - ``make pictures``
      - the small layout pictures in ``runs/images/`` (C0's and D0's with
        ``STEPPING=c0`` or ``STEPPING=d0``)
@@ -694,8 +696,9 @@ Own checks
    * - ``xcheck``
      - no control output unknown after reset
    * - ``flat-timing``
-     - both levels' routed netlists and parasitics timed flat at the slow and
-       fast corners
+     - both levels' routed netlists and parasitics timed flat, setup and hold
+       at the slow corner and hold at the fast corner, in the functional and
+       the shift mode, one corner a session
    * - ``clock-window``
      - clock insertion and skew of ``clk`` and ``ring_clk`` from the top's
        ports

@@ -361,6 +361,22 @@ the first column. A dash means the stage was not reached.
      - 0
      - 0 judged
      - in 116 minutes, exit 0, peak 8.96 GB in one process and 28.3 GB on the machine: SIGNOFF PASS at all eight levels with every figure of R5; all eight GDS sums equal to R5's; CI 797 s on 41afeb1
+   * - B5 (``b5_sweep_timeout.rst``)
+     - RTL, reference model and testbench: no metric aged before its timeout, in every stepping
+     - -
+     - -
+     - -
+     - -
+     - -
+     - the new case ages the field 4,129 cycles after its update at A0 and 4,126 at B0, C0 and D0 (``T`` = 4,096), against 2,269 on the design of 2243c33, which fails; the 27 traces of the other runs equal release 1.2.2's
+   * - L1 (``l1_new_layouts.rst``)
+     - every level laid out again; D0 slice outline held, A0 slice's ``scan_en`` tree repaired
+     - +35.4 (A0 slice), +88.9 (A0 top), +12.0 (C0 top), +104.4 (D0 top), flow's reports
+     - 0
+     - +6.1 (A0 slice, fast)
+     - C0 top 344 and D0 top 3 tracks after the first maze round, none after the extra iterations
+     - 0 after detailed routing; 59 on the first D0 top
+     - A0 slice 32,013 cells, 58.4%; D0 slice held at 80.19 x 129.06 um; first A0 slice 10 pins over the slew limit
 
 Release runs
 ------------

@@ -44,6 +44,13 @@ Each run named below has its record, with its commit, in `runs/`.
 The history of each release and the state of each item are kept in the
 integration notes under Release history.
 
+After release 1.2.2 the sweep was mended so that no metric is aged before
+its timeout (B5), and every level of all four steppings was laid out again
+(L1). The sign-off of the new layouts (R7) is not complete, so the figures
+below are still release 1.2.2's and the sign-off column above refers to the
+released layouts. The flat timing check now judges hold at the slow corner
+and the shift mode as well.
+
 ## Targets and results
 
 Each figure comes from the run named in the last column. R6, `make signoff` on a clean clone
