@@ -731,6 +731,22 @@ The checks that need routed databases run in ``make signoff``, not in CI.
 Release history
 ---------------
 
+After release 1.2.2
+~~~~~~~~~~~~~~~~~~~
+
+The commits after release 1.2.2 mend the sweep so that no metric is aged
+before its timeout. A pass visits row ``r`` in its cycles ``16r`` to
+``16r + 15``, and passes start every ``T + 16`` cycles, so a field is aged
+between ``T + 2`` and ``2T + 46`` cycles after its last update (B5, the
+interface specification under Sweep). The reference model and the
+testbench follow, and ``visibility`` checks a refresh kept for its timeout
+after a slow pass. Every level of all four steppings was laid out again
+(L1). The flat timing check judges setup and hold at the slow corner and
+hold at the fast corner, in the functional and the shift mode. The four
+slices give SIGNOFF PASS on commit 749ac4b. The sign-off of the four tops
+(R7) was not complete when these notes were written, so the figures of the
+sections above and the states below are still release 1.2.2's.
+
 Each release is a commit of the repository. The runs made on clean clones
 of each release are summarized in the run table (Runs, under Release runs),
 and every run named here has its record, with its commit, beside that table.
@@ -999,9 +1015,12 @@ State of the work
 Open items and weaknesses
 -------------------------
 
-One item is open: a first global route of the C0 top free of overflow
+Three items are open. The sign-off of the four tops on the new layouts
+(R7) is not complete. The C0 top has no first global route free of overflow
 before the router's extra iterations, which the plan asked for and no build
-reached. CT1 gives the cause and the limit (see C0 below).
+reached (CT1, and 344 tracks on 295 edges in L1). The new D0 top's first
+global route overflows by 3 tracks on 3 edges after the router's first
+maze round, where DT1's build had none (L1).
 
 The runs also show the weaknesses below, which stay as they are.
 

@@ -45,11 +45,22 @@ The history of each release and the state of each item are kept in the
 integration notes under Release history.
 
 After release 1.2.2 the sweep was mended so that no metric is aged before
-its timeout (B5), and every level of all four steppings was laid out again
-(L1). The sign-off of the new layouts (R7) is not complete, so the figures
-below are still release 1.2.2's and the sign-off column above refers to the
-released layouts. The flat timing check now judges hold at the slow corner
-and the shift mode as well.
+its timeout: a field is now aged between ``T + 2`` and ``2T + 46`` cycles after
+its last update, ``T`` being `SWEEP_PERIOD` (B5). Every level of all four
+steppings was laid out again (L1), and the flat timing check now judges hold
+at the slow corner and the shift mode as well. The sign-off of the new
+layouts (R7) is not complete. The four slices give SIGNOFF PASS on commit
+749ac4b; the four tops were still running when these figures were taken,
+with every item judged so far passed. The targets table below still gives
+release 1.2.2's figures.
+
+| level (new layout) | sign-off | setup, SS | hold, FF | coverage lines / branches | mutants | cells synthesized | power | drop |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| `lb_slice` A0 | SIGNOFF PASS | +42.3 ps | +6.2 ps | 99.36 / 99.20% | 100 / 100% | 27,223 | 23.25 mW | 0.231% |
+| `lb_slice_b0` B0 | SIGNOFF PASS | +43.0 ps | +6.2 ps | 99.36 / 99.20% | 100 / 100% | 26,184 | 23.33 mW | 0.231% |
+| `lb_slice_c0` C0 | SIGNOFF PASS at 1 GHz | +34.7 ps | +6.2 ps | 99.41 / 99.25% | 100 / 100% | 26,403 | 24.19 mW | 0.340% |
+| `lb_slice_d0` D0 | SIGNOFF PASS | +104.3 ps | +7.7 ps | 99.41 / 99.25% | 100 / 100% | 23,728 | 17.97 mW | 0.373% |
+| `freeland_lb` A0, `freeland_lb_b0`, `freeland_lb_c0`, `freeland_lb_d0` | not complete (R7) | | | | | | | |
 
 ## Targets and results
 
@@ -100,8 +111,13 @@ commits change only documents and run records.
 
 ## Open items
 
-No build of the C0 top reached a first global route free of overflow before
-the router's extra iterations, as the plan asked (CT1).
+- The sign-off of the four tops on the new layouts (R7) is not complete.
+- No build of the C0 top reached a first global route free of overflow before
+  the router's extra iterations, as the plan asked (CT1); the new layout
+  overflows by 344 tracks on 295 edges there (L1).
+- The new D0 top's first global route overflows by 3 tracks on 3 edges after
+  the router's first maze round, where DT1's build had none; the first extra
+  iteration clears it (L1).
 
 The weaknesses that stay as they are, for each stepping, are listed in the
 integration notes under Open items and weaknesses.
