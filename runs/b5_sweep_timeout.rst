@@ -124,6 +124,14 @@ leaf to another metric, and the pair differs at line 347 with both runs
 passing. Release 1.2.2's trace rules, with ``sweep``'s released trace as the
 first part of the new one, run at commit 2243c33.
 
+Probe
+-----
+
+``make sweep-probe`` on 1fba1d7, six simulations at a time beside sign-off
+runs, caught all 16 fields of both table macros on every lane at A0, C0
+and D0, each by ``sweep`` and one field also by ``visibility``. Its fault
+target was not run again.
+
 Left as they are
 ----------------
 

@@ -105,9 +105,9 @@ OpenROAD, Verilator and Yosys.
 | `make pictures` | the layout pictures in `runs/images/` |
 
 Every target and the steps of CI are described in `doc/integration.rst`
-under Build targets. On a clean clone of 41afeb1 with an empty home folder,
-`.ci/run` exited 0 in 13 minutes (797 s), alone on the machine (R6). Later
-commits change only documents and run records.
+under Build targets. On a clean clone of 261e117 with an empty home folder,
+`.ci/run` exited 0 in 37 minutes, beside four sign-off runs and the sweep
+probe. Later commits change only documents and run records.
 
 ## Open items
 
