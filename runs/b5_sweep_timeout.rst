@@ -127,7 +127,7 @@ first part of the new one, run at commit 2243c33.
 Probe
 -----
 
-``make sweep-probe`` on 1fba1d7, six simulations at a time beside sign-off
+``make sweep-probe`` on the RTL and testbench of 749ac4b, six simulations at a time beside sign-off
 runs, caught all 16 fields of both table macros on every lane at A0, C0
 and D0, each by ``sweep`` and one field also by ``visibility``. Its fault
 target was not run again.
