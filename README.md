@@ -49,9 +49,9 @@ its timeout: a field is now aged between ``T + 2`` and ``2T + 46`` cycles after
 its last update, ``T`` being `SWEEP_PERIOD` (B5). Every level of all four
 steppings was laid out again (L1), and the flat timing check now judges hold
 at the slow corner and the shift mode as well. The sign-off of the new
-layouts (R7) is not complete. The four slices give SIGNOFF PASS on commit
-749ac4b; the four tops were still running when these figures were taken,
-with every item judged so far passed. The targets table below still gives
+layouts (R7) is not complete. The four slices and the A0 and C0 tops give
+SIGNOFF PASS on commit 749ac4b; the B0 and D0 tops were still running when
+these figures were taken. The targets table below still gives
 release 1.2.2's figures.
 
 | level (new layout) | sign-off | setup, SS | hold, FF | coverage lines / branches | mutants | cells synthesized | power | drop |
@@ -60,7 +60,9 @@ release 1.2.2's figures.
 | `lb_slice_b0` B0 | SIGNOFF PASS | +43.0 ps | +6.2 ps | 99.36 / 99.20% | 100 / 100% | 26,184 | 23.33 mW | 0.231% |
 | `lb_slice_c0` C0 | SIGNOFF PASS at 1 GHz | +34.7 ps | +6.2 ps | 99.41 / 99.25% | 100 / 100% | 26,403 | 24.19 mW | 0.340% |
 | `lb_slice_d0` D0 | SIGNOFF PASS | +104.3 ps | +7.7 ps | 99.41 / 99.25% | 100 / 100% | 23,728 | 17.97 mW | 0.373% |
-| `freeland_lb` A0, `freeland_lb_b0`, `freeland_lb_c0`, `freeland_lb_d0` | not complete (R7) | | | | | | | |
+| `freeland_lb` A0 | SIGNOFF PASS | +98.0 ps | +8.4 ps | 99.60 / 99.47% | 93.3 / 95.0%, survivors 4, 7, 106 as before | 13,499 | 193.3 mW for the block | 1.260% |
+| `freeland_lb_c0` C0 | SIGNOFF PASS at 1 GHz | +18.4 ps | +13.5 ps | 99.63 / 99.50% | 93.3 / 95.0% | 13,442 | 202.2 mW for the block | 1.311% |
+| `freeland_lb_b0`, `freeland_lb_d0` | not complete (R7) | | | | | | | |
 
 ## Targets and results
 
@@ -111,7 +113,7 @@ probe. Later commits change only documents and run records.
 
 ## Open items
 
-- The sign-off of the four tops on the new layouts (R7) is not complete.
+- The sign-off of the B0 and D0 tops on the new layouts (R7) is not complete.
 - No build of the C0 top reached a first global route free of overflow before
   the router's extra iterations, as the plan asked (CT1); the new layout
   overflows by 344 tracks on 295 edges there (L1).
