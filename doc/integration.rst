@@ -26,10 +26,9 @@ handoff-d0`` write the views of both levels of one stepping into
 ``build/handoff/<stepping>/<level>``, and ``make handoff`` writes all four.
 They are packed from the finished databases of each
 level and never start a flow stage, so the databases must be built first.
-A0's views come from the routed slice of S8 and the routed top of T7. B0's
-come from the B0 databases that the ECO scripts make from those (E1, E2).
-C0's come from the routed C0 slice of CS3 and the routed C0 top of CT2.
-D0's come from the routed D0 slice of DS2 and the routed D0 top of DT2.
+Each stepping's views come from its routed slice and top of release 1.3
+(L1, R7). B0's come from the B0 databases that the ECO scripts make from
+A0's.
 No file in a folder reads a file outside it.
 
 .. list-table::
@@ -114,8 +113,8 @@ Note these limits of the views:
 - The kit's extraction rules hold one RC corner, so the three SPEF files of a
   level carry the same parasitics.
 - The timing in ``VIEWS`` is the layout tool's. Sign-off extracts afresh and
-  times in OpenROAD, so its slack differs (for the A0 slice, +55.5 ps of
-  setup slack in sign-off against +27.8 ps here at the slow corner).
+  times in OpenROAD, so its slack differs (for the A0 slice, +42.3 ps of
+  setup slack in sign-off against +35.4 ps here at the slow corner).
 - The kit has no layout for the table macro ``fakeregfile_128x64``, so the
   GDS holds empty cells for the block's 64 copies. The chip's DRC and LVS
   must treat the macro as a black box, as ours do.
@@ -204,12 +203,11 @@ centre channel to a trunk buffer at the spine centre and splits into a tree
 for the slices' clock pins and one for the top's own registers.
 
 The top aims each clock's slice pins so that the slices' flops land at 532 ps
-on average. The aim is 532 ps less the slice's own latency of that clock,
-295.5 ps for ``clk`` and 315.2 ps for ``ring_clk``, so each clock has an aim
-of its own. It is set first on placement estimates at the tree's step and
-then again on the global routes, where the delay chains and the column
-buffers are sized once more. The routed pins land 2 to 5 ps after the aim set
-on the global routes (T7).
+on average. The aim is 532 ps less the slice's own latency of that clock, so each
+clock has an aim of its own, 240.1 ps for ``clk`` and 219.3 ps for
+``ring_clk`` on A0's global routes (L1). It is set first on placement
+estimates at the tree's step and then again on the global routes, where the
+delay chains and the column buffers are sized once more.
 
 .. list-table::
    :header-rows: 1
@@ -219,22 +217,23 @@ on the global routes (T7).
      - measured
    * - ``clk`` port to the slice clock pins
      - 250 ps, all eight within 15 ps
-     - aimed at 236.5 ps on the global routes, mean 238.3 ps routed (T7)
+     - aimed at 240.1 ps on the global routes, 240.5 ps there after the
+       aim (L1)
    * - slice clock pin to its flops and macros
      - about 300 ps, all within 25 ps
-     - 287.7 to 303.7 ps, mean 295.5 ps (S4, the slice of S8)
+     - mean 291.9 ps (R7, sign-off's clock arrival of the A0 slice)
    * - ``clk`` port to the top's registers
      - the slices' mean, within 10 ps
-     - aimed at 531.6 ps on the global routes (T7)
+     - aimed at 532.4 ps on the global routes, 532.3 ps there (L1)
    * - ``clk`` port to every flop and macro
      - 510 to 566 ps, 595 ps with the late derate
-     - 521.8 to 545.6 ps over 56,120 pins, mean 533.1 ps, the latest
-       583.5 ps with the late derate (T7), 583.6 ps in B0 (E2)
+     - 523.8 to 547.0 ps over 56,216 pins, mean 533.7 ps, the latest
+       584.4 ps with the late derate (R7), 584.7 ps in B0 (R7)
 
 The whole-block figures are traced flat by ``make clock-window``, each slice
 from its own routed netlist and parasitics. The physical skew of ``clk`` is
-23.8 ps, and 82.9 ps with the sign-off derates after common-path pessimism
-removal, against the limit of 100 ps (T7).
+23.2 ps, and 83.7 ps with the sign-off derates after common-path pessimism
+removal, against the limit of 100 ps (R7).
 
 The port budgets below count from the mean arrival at our registers, not from
 the port, so they assume that the neighbours' registers see the edge when
@@ -248,10 +247,10 @@ every link in one direction.
 pins to the 595 ps cap with the late derate and to 100 ps of derated skew.
 It needs its own aim because it runs about 20 ps longer than ``clk`` inside
 a slice.
-Its slice pins are aimed at 216.8 ps on the global routes and land at a mean
-of 220.9 ps. Its flops lie 528.8 to 541.6 ps from the port, the latest at
-578.2 ps with the late derate, and its derated skew is 74.3 ps (T7). B0
-leaves the latest at 578.2 ps (E2). The budgets of ``ring_clk`` count from
+Its slice pins are aimed at 219.3 ps on the global routes (L1). Its flops
+lie 526.1 to 538.1 ps from the port, the latest at 573.2 ps with the late
+derate, and its derated skew is 71.9 ps (R7). B0 leaves the latest at
+573.2 ps (R7). The budgets of ``ring_clk`` count from
 its mean arrival at the ring registers.
 
 Resets
@@ -332,10 +331,10 @@ The budgets assume that every input is driven by ``BUFx4_ASAP7_75t_L`` and
 that every output drives 4 fF. We time setup at SS and hold at SS and FF,
 with 5% on-chip variation on cells and wires (10% on the table macro), 35 ps
 of clock uncertainty for setup and 8 ps for hold. Each port has a buffer
-inside the block. The top meets these budgets with +81.0 ps of setup slack
-in its sign-off, and the block timed flat across both levels keeps +53.5 ps
-(T7). B0 keeps +79.1 ps at the top (E2). Hold is thin (see Open items and
-weaknesses).
+inside the block. The top meets these budgets with +98.0 ps of setup slack
+in its sign-off, and the block timed flat across both levels keeps +63.5 ps
+at the slow corner (R7). B0 keeps +97.5 ps at the top (R7). Hold is thin
+(see Open items and weaknesses).
 
 The slices' own budgets matter only inside our top. They are derived from
 the top's in the Freeland-LB plan under Port budgets, and are listed here for
@@ -385,26 +384,26 @@ own.
    * - top, bump to the slices' straps (limit 1.5%)
      - 1.169%
      - 1.260%
-     - T7
+     - R7
    * - slice, straps to its cells (limit 0.5%)
-     - 0.185%
+     - 0.195%
      - 0.231%
-     - S8
+     - R7
    * - summed (limit 2%)
-     - 1.354%
+     - 1.364%
      - 1.491%
-     - T7 (``make ir-sum``)
+     - R7 (``make ir-sum``)
    * - B0 top, bump to the slices' straps (limit 1.5%)
      - 1.173%
      - 1.264%
-     - E2
+     - R7
 
-The B0 slice has the A0 slice's drop (E1).
+The B0 slice has the A0 slice's drop (R7).
 
-The sign-off power check on the workload reads 193.5 mW for the whole block
-at the typical corner, of which each slice takes 23.3 mW, 16 mW of it in its
-eight macros (T7, S8). B0 reads 194.2 mW for the block and 23.36 mW for a
-slice (E2, E1). Each macro counts as 2 mW, its whole power, because the kit
+The sign-off power check on the workload reads 193.3 mW for the whole block
+at the typical corner, of which each slice takes 23.25 mW, 16.0 mW of it in
+its eight macros (R7). B0 reads 193.9 mW for the block and 23.33 mW for a
+slice (R7). Each macro counts as 2 mW, its whole power, because the kit
 gives it no power view of its own.
 
 Scan
@@ -443,9 +442,9 @@ flops are on no chain. The spare flops are on the chains.
      - flops in all
      - load time at 100 MHz
    * - ``clk``, each of eight
-     - 295 or 296
-     - 837 or 838
-     - 6,991 to 7,000
+     - 297 or 298
+     - 838 or 839
+     - 7,001 to 7,010
      - 70 us
    * - ``ring_clk``
      - 95
@@ -453,9 +452,9 @@ flops are on no chain. The spare flops are on the chains.
      - 847
      - 8.5 us
 
-The counts are those of the placed slice (S2) and the placed top (T1). A shift
-through all nine chains of the routed block passes in simulation
-(``make scan-sim-top``, T7).
+The counts are those of the shift simulations of the routed A0 slice and
+block (``make scan-sim-slice``, ``make scan-sim-top``), which pass through
+all nine chains (R7).
 
 Register ring
 -------------
@@ -499,9 +498,9 @@ and Steppings.
 Both changes are built from spare cells, 60 in the slice and 19 at the top.
 At both levels sign-off finds no cell added, removed, resized or moved, and
 the layer XOR against A0 finds no difference on the 39 layers below V1. Both
-B0 levels are proved equivalent to the B0 RTL and give SIGNOFF PASS (E1, E2).
-The B0 slice keeps +54.9 ps of setup slack and +7.5 ps of hold, and the B0
-top +79.1 ps and +8.6 ps.
+B0 levels are proved equivalent to the B0 RTL and give SIGNOFF PASS (E1, E2,
+and R7 on the layouts of release 1.3). The B0 slice keeps +43.0 ps of setup
+slack and +6.2 ps of hold, and the B0 top +97.5 ps and +8.4 ps (R7).
 
 C0 stepping
 -----------
@@ -538,7 +537,7 @@ at 1 GHz and A0's shift SDC).
 .. image:: ../runs/images/freeland_lb_c0_route.png
    :alt: The routed C0 top level
 
-The routed C0 top (CT1, build 4), in A0's outline and slice places.
+The routed C0 top of release 1.3 (L1), in A0's outline and slice places.
 
 
 D0 stepping
@@ -578,7 +577,7 @@ steppings, from the routed D0 databases that ``make STEPPING=d0 final-top``
 builds. The constraints are D0's functional SDC at 1.176 ns and A0's shift
 SDC.
 
-D0 is signed off at both levels (DB2). Release 1.2's testbench drove some
+D0 is signed off at both levels (DB2, R7). Release 1.2's testbench drove some
 directed lookups of its ``visibility`` and ``collide`` runs on lane 3 by a
 literal index, so both levels ended SIGNOFF OPEN on those runs (DB1, R4).
 The testbench now takes every directed lane from ``LANES``; at four lanes it
@@ -590,7 +589,7 @@ in for the two runs is retired.
 .. image:: ../runs/images/freeland_lb_d0_route.png
    :alt: The routed D0 top level
 
-The routed D0 top (DT2), with A0's arrangement on a die 14% smaller,
+The routed D0 top of release 1.3 (L1), with A0's arrangement on a die 14% smaller,
 channels of 5.06 um and a spine of 120 rows.
 
 Build targets
@@ -614,7 +613,7 @@ unless ``STEPPING`` names another stepping, and B0 has targets of its own.
        both. The second builds C0 to GDS and signs it off, then D0 in the
        same way, and runs the own checks of both.
        ``SIGNOFF_FLAGS=--record`` records the runs. The target took 116
-       minutes in R4, 107 in R5 and 116 in R6.
+       minutes in R4, 107 in R5, 116 in R6 and 102 in R7.
    * - ``make <target> STEPPING=c0``, ``make <target> STEPPING=d0``
      - the same targets for C0 or D0, from their own file lists,
        constraints and settings, into folders ending in ``_c0`` or ``_d0``
@@ -730,22 +729,6 @@ The checks that need routed databases run in ``make signoff``, not in CI.
 
 Release history
 ---------------
-
-After release 1.2.2
-~~~~~~~~~~~~~~~~~~~
-
-The commits after release 1.2.2 mend the sweep so that no metric is aged
-before its timeout. A pass visits row ``r`` in its cycles ``16r`` to
-``16r + 15``, and passes start every ``T + 16`` cycles, so a field is aged
-between ``T + 2`` and ``2T + 46`` cycles after its last update (B5, the
-interface specification under Sweep). The reference model and the
-testbench follow, and ``visibility`` checks a refresh kept for its timeout
-after a slow pass. Every level of all four steppings was laid out again
-(L1). The flat timing check judges setup and hold at the slow corner and
-hold at the fast corner, in the functional and the shift mode. The four
-slices give SIGNOFF PASS on commit 749ac4b. The sign-off of the four tops
-(R7) was not complete when these notes were written, so the figures of the
-sections above and the states below are still release 1.2.2's.
 
 Each release is a commit of the repository. The runs made on clean clones
 of each release are summarized in the run table (Runs, under Release runs),
@@ -955,6 +938,49 @@ byte. The stronger ``sweep`` found no fault in a released stepping.
        top, with the two survivors proved (DB3)
      - R6
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is commit 59253a5. It mends the sweep so that no metric is
+aged before its timeout. A pass visits row ``r`` in its cycles ``16r`` to
+``16r + 15``, and passes start every ``T + 16`` cycles, so a field is aged
+between ``T + 2`` and ``2T + 46`` cycles after its last update (B5, the
+interface specification under Sweep). The reference model and the testbench
+follow, and ``visibility`` checks that a refresh is kept for its timeout
+after a slow pass. The flat timing check now judges setup and hold at the
+slow corner and hold at the fast corner, in the functional and the shift
+mode. Every level of all four steppings was laid out again (L1). The D0
+slice now holds its outline, and the slice's flow repairs the scan enable
+tree with its case analysis lifted. B0 was made again from the new A0
+layout by its metal-only ECO.
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of the release
+commit beside the locked limits exited 0 in 102 minutes, with a peak of
+7.95 GB in one process and 31.0 GB on the machine (R7). All eight levels
+gave SIGNOFF PASS with the lock compared, and the own checks of all four
+steppings passed, each fault case failing as it must. The hand-off of all
+eight folders then passed its check in the same clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, stepping
+     - sign-off
+     - runs
+   * - ``lb_slice`` and ``freeland_lb`` A0
+     - SIGNOFF PASS
+     - L1, R7
+   * - ``lb_slice_b0`` and ``freeland_lb_b0`` B0
+     - SIGNOFF PASS, no cell added, removed, resized or moved
+     - L1, R7
+   * - ``lb_slice_c0`` and ``freeland_lb_c0`` C0
+     - SIGNOFF PASS at 1 GHz
+     - L1, R7
+   * - ``lb_slice_d0`` and ``freeland_lb_d0`` D0
+     - SIGNOFF PASS; mutants 27 of 30 at the top, with 6 and 22 proved
+       (DB3) and 24 a real change that no test catches
+     - L1, R7
+
 State of the work
 ~~~~~~~~~~~~~~~~~
 
@@ -968,74 +994,74 @@ State of the work
        and review items R17 to R21, and D0's plan section and review items
        R22 to R24
    * - RTL
-     - A0 is frozen. B0 is a patch in ``eco/b0/``, applied by ``make
+     - A0's RTL is frozen apart from the sweep's mend in ``lb_update``
+       (B5), which C0 and D0 take too. B0 is a patch in ``eco/b0/``, applied by ``make
        b0-sources`` to a copy under ``build/``. C0's changed modules are
        whole files in ``c0/rtl/``. D0 is C0's RTL with its own package
        (``d0/rtl/``, ``LANES`` = 3).
    * - testbench and reference model
-     - The reference model is locked. The testbench takes its lanes from
-       ``LANES`` (DB2), and its ``sweep`` run checks the table on every lane
-       after a fourth pass (B4). It is to be locked again as release 1.2.2
-       holds it. Twelve runs pass at both levels of all four steppings
-       (R6). Coverage is 99.59% of lines and 99.46% of branches at the A0
-       top, and 99.627% and 99.49% at the C0 top. Every
-       mutant is caught in the A0 slice, and the three survivors at the A0
-       top are proved equal to the RTL at the lane's ports (B3). On C0 the
-       one survivor in the slice is caught by a directed check of the status
-       register beside the locked testbench (CB2), and the three at the top
-       are proved equal to C0's lane at its ports (CB1). D0's two survivors
-       at the top are C0's 7 and 22, proved on D0's lane (DB3).
+     - The reference model follows the mended sweep (B5), and is to be
+       locked again as release 1.3 holds it. The testbench takes its lanes
+       from ``LANES`` (DB2), checks the table on every lane after a fourth
+       pass (B4) and plans its sweep cases in the visit windows (B5). Twelve
+       runs pass at both levels of all four steppings (R7). Coverage is
+       99.60% of lines and 99.47% of branches at the A0 top, and 99.63% and
+       99.50% at the C0 and D0 tops. Every mutant is caught in the four
+       slices. The three survivors at the A0 top are proved equal to the RTL
+       at the lane's ports (B3), and the three at the C0 top to C0's lane
+       (CB1). At the D0 top, 6 and 22 are C0's 7 and 22, proved on D0's lane
+       (DB3), and 24 is a real change in slice 1's refresh map that no run
+       catches (see Open items).
    * - A0 slice and top
-     - routed, GDS, whole sign-off PASS (S8, T7, R1 to R3)
+     - routed, GDS, whole sign-off PASS (L1, R7)
    * - B0 slice and top
-     - metal-only ECO on spare cells, layer XOR clean below V1, equivalent
-       to the B0 RTL, whole sign-off PASS (E1, E2, R1, R3)
+     - metal-only ECO on spare cells of the new A0 layout, layer XOR clean
+       below V1, equivalent to the B0 RTL, whole sign-off PASS (L1, R7)
    * - C0 slice and top
-     - Routed at 1 GHz, GDS, whole sign-off PASS (CS3, R2 and R3 for the
-       slice, R2 and R3 for the top, where CT2 passed every item but
-       ``levels``). Flat timing of the routed block is positive at both
-       corners (CT1, R2, R3).
+     - routed at 1 GHz, GDS, whole sign-off PASS (L1, R7). Flat timing of
+       the routed block is positive at both corners in both modes (R7).
    * - D0 slice and top
      - Routed at 850 MHz with three lanes in outlines of 10,349 um2 and
-       99,772 um2, GDS, whole sign-off SIGNOFF PASS at both levels (DB2,
-       R5, R6). The top's first global
-       route is free of overflow (DT1), and flat timing is positive at both
-       corners (DT2).
+       99,772 um2, GDS, whole sign-off SIGNOFF PASS at both levels (L1, R7).
+       Flat timing is positive at both corners in both modes (R7).
    * - hand-off views
      - ``make handoff`` writes the database, routed DEF, GDS, LEF, Liberty,
        SPEF and SDC at three corners, and the netlist, for each stepping and
        level, with checksums and a check that times each folder alone (H1,
-       all three steppings in R2 and R3, all four in R4)
+       all four steppings in R4, and on release 1.3's layouts after R7)
    * - the project's own checks
      - All pass on all four steppings, and each fails on its fault input
        (``make own-checks own-checks-b0``, ``make STEPPING=c0 own-checks``,
-       ``make STEPPING=d0 own-checks``). ``make signoff`` runs them in R3,
-       and with D0 in R4 to R6.
+       ``make STEPPING=d0 own-checks``). ``make signoff`` runs them (R3 to
+       R7).
 
 Open items and weaknesses
 -------------------------
 
-Three items are open. The sign-off of the four tops on the new layouts
-(R7) is not complete. The C0 top has no first global route free of overflow
-before the router's extra iterations, which the plan asked for and no build
-reached (CT1, and 344 tracks on 295 edges in L1). The new D0 top's first
-global route overflows by 3 tracks on 3 edges after the router's first
-maze round, where DT1's build had none (L1).
+Three items are open. Mutant 24 of the D0 top survives and is a real
+change: in slice 1, an update of an uplink on any other row of rows 32 to
+39 of half 1 also sets row 34's refresh bit for it, so leaf 0x45 can keep
+a metric past its timeout. No run ages a field while the other rows of its
+group of eight take updates on the same uplink (R7). The C0 top has no
+first global route free of overflow before the router's extra iterations,
+which the plan asked for and no build reached (CT1, and 344 tracks on 295
+edges in L1). The D0 top's first global route overflows by 3 tracks on 3
+edges after the router's first maze round, where DT1's build had none
+(L1).
 
 The runs also show the weaknesses below, which stay as they are.
 
 A0 and B0
 ~~~~~~~~~
 
-- Hold at the fast corner is thin: 7.5 ps in the slice (S8), 8.6 ps at the
-  top and 5.4 ps in flat timing, at an input port of the top's ring stage
-  (T7).
+- Hold at the fast corner is thin: 6.2 ps in the slice, 8.4 ps at the top
+  and 6.7 ps in flat timing, from a spare flop to a scan input of the
+  refresh map inside a slice (R7).
 - The spine's global routing has almost no margin. M2, M4 and M6 go to the
-  router whole, and the first global route of T7 overflowed before its extra
-  iterations cleared it.
-- The routed slice clock pins land 2 to 5 ps after the aim set on the global
-  routes, and the latest ``clk`` flop keeps 11.5 ps under the 595 ps cap
-  (T7).
+  router whole, and the first global route overflows by 311 tracks on 266
+  edges after its first maze round until the extra iterations clear it
+  (L1).
+- The latest ``clk`` flop keeps 10.6 ps under the 595 ps cap (R7).
 - The merge, the counters and the register file are not held at the spine's
   centre. The merge's drop logic and ``DROP_COUNT`` stand 180 um apart, so
   the B0 flag's logic lies beside ``DROP_COUNT``, where the drop net already
@@ -1062,45 +1088,46 @@ A0 and B0
 C0
 ~~
 
-- C0 at 1 GHz keeps little margin. Flat timing keeps +3.6 ps of setup at a
-  decision port and +8.5 ps of hold (CT1). At the fast corner hold is
-  +7.3 ps at the top (CT2) and +6.9 ps in the slice (CS3). The latest
-  ``clk`` flop lies at 594.9 ps late-derated against the 595 ps cap, and the
-  derated skew is 99.1 ps against 100 ps (CT1). The integration's own flat
-  timing should keep the decision ports' hold and setup in view.
-- The first global route of the C0 top overflows by 276 tracks on 243 edges
-  before the router's extra iterations, where the plan asked for none (CT1).
-  Most of it is on M6 at the spine's north edge row, where the ring's hops
-  between the north slices run with A0's frozen pin and ring order, and the
-  rest over the counters west of the centre. The extra iterations clear it,
+- C0 at 1 GHz keeps little margin. Flat timing keeps +9.8 ps of setup from
+  ``dec7_ready[2]`` into slice 7 and +9.6 ps of hold at the fast corner
+  (R7). Sign-off's hold at the fast corner is +13.5 ps at the top and
+  +6.2 ps in the slice. The latest ``clk`` flop lies at 584.0 ps
+  late-derated against the 595 ps cap, and the derated skew is 88.5 ps
+  against 100 ps (R7). The integration's own flat timing should keep the
+  decision ports' hold and setup in view.
+- The first global route of the C0 top overflows by 344 tracks on 295 edges
+  before the router's extra iterations, where the plan asked for none (L1,
+  276 on 243 edges in CT1). In CT1 most of it was on M6 at the spine's north
+  edge row, where the ring's hops between the north slices run with A0's
+  frozen pin and ring order, and the rest over the counters west of the
+  centre. L1's congestion map was not read. The extra iterations clear it,
   and detailed routing is clean.
 - The top's timing by the slices' views gives paths launched by the top's
   registers about 45 ps of common-path credit against the reference register
   of the port budgets, which flat timing does not give. The C0 top is
   repaired with a 50 ps setup margin to cover it (CT1). With the raised hold
-  margin this costs 2,656 cells, mostly hold buffers, and leaves the top's
-  spares at 1.92% of its routed cells.
+  margin this cost 2,656 cells in CT1, mostly hold buffers, and the top's
+  spares are 1.95% of its routed cells (R7).
 - The counters and the merge are not held at the spine centre as the plan
   first proposed. Only the broadcast's column repeaters and the counters'
   report registers are banded (CT1).
-- C0's four surviving mutants stay survivors in sign-off's own count,
-  because the locked testbench is not changed for them. The top's three (7,
-  22 and 104) are proved equal to C0's lane at its ports from reset, as A0's
-  were (CB1, ``make mutant-proofs-c0``). The slice's (8, a status read of 0)
-  is a real change that the testbench misses at 1 GHz. The testbench's one
-  status read during initialization waits on the 125 MHz ring for more core
-  cycles than at 850 MHz, and its window then reaches past the end of
-  initialization. C0 answers every status read in the same cycle and with
-  the same value as A0 and B0. A directed check of the status register
-  (``make status-test``, CB2), which CI runs, catches the mutant, but it
+- C0's three surviving mutants at the top (7, 22 and 104) stay survivors in
+  sign-off's own count. They are proved equal to C0's lane at its ports
+  from reset, as A0's were (CB1, ``make mutant-proofs-c0``).
+- The slice's mutant 8 (a status read of 0) is caught by ``ring_access``
+  in R7 only because a pass now takes about 2,040 cycles, so the sweep's
+  busy bit is high when the run reads the register. In release 1.2.2 the
+  run's one status read during initialization came too late at 1 GHz and
+  the mutant survived. The directed check of the status register (``make
+  status-test``, CB2), which CI runs, still catches it on its own, but it
   drives a slice alone and not the whole ring.
 
 D0
 ~~
 
-- The top's drop is 1.258% and 1.283% against 1.5%, and 1.462% and 1.525%
-  summed with the slice's. It keeps 0.22 points of margin on its worse rail
-  against A0's 0.24, though the block draws a fifth less. D0's M8 straps are
+- The top's drop is 1.259% and 1.285% against 1.5%, and 1.470% and 1.658%
+  summed with the slice's (R7). It keeps 0.22 points of margin on its worse
+  rail against A0's 0.24, though the block draws a fifth less. D0's M8 straps are
   half as wide, and the die has 70 supply pins a rail against A0's 98 (DT2).
 - The top's run counts the slices' current only when the slice's run is
   already in ``build/signoff``. DT2's first run, made beside the slice's,
@@ -1110,26 +1137,31 @@ D0
   193.8 ps against 200 ps (DT1). The broadcast budget was raised from C0's
   300 ps to 350 ps once the column repeaters were held over their columns
   (314.4 ps).
-- Hold is thin as in A0: +8.9 ps in the slice and +7.6 ps at the top at the
-  fast corner, and +7.7 ps in flat timing at an input of the top's ring
-  stage (DS2, DT2).
-- The two mutants that survive at the D0 top, 6 and 22, stay survivors in
-  sign-off's own count (28 of 30). They are C0's 7 and 22 on the same
-  instances, and are proved equal to D0's lane at its ports from reset
-  (DB3, ``make mutant-proofs-d0``). Mutant 6 is reported against the
+- Hold is thin as in A0: +7.7 ps in the slice and +9.3 ps at the top at the
+  fast corner (R7). Flat timing keeps only +2.8 ps at the fast corner, from
+  ``ring_in_data[27]`` to the top's ring stage, the thinnest hold of any
+  stepping (R7).
+- Three mutants survive at the D0 top (27 of 30). Two, 6 and 22, are C0's
+  7 and 22 on the same instances, and are proved equal to D0's lane at its
+  ports from reset (DB3, ``make mutant-proofs-d0``). The third, 24, is a
+  real change that no test catches (see above). Mutant 6 is reported against the
   sweep's line of ``d0/rtl/lb_pkg.sv``, but it clears a mask bit on
   initialization writes only.
 - ``sweep`` checks the table on lanes 0 to ``LANES``-2 after its second and
   third passes, and on every lane only after its fourth, through the 62
   leaves whose fields are all fresh then (B4). At three lanes the first
   check runs on two lanes where four lanes give it three. The whole-row
-  writes land about 470 cycles ahead of the fourth pass at three lanes, a
-  margin that rests on the pass schedule and that the bench checks.
+  writes land before the fourth pass's first visit (by cycle 15,982 against
+  16,578 at A0, B5), a margin that rests on the pass schedule and that the
+  bench checks.
 - The flow's timing by the slices' models gives the top-launched reset
   paths through a slice 44.6 ps more setup slack than flat timing (DT2).
-  Flat timing keeps +156.5 ps on the worst of them, so D0 keeps A0's 10 ps
-  repair margins, but the top's own flow does not see that difference.
-- The top's first global route is free of overflow after the router's first
-  maze round, with no extra iteration, but its pattern routes overflow
-  10,319 tracks before it (A0 8,570). Trials on one floorplan moved by up to
-  about 20 edges with small changes (DT1).
+  Flat timing keeps +93.6 ps on the worst of them (R7, +156.5 ps in DT2),
+  so D0 keeps A0's 10 ps repair margins, but the top's own flow does not
+  see that difference.
+- The top's first global route overflows by 3 tracks on 3 edges after the
+  router's first maze round, which the first extra iteration clears (L1).
+  DT1's build had none there, and its pattern routes overflowed 10,319
+  tracks before it (A0 8,570). Trials on one floorplan moved by up to about
+  20 edges with small changes (DT1), and a trial global route of L1's tree
+  database without timing repair had none.

@@ -378,6 +378,15 @@ the first column. A dash means the stage was not reached.
      - 0 after detailed routing; 59 on the first D0 top
      - A0 slice 32,013 cells, 58.4%; D0 slice held at 80.19 x 129.06 um; first A0 slice 10 pins over the slew limit
 
+   * - R7 (``r7_release_signoff.rst``)
+     - clean clone of 59253a5 (release 1.3) beside the locked limits: ``make signoff SIGNOFF_FLAGS=--record``, four steppings built to GDS in two streams, the lock compared, own checks of all four steppings
+     - +18.4 (C0 top), +98.0 (A0 top), +111.5 (D0 top); flat +9.8 (C0)
+     - 0
+     - +6.2 (A0, B0 and C0 slices), +8.4 (A0 top); flat +2.8 (D0, fast)
+     - 0
+     - 0 judged
+     - in 102 minutes, exit 0, peak 7.95 GB in one process and 31.0 GB on the machine: SIGNOFF PASS at all eight levels; D0 top mutant 24 survives, a real change; hand-off of all eight folders passed its check
+
 Release runs
 ------------
 
@@ -447,3 +456,14 @@ gives what each one showed, and the rows above give its figures.
        byte. The own checks of all four steppings passed, each fault case
        failing as it must. The testbench's longer ``sweep`` found no fault
        in a released stepping.
+   * - 1.3
+     - 59253a5
+     - R7
+     - Beside the locked limits, ``make signoff`` ran as one command in 102
+       minutes and exited 0, building every level of the four steppings to
+       GDS from the new layouts' settings. All eight levels gave SIGNOFF
+       PASS with the lock compared, and ``--record`` wrote their figures to
+       the record. The own checks of all four steppings passed, each fault
+       case failing as it must, and the hand-off of all eight folders passed
+       its check in the same clone. The D0 top's mutant 24 survives and is a
+       real change that no test catches.

@@ -14,19 +14,19 @@ freeland_lb,synth_cells,13499
 freeland_lb,timed_endpoints,14202
 freeland_lb,wire_length_um,250148
 freeland_lb_b0,bench_glookups_per_s,3.401
-freeland_lb_b0,cell_area_um2,2965.5
+freeland_lb_b0,cell_area_um2,2975.18
 freeland_lb_b0,core_area_um2,116412
 freeland_lb_b0,die_area_um2,116412
 freeland_lb_b0,excepted_endpoints,348
 freeland_lb_b0,exceptions,10
-freeland_lb_b0,hold_slack_ns,0.008592
+freeland_lb_b0,hold_slack_ns,0.008376
 freeland_lb_b0,max_delays_ns,11.176
 freeland_lb_b0,period_ns,1.176
-freeland_lb_b0,power_mw,194.155
-freeland_lb_b0,setup_slack_ns,0.079116
-freeland_lb_b0,synth_cells,13389
+freeland_lb_b0,power_mw,193.941
+freeland_lb_b0,setup_slack_ns,0.097502
+freeland_lb_b0,synth_cells,13303
 freeland_lb_b0,timed_endpoints,14204
-freeland_lb_b0,wire_length_um,243825
+freeland_lb_b0,wire_length_um,250469
 freeland_lb_c0,bench_glookups_per_s,4
 freeland_lb_c0,cell_area_um2,3118.82
 freeland_lb_c0,core_area_um2,116412
@@ -42,19 +42,19 @@ freeland_lb_c0,synth_cells,13442
 freeland_lb_c0,timed_endpoints,14242
 freeland_lb_c0,wire_length_um,256021
 freeland_lb_d0,bench_glookups_per_s,2.551
-freeland_lb_d0,cell_area_um2,2684.79
+freeland_lb_d0,cell_area_um2,2679.77
 freeland_lb_d0,core_area_um2,99772.4
 freeland_lb_d0,die_area_um2,99772.4
 freeland_lb_d0,excepted_endpoints,348
 freeland_lb_d0,exceptions,10
-freeland_lb_d0,hold_slack_ns,0.007593
+freeland_lb_d0,hold_slack_ns,0.00931
 freeland_lb_d0,max_delays_ns,11.176
 freeland_lb_d0,period_ns,1.176
-freeland_lb_d0,power_mw,149.9
-freeland_lb_d0,setup_slack_ns,0.124112
-freeland_lb_d0,synth_cells,12922
+freeland_lb_d0,power_mw,150.058
+freeland_lb_d0,setup_slack_ns,0.111482
+freeland_lb_d0,synth_cells,12954
 freeland_lb_d0,timed_endpoints,13710
-freeland_lb_d0,wire_length_um,227862
+freeland_lb_d0,wire_length_um,223356
 lb_slice,bench_glookups_per_s,3.401
 lb_slice,cell_area_um2,4803.95
 lb_slice,core_area_um2,12182.5
