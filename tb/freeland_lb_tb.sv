@@ -1298,6 +1298,121 @@ module freeland_lb_tb;
     log_decisions = 0;
     drain();
     check_whole_rows(whole_leaves, longest, whole_written);
+    neighbour_case();
+  endtask
+
+  // SWEEP: NEIGHBOUR CASE
+  // Leaf 0x45 is row 34 of half 1. All its fields are written with metric 4, so up to U + T + 2
+  // every decision for it carries stamp 4, and from U + 2T + 47 every field has aged and all 16
+  // uplinks tie at stamp 0. Rows 32 to 39 of a half share one gated clock in the refresh map, so
+  // leaf 0x47 (row 35 of half 1) is updated on every uplink each 512 cycles until the last lookup,
+  // which puts an update of each uplink between any two visits of row 34. Each lane looks the leaf
+  // up 16 times at the end of the kept window and 16 times from the ageing bound on, a whole turn
+  // of the tie-break, so it must choose every uplink in the second group.
+  localparam logic [7:0] NEIGHBOUR_AGED_LEAF = 8'h45;
+  localparam logic [7:0] NEIGHBOUR_LEAF = 8'h47;
+  localparam int         NEIGHBOUR_METRIC = 4;
+  localparam int         NEIGHBOUR_INTERVAL = 512;
+
+  task automatic neighbour_case();
+    longint      sent;
+    longint      first_update;   // U of the first field written
+    longint      last_update;    // U of the last
+    longint      next_neighbour;
+    longint      last_lookup;
+    int          neighbour_words;
+    int          lookups;
+    int          kept_wrong;
+    int          aged_wrong;
+    logic [15:0] chosen [PIPES][LANES];   // uplinks chosen from U + 2T + 47
+    int          full_lanes;
+
+    foreach (chosen[p, l])
+      chosen[p][l] = '0;
+    neighbour_words = 0;
+    lookups = 0;
+    kept_wrong = 0;
+    aged_wrong = 0;
+
+    // Every field of the leaf
+    sent = clear_feedback_cycle(model.now + 1);
+    first_update = sent + 4;
+    for (int u = 0; u < UPLINKS; u++)
+      send_feedback(u % 6, NEIGHBOUR_AGED_LEAF, u, NEIGHBOUR_METRIC, sent + u);
+    wait_absolute(sent + UPLINKS + 24);
+    last_update = model.last_update[1];
+    if (model.table_row[0][1][NEIGHBOUR_AGED_LEAF[7:1]] != {UPLINKS{4'(NEIGHBOUR_METRIC)}} ||
+        last_update - first_update < UPLINKS - 1 || last_update - first_update > UPLINKS + 1)
+      fail($sformatf("bench: the writes of leaf 0x%02h sent from cycle %0d landed as 0x%016h by cycle %0d",
+                     NEIGHBOUR_AGED_LEAF, cycle_of(sent), model.table_row[0][1][NEIGHBOUR_AGED_LEAF[7:1]],
+                     cycle_of(last_update)));
+
+    // Neighbour updates, and lookups in both windows of every slice
+    log_decisions = 1;
+    next_neighbour = model.now + 1;
+    last_lookup = last_update + aged_cycles(MIN_SWEEP_PERIOD + 32 * (PIPES - 1)) + UPLINKS;
+    while (model.now < last_lookup + 16) begin
+      longint c;
+      c = model.now;
+      if (c + 1 >= next_neighbour && c + 1 + UPLINKS <= last_lookup) begin
+        for (int u = 0; u < UPLINKS; u++)
+          send_feedback(4 + u % 2, NEIGHBOUR_LEAF, u, 2, c + 1 + u);
+        next_neighbour += NEIGHBOUR_INTERVAL;
+        neighbour_words += UPLINKS;
+      end
+      for (int p = 0; p < PIPES; p++) begin
+        int period;
+        period = MIN_SWEEP_PERIOD + 32 * p;
+        if (c + 1 > first_update + kept_cycles(period) - UPLINKS && c + 1 <= first_update + kept_cycles(period))
+          for (int l = 0; l < LANES; l++)
+            lookup_at(p, l, NEIGHBOUR_AGED_LEAF, c + 1, NEIGHBOUR_METRIC, -1, "lookup of leaf 0x45 before its fields age");
+        if (c + 1 > last_update + aged_cycles(period) && c + 1 <= last_update + aged_cycles(period) + UPLINKS)
+          for (int l = 0; l < LANES; l++)
+            lookup_at(p, l, NEIGHBOUR_AGED_LEAF, c + 1, 0, -1, "lookup of leaf 0x45 after its fields age");
+      end
+      cycles(1);
+
+      // Stamps against the ageing window
+      while (decision_log.size() > 0) begin
+        decision_record_t record;
+        int               period;
+        record = decision_log.pop_front();
+        if (record.leaf != NEIGHBOUR_AGED_LEAF)
+          continue;
+        lookups++;
+        period = MIN_SWEEP_PERIOD + 32 * record.pipe;
+        if (record.accept <= first_update + kept_cycles(period))
+          kept_wrong += record.decision[6:4] != NEIGHBOUR_METRIC;
+        else if (record.accept > last_update + aged_cycles(period)) begin
+          aged_wrong += record.decision[6:4] != 0;
+          chosen[record.pipe][record.lane][record.decision[3:0]] = 1'b1;
+        end
+      end
+    end
+    log_decisions = 0;
+    drain();
+
+    // Every uplink on every lane after the ageing bound
+    full_lanes = 0;
+    foreach (chosen[p, l])
+      if (&chosen[p][l])
+        full_lanes++;
+      else
+        fail($sformatf("pipeline %0d lane %0d chose only uplinks 0x%04h for leaf 0x%02h in the %0d lookups from 2T + 47 = %0d cycles after its last update in cycle %0d",
+                       p, l, chosen[p][l], NEIGHBOUR_AGED_LEAF, UPLINKS, aged_cycles(MIN_SWEEP_PERIOD + 32 * p) + 1,
+                       cycle_of(last_update)));
+    $display("leaf 0x%02h written in cycles %0d to %0d, leaf 0x%02h updated %0d times beside it: %0d lookups, %0d up to T + 2 without stamp %0d, %0d from 2T + 47 without stamp 0, %0d of %0d lanes chose every uplink",
+             NEIGHBOUR_AGED_LEAF, cycle_of(first_update), cycle_of(last_update), NEIGHBOUR_LEAF, neighbour_words, lookups,
+             kept_wrong, NEIGHBOUR_METRIC, aged_wrong, full_lanes, PIPES * LANES);
+    if (kept_wrong != 0)
+      fail($sformatf("%0d decisions for leaf 0x%02h up to T + 2 after its update did not carry stamp %0d", kept_wrong,
+                     NEIGHBOUR_AGED_LEAF, NEIGHBOUR_METRIC));
+    if (aged_wrong != 0)
+      fail($sformatf("%0d decisions for leaf 0x%02h from 2T + 47 after its update did not carry stamp 0", aged_wrong,
+                     NEIGHBOUR_AGED_LEAF));
+    if (lookups != 2 * UPLINKS * PIPES * LANES)
+      fail($sformatf("bench: %0d decisions for leaf 0x%02h, expected %0d", lookups, NEIGHBOUR_AGED_LEAF,
+                     2 * UPLINKS * PIPES * LANES));
   endtask
 
   // VISIBILITY: TIMEOUT CASE
@@ -2058,7 +2173,7 @@ module freeland_lb_tb;
 
     // Watchdog
     case (test_name)
-      "sweep":       limit_ns = 30_000;
+      "sweep":       limit_ns = 40_000;
       "collide":     limit_ns = 16_000;
       "visibility":  limit_ns = 32_000;
       "merge_full":  limit_ns = 16_000;
