@@ -613,7 +613,8 @@ unless ``STEPPING`` names another stepping, and B0 has targets of its own.
        both. The second builds C0 to GDS and signs it off, then D0 in the
        same way, and runs the own checks of both.
        ``SIGNOFF_FLAGS=--record`` records the runs. The target took 116
-       minutes in R4, 107 in R5, 116 in R6 and 102 in R7.
+       minutes in R4, 107 in R5, 116 in R6 and 102 in R7, and 107
+       minutes in R8 with the layouts already built.
    * - ``make <target> STEPPING=c0``, ``make <target> STEPPING=d0``
      - the same targets for C0 or D0, from their own file lists,
        constraints and settings, into folders ending in ``_c0`` or ``_d0``
@@ -981,6 +982,42 @@ eight folders then passed its check in the same clone.
        (DB3) and 24 a real change that no test catches
      - L1, R7
 
+Release 1.3.1
+~~~~~~~~~~~~~
+
+Release 1.3.1 is commit 73f823a. It changes the testbench and nothing of
+the design or layouts. ``sweep`` ends with a case on leaf 0x45 (row 34 of
+half 1): its fields are written once, leaf 0x47 beside it in the refresh
+map's group of eight rows is updated on every uplink every 512 cycles, and
+every lane must see the fields kept up to ``T + 2`` and aged from
+``2T + 47`` (B6). It catches the D0 top's mutant 24, a real change in the
+refresh map that survived release 1.3's testbench (R7). The other eleven
+runs drive and check exactly as before (``make bench-trace``).
+
+``make signoff SIGNOFF_FLAGS=--record`` in R7's clone, brought to the
+release commit, found every layout up to date and signed off all eight
+levels again with their own checks (R8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, stepping
+     - sign-off
+     - runs
+   * - ``lb_slice`` and ``freeland_lb`` A0
+     - SIGNOFF PASS
+     - R8
+   * - ``lb_slice_b0`` and ``freeland_lb_b0`` B0
+     - SIGNOFF PASS, no cell added, removed, resized or moved
+     - R8
+   * - ``lb_slice_c0`` and ``freeland_lb_c0`` C0
+     - SIGNOFF PASS at 1 GHz
+     - R8
+   * - ``lb_slice_d0`` and ``freeland_lb_d0`` D0
+     - SIGNOFF PASS; mutants 28 of 30 at the top, with 6 and 22 proved
+       (DB3)
+     - B6, R8
+
 State of the work
 ~~~~~~~~~~~~~~~~~
 
@@ -1000,29 +1037,29 @@ State of the work
        whole files in ``c0/rtl/``. D0 is C0's RTL with its own package
        (``d0/rtl/``, ``LANES`` = 3).
    * - testbench and reference model
-     - The reference model follows the mended sweep (B5), and is to be
-       locked again as release 1.3 holds it. The testbench takes its lanes
+     - The reference model follows the mended sweep (B5). It and the
+       testbench are to be locked again as release 1.3.1 holds them. The testbench takes its lanes
        from ``LANES`` (DB2), checks the table on every lane after a fourth
-       pass (B4) and plans its sweep cases in the visit windows (B5). Twelve
-       runs pass at both levels of all four steppings (R7). Coverage is
+       pass (B4), plans its sweep cases in the visit windows (B5) and ages a
+       field beside updates of its refresh group (B6). Twelve runs pass at
+       both levels of all four steppings (R8). Coverage is
        99.60% of lines and 99.47% of branches at the A0 top, and 99.63% and
        99.50% at the C0 and D0 tops. Every mutant is caught in the four
        slices. The three survivors at the A0 top are proved equal to the RTL
        at the lane's ports (B3), and the three at the C0 top to C0's lane
        (CB1). At the D0 top, 6 and 22 are C0's 7 and 22, proved on D0's lane
-       (DB3), and 24 is a real change in slice 1's refresh map that no run
-       catches (see Open items).
+       (DB3).
    * - A0 slice and top
-     - routed, GDS, whole sign-off PASS (L1, R7)
+     - routed, GDS, whole sign-off PASS (L1, R7, R8)
    * - B0 slice and top
      - metal-only ECO on spare cells of the new A0 layout, layer XOR clean
-       below V1, equivalent to the B0 RTL, whole sign-off PASS (L1, R7)
+       below V1, equivalent to the B0 RTL, whole sign-off PASS (L1, R7, R8)
    * - C0 slice and top
-     - routed at 1 GHz, GDS, whole sign-off PASS (L1, R7). Flat timing of
+     - routed at 1 GHz, GDS, whole sign-off PASS (L1, R7, R8). Flat timing of
        the routed block is positive at both corners in both modes (R7).
    * - D0 slice and top
      - Routed at 850 MHz with three lanes in outlines of 10,349 um2 and
-       99,772 um2, GDS, whole sign-off SIGNOFF PASS at both levels (L1, R7).
+       99,772 um2, GDS, whole sign-off SIGNOFF PASS at both levels (L1, R7, R8).
        Flat timing is positive at both corners in both modes (R7).
    * - hand-off views
      - ``make handoff`` writes the database, routed DEF, GDS, LEF, Liberty,
@@ -1033,16 +1070,12 @@ State of the work
      - All pass on all four steppings, and each fails on its fault input
        (``make own-checks own-checks-b0``, ``make STEPPING=c0 own-checks``,
        ``make STEPPING=d0 own-checks``). ``make signoff`` runs them (R3 to
-       R7).
+       R8).
 
 Open items and weaknesses
 -------------------------
 
-Three items are open. Mutant 24 of the D0 top survives and is a real
-change: in slice 1, an update of an uplink on any other row of rows 32 to
-39 of half 1 also sets row 34's refresh bit for it, so leaf 0x45 can keep
-a metric past its timeout. No run ages a field while the other rows of its
-group of eight take updates on the same uplink (R7). The C0 top has no
+Two items are open. The C0 top has no
 first global route free of overflow before the router's extra iterations,
 which the plan asked for and no build reached (CT1, and 344 tracks on 295
 edges in L1). The D0 top's first global route overflows by 3 tracks on 3
@@ -1141,10 +1174,11 @@ D0
   fast corner (R7). Flat timing keeps only +2.8 ps at the fast corner, from
   ``ring_in_data[27]`` to the top's ring stage, the thinnest hold of any
   stepping (R7).
-- Three mutants survive at the D0 top (27 of 30). Two, 6 and 22, are C0's
-  7 and 22 on the same instances, and are proved equal to D0's lane at its
-  ports from reset (DB3, ``make mutant-proofs-d0``). The third, 24, is a
-  real change that no test catches (see above). Mutant 6 is reported against the
+- The two mutants that survive at the D0 top, 6 and 22, stay survivors in
+  sign-off's own count (28 of 30). They are C0's 7 and 22 on the same
+  instances, and are proved equal to D0's lane at its ports from reset
+  (DB3, ``make mutant-proofs-d0``). Release 1.3's testbench also missed 24,
+  a real change of the refresh map that ``sweep`` now catches (B6). Mutant 6 is reported against the
   sweep's line of ``d0/rtl/lb_pkg.sv``, but it clears a mask bit on
   initialization writes only.
 - ``sweep`` checks the table on lanes 0 to ``LANES``-2 after its second and

@@ -387,6 +387,23 @@ the first column. A dash means the stage was not reached.
      - 0 judged
      - in 102 minutes, exit 0, peak 7.95 GB in one process and 31.0 GB on the machine: SIGNOFF PASS at all eight levels; D0 top mutant 24 survives, a real change; hand-off of all eight folders passed its check
 
+   * - B6 (``b6_sweep_neighbour.rst``)
+     - testbench: ``sweep`` ages a field while another row of its refresh group takes updates
+     - -
+     - -
+     - -
+     - -
+     - -
+     - D0 top mutant 24 caught by ``sweep``, 28 of 30; every field of row 34 forced in turn fails the new run, 8 of 16 failed the old; bench 16 of 16 at all eight configurations
+   * - R8 (``r8_release_signoff.rst``)
+     - R7's clone brought to 73f823a (release 1.3.1): ``make signoff SIGNOFF_FLAGS=--record`` with the layouts up to date, own checks of all four steppings
+     - +18.4 (C0 top), +98.0 (A0 top), +111.5 (D0 top); flat +9.8 (C0)
+     - 0
+     - +6.2 (A0, B0 and C0 slices), +8.4 (A0 top); flat +2.8 (D0, fast)
+     - 0
+     - 0 judged
+     - in 107 minutes, exit 0, peak 8.04 GB in one process and 31.8 GB on the machine: SIGNOFF PASS at all eight levels with R7's figures; D0 top mutants 28 of 30 with 24 caught
+
 Release runs
 ------------
 
@@ -467,3 +484,12 @@ gives what each one showed, and the rows above give its figures.
        case failing as it must, and the hand-off of all eight folders passed
        its check in the same clone. The D0 top's mutant 24 survives and is a
        real change that no test catches.
+   * - 1.3.1
+     - 73f823a
+     - R8
+     - In R7's clone brought to the release commit, ``make signoff`` found
+       every layout up to date, ran as one command in 107 minutes and
+       exited 0. All eight levels gave SIGNOFF PASS with the lock compared
+       and every sign-off figure equal to R7's, and the own checks of all
+       four steppings passed, each fault case failing as it must. The D0
+       top's mutant 24 is caught by the new ``sweep`` case.

@@ -23,14 +23,14 @@ Each run named below has its record, with its commit, in `runs/`.
 
 | level | stepping | sign-off | runs |
 | --- | --- | --- | --- |
-| `lb_slice` | A0 | SIGNOFF PASS | L1, R7 |
-| `freeland_lb` | A0 | SIGNOFF PASS | L1, R7 |
-| `lb_slice_b0` | B0 | SIGNOFF PASS, no cell added, removed, resized or moved | L1, R7 |
-| `freeland_lb_b0` | B0 | SIGNOFF PASS, no cell added, removed, resized or moved | L1, R7 |
-| `lb_slice_c0` | C0 | SIGNOFF PASS at 1 GHz | L1, R7 |
-| `freeland_lb_c0` | C0 | SIGNOFF PASS at 1 GHz, ports, pins and outline held to A0's routed top | L1, R7 |
-| `lb_slice_d0` | D0 | SIGNOFF PASS | L1, R7 |
-| `freeland_lb_d0` | D0 | SIGNOFF PASS, mutant 24 survives without a test (see Open items) | L1, R7 |
+| `lb_slice` | A0 | SIGNOFF PASS | L1, R7, R8 |
+| `freeland_lb` | A0 | SIGNOFF PASS | L1, R7, R8 |
+| `lb_slice_b0` | B0 | SIGNOFF PASS, no cell added, removed, resized or moved | L1, R7, R8 |
+| `freeland_lb_b0` | B0 | SIGNOFF PASS, no cell added, removed, resized or moved | L1, R7, R8 |
+| `lb_slice_c0` | C0 | SIGNOFF PASS at 1 GHz | L1, R7, R8 |
+| `freeland_lb_c0` | C0 | SIGNOFF PASS at 1 GHz, ports, pins and outline held to A0's routed top | L1, R7, R8 |
+| `lb_slice_d0` | D0 | SIGNOFF PASS | L1, R7, R8 |
+| `freeland_lb_d0` | D0 | SIGNOFF PASS, its two surviving mutants proved equal at the lane's ports | L1, R7, B6, R8 |
 
 | release | commit | state | content |
 | --- | --- | --- | --- |
@@ -41,8 +41,9 @@ Each run named below has its record, with its commit, in `runs/`.
 | 1.2.1 | 7a746f4 | A0, B0, C0 and D0 signed off (R5) | the testbench takes its lanes from `LANES`, so D0 signs off (DB2); D0's surviving mutants proved (DB3); layouts and GDS sums are release 1.2's |
 | 1.2.2 | 47ad079 | A0, B0, C0 and D0 signed off (R6) | `sweep` checks the table on every lane after a fourth pass, and the sweep probe catches every field of both macros on every lane (B4); layouts and GDS sums are release 1.2.1's |
 | 1.3 | 59253a5 | A0, B0, C0 and D0 signed off (R7) | no metric is aged before its timeout (B5); every level laid out again (L1); flat timing judges hold at the slow corner and the shift mode too |
+| 1.3.1 | 73f823a | A0, B0, C0 and D0 signed off (R8) | `sweep` also checks a field aged while the other rows of its refresh group take updates, which catches a surviving mutant of the D0 top (B6); layouts and GDS sums are release 1.3's |
 
-In release 1.3 a field is aged between `T + 2` and `2T + 46` cycles after
+Since release 1.3 a field is aged between `T + 2` and `2T + 46` cycles after
 its last update, `T` being `SWEEP_PERIOD` (B5). The history of each release
 and the state of each item are kept in the integration notes under Release
 history.
@@ -50,7 +51,9 @@ history.
 ## Targets and results
 
 Each figure comes from R7, `make signoff` on a clean clone of release 1.3
-(59253a5), unless the last column names another run. Setup is at the slow
+(59253a5), unless the last column names another run. R8, the whole
+sign-off of release 1.3.1 (73f823a) on the same layouts, gave every figure
+of R7 again but the D0 top's mutants. Setup is at the slow
 corner (SS) and sign-off's hold at the fast corner (FF), which is the worse
 one at every level. The flat figures are of both levels timed flat from
 their routed netlists and parasitics (`make flat-timing`).
@@ -67,7 +70,7 @@ their routed netlists and parasitics (`make flat-timing`).
 | spares | about 2% of cell area, every flop within 25 um | slice 2.31%, farthest flop 13.7 um<br>top 2.05% of the routed top's cells, 17.1 um, 7 groups by the merge's drop logic and 6 by `DROP_COUNT` | 60 spare cells used in the slice, 19 at the top | slice 2.32%, farthest flop 13.8 um<br>top 1.95%, 17.7 um, 7 groups by the drop logic and 6 by `DROP_COUNT` | slice 2.11%, farthest flop 15.1 um<br>top 2.22%, 20.9 um, 8 groups by the drop logic and 6 by `DROP_COUNT` | R7 |
 | static IR drop | 2% per rail, 0.5% in the slice and 1.5% in the top | slice 0.195% `VDD`, 0.231% `VSS`<br>top 1.169% `VDD`, 1.260% `VSS`<br>summed 1.364% and 1.491% (`make ir-sum`) | slice as A0<br>top 1.173% `VDD`, 1.264% `VSS`<br>summed 1.367% and 1.495% | slice 0.340% `VDD`, 0.238% `VSS`<br>top 1.217% `VDD`, 1.311% `VSS`<br>summed 1.557% and 1.549% | slice 0.211% `VDD`, 0.373% `VSS`<br>top 1.259% `VDD`, 1.285% `VSS`<br>summed 1.470% and 1.658% | R7 |
 | power | (no limit) | whole block 193.3 mW at the typical corner on the workload, each slice 23.25 mW (16.0 mW of it the macros) | slice 23.33 mW<br>whole block 193.9 mW | whole block 202.2 mW, each slice 24.19 mW (16.0 mW of it the macros) | whole block 150.1 mW, each slice 17.97 mW (12.0 mW of it the six macros) | R7 |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 30 of 30 and 20 of 20<br>top 28 of 30 and 19 of 20, the survivors proved equal at the lane's ports (`make mutant-proofs`) | the same | slice 30 of 30 and 20 of 20<br>top 28 of 30 and 19 of 20, the survivors proved (`make mutant-proofs-c0`) | slice 30 of 30 and 20 of 20<br>top 27 of 30 and 20 of 20: 6 and 22 proved equal at the lane's ports (`make mutant-proofs-d0`), 24 a real change that no test catches | R7, B3, CB1, DB3 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 30 of 30 and 20 of 20<br>top 28 of 30 and 19 of 20, the survivors proved equal at the lane's ports (`make mutant-proofs`) | the same | slice 30 of 30 and 20 of 20<br>top 28 of 30 and 19 of 20, the survivors proved (`make mutant-proofs-c0`) | slice 30 of 30 and 20 of 20<br>top 28 of 30 and 20 of 20, the two survivors proved equal at the lane's ports (`make mutant-proofs-d0`) | R7, R8 (D0 top), B3, CB1, DB3, B6 |
 | pointer to pick, each lane | at least 200 ps setup slack for the B0 change | 465.1 to 501.5 ps (`make paths-slice`) | 396.7 to 456.4 ps<br>the new pointer loop 210.0 to 285.8 ps (`make paths-slice-b0`) | 229.4 to 274.9 ps at 1.000 ns (`make STEPPING=c0 paths-slice`) | 460.0 to 485.3 ps (`make STEPPING=d0 paths-slice`) | R7 |
 | metal-only change | only V1 and above change, with no cell added, removed, resized or moved | - | layer XOR below V1: 0 differences on 39 layers at both levels<br>`frozen` and the four cell goals met at both levels | - (full-layer stepping) | - (new layout) | R7 |
 
@@ -103,12 +106,6 @@ change only documents and run records.
 
 ## Open items
 
-- Mutant 24 of the D0 top survives, and it is a real change: slice 1's
-  refresh bit of row 34 in half 1 is set by updates to the other rows of
-  its group of eight, so leaf 0x45 can keep a metric past its timeout. No
-  run of the testbench ages a field while the other rows of its group take
-  updates on the same uplink. The top still catches 27 of 30, against the
-  limit of 85% (R7).
 - No build of the C0 top reached a first global route free of overflow before
   the router's extra iterations, as the plan asked (CT1); the new layout
   overflows by 344 tracks on 295 edges there (L1).
