@@ -100,9 +100,9 @@ under Build targets. B0 is still made by its metal-only ECO (`eco/b0/`),
 now from the new A0 layout, so no ECO script or patch of the earlier
 layouts is left unused. The testbench trace rules of release 1.2.2, which
 compared with release 1.2.1, run at commit 2243c33.
-On a clean clone of 261e117 with an empty home folder, `.ci/run` exited 0
-in 37 minutes, beside four sign-off runs and the sweep probe. Later commits
-change only documents and run records.
+On a clean clone of 271432c with an empty home folder, `.ci/run` exited 0
+in 14 minutes, alone on the machine. The later commit changes only this
+sentence.
 
 ## Open items
 
