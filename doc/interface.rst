@@ -319,13 +319,17 @@ Sweep
 -----
 
 ``SWEEP_PERIOD`` holds the timeout ``T`` of a slice, at least 4,096 cycles. A
-period counter starts at 0 when initialization ends (cycle 130), counts up by
-one every cycle, and in a cycle in which it has reached ``T + 15`` or more it
-returns to 0 and a pass starts in the next cycle, so passes start every
-``T + 16`` cycles. A pass starts at row 0 of both halves and covers rows 0 to
-127 of each half. Let the first cycle of a pass be its cycle 0. A pass that is
-still running when the next one starts begins again at row 0, which cannot
-happen while the top leaves its held cycles.
+period counter starts at 2,048 when initialization ends (cycle 130), counts up
+by one every cycle, and in a cycle in which it has reached ``T + 15`` or more
+it returns to 0 and a pass starts in the next cycle. With ``T`` unchanged from
+cycle 130 on, the first pass starts in cycle ``T - 1,902`` (cycle 2,194 for
+``T`` = 4,096) and later passes every ``T + 16`` cycles. Initialization thus
+stands for a pass that started ``T + 16`` cycles before the first one and had
+visited every row by cycle 129, before any update can reach a slice. A pass
+starts at row 0 of both halves and covers rows 0 to 127 of each half. Let
+the first cycle of a pass be its cycle 0. A pass that is still running when
+the next one starts begins again at row 0, which cannot happen while the top
+leaves its held cycles.
 
 Let ``c`` be a cycle in which the broadcast input carries no update for half
 ``h``, and a pass is at row ``r`` of that half and at its cycle ``16r`` or
@@ -340,7 +344,10 @@ Since every 16th cycle is held at the top, row ``r`` is visited in cycles
 ``16r`` to ``16r + 15`` of every pass, whatever the updates of either half,
 and a pass ends after at most 2,048 cycles. A field last updated in cycle
 ``U`` is therefore aged between ``T + 2`` and ``2T + 46`` cycles after ``U``:
-lookups accepted up to cycle ``U + T + 2`` still see its metric.
+lookups accepted up to cycle ``U + T + 2`` still see its metric. This holds
+from the first pass after a reset on, since a slice takes no update before
+cycle 128 (cycle 131 in the whole block, see Initialization and resets), after
+the pass that initialization stands for.
 
 Initialization and resets
 -------------------------

@@ -66,7 +66,13 @@ module lb_update
 
   // SWEEP PERIOD
   // Passes start every T + 16 cycles, where T is the timeout in SWEEP_PERIOD. The count is one
-  // bit wider than T, since it reaches T + 15.
+  // bit wider than T, since it reaches T + 15. It starts at FIRST_COUNT when initialization
+  // ends, so that the first pass starts T + 16 cycles after a pass that would have visited its
+  // last row by cycle 129: initialization stands for that pass, and no update reaches the rows
+  // before cycle 128. A field updated before the first pass is then aged within 2T + 46 cycles,
+  // as in every later pass.
+  localparam logic [20:0] FIRST_COUNT = 21'd2048;
+
   logic [20:0] period_count;
   logic        period_end;
   logic        pass_start;   // a pass starts at the broadcast input this cycle
@@ -75,7 +81,7 @@ module lb_update
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      period_count <= '0;
+      period_count <= FIRST_COUNT;
       pass_start <= 1'b0;
     end else if (init_done_q) begin
       period_count <= period_end ? '0 : period_count + 21'd1;
