@@ -32,6 +32,13 @@ export IO_CONSTRAINTS = $(SCRIPTS)/pins.tcl
 export TAPCELL_TCL = $(FLOW_HOME)/scripts/noop.tcl
 export PDN_TCL = $(SCRIPTS)/pdn.tcl
 
+# The slice keeps the outline and macro row of the RTL freeze, 106.92 x 113.94 um with the
+# macros at y 22.14 um, whatever its synthesized area, because the top's outline and pins are
+# fixed in the chip. The floorplan stops if the cells take more than 55% of that outline.
+export FLOORPLAN_HEIGHT = 113.94
+export FLOORPLAN_MACRO_Y = 22.14
+export FLOORPLAN_UTILIZATION_MAX = 55
+
 # PLACEMENT
 # The spare groups come after a first placement, and the scan chains are stitched by the
 # places of their flops before the flow's own placement.

@@ -17,3 +17,6 @@ export SLICE_RING_PINS = middle
 # stops if the cells take more than 55% of that outline.
 export FLOORPLAN_HEIGHT = 129.06
 export FLOORPLAN_UTILIZATION_MAX = 55
+
+# The macro row follows from D0's own band, not from A0's place.
+unexport FLOORPLAN_MACRO_Y
