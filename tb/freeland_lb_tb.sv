@@ -14,6 +14,7 @@ module freeland_lb_tb;
   localparam int  START_RING_RESET_CYCLES = 6;
   localparam int  PASS_EXTRA_CYCLES = 16;    // a pass starts every SWEEP_PERIOD + 16 cycles
   localparam int  ROW_WINDOW = 16;           // row r is due in cycles 16r to 16r + 15 of a pass
+  localparam int  PERIOD_START = 2048;       // the period counter when initialization ends
 
   typedef enum int {
     EXPECT_DONE,
@@ -394,11 +395,11 @@ module freeland_lb_tb;
           word = directed_fbs[i].data;
         end
       // Pipelines 6 and 7 feed queued words of halves 0 and 1 as fast as the merge takes them.
-      if (!valid && p == PIPES - 2 && feed_half0.size() > 0 && model.merge_count[2 * p] + model.fb_reg_valid[p] < 2) begin
+      if (!valid && p == PIPES - 2 && feed_half0.size() > 0 && model.merge_count[2 * p] + model.fb_reg_valid[p] < 3) begin
         valid = 1;
         word = feed_half0.pop_front();
       end
-      if (!valid && p == PIPES - 1 && feed_half1.size() > 0 && model.merge_count[2 * p + 1] + model.fb_reg_valid[p] < 2) begin
+      if (!valid && p == PIPES - 1 && feed_half1.size() > 0 && model.merge_count[2 * p + 1] + model.fb_reg_valid[p] < 3) begin
         valid = 1;
         word = feed_half1.pop_front();
       end
@@ -725,6 +726,11 @@ module freeland_lb_tb;
     return 2 * period + 46;
   endfunction
 
+  // First cycle of pass n, counted from 1, of a slice whose SWEEP_PERIOD holds from cycle 130 on
+  function automatic int pass_cycle(int period, int pass);
+    return INIT_CYCLES + pass * (period + PASS_EXTRA_CYCLES) - PERIOD_START;
+  endfunction
+
   function automatic int cycle_of(longint at);
     return model.cycle + int'(at - model.now);
   endfunction
@@ -980,7 +986,7 @@ module freeland_lb_tb;
     for (int s = 0; s < PIPES; s++)
       if (model.pass_active[s][0] || model.pass_active[s][1])
         return 0;
-    return model.cycle > INIT_CYCLES + pass * (longest + PASS_EXTRA_CYCLES);
+    return model.cycle > pass_cycle(longest, pass);
   endfunction
 
   task automatic feed_fields(logic [7:0] leaves [$], logic [15:0] fields [256], bit complement);
@@ -1072,6 +1078,7 @@ module freeland_lb_tb;
   task automatic test_sweep();
     localparam int TRACKED = 8;
     localparam int CHECK_LANES = LANES - 1;     // the last lane looks up the tracked leaves
+    localparam int REFRESH_SPAN = 20 + 16 * TRACKED + UPLINKS;   // cycles of a refresh's feedback
     logic [7:0]  tracked_leaf [TRACKED];
     int          tracked_uplink [TRACKED];
     longint      tracked_update [TRACKED];
@@ -1114,12 +1121,12 @@ module freeland_lb_tb;
     // after its time. Field 3 lands in the first cycle of its row's window in slice 0, so that
     // the visit follows it by one cycle, field 4 just after the visit in slice 7 and field 5 just
     // before it in slice 7.
-    first_pass = INIT_CYCLES + MIN_SWEEP_PERIOD + PASS_EXTRA_CYCLES;
-    tracked_time = '{400, 2600, 4150,
+    first_pass = pass_cycle(MIN_SWEEP_PERIOD, 1);
+    tracked_time = '{400, first_pass - 600, first_pass - 92,
                      first_pass + ROW_WINDOW * tracked_leaf[3][7:1] - 5,
                      first_pass + 32 * (PIPES - 1) + ROW_WINDOW * tracked_leaf[4][7:1] + 2,
                      first_pass + 32 * (PIPES - 1) + ROW_WINDOW * tracked_leaf[5][7:1] - 8,
-                     6200, 4260};
+                     first_pass + 1958, first_pass + 1960};
     for (int leaf = 0; leaf < 256; leaf++) begin
       bit special;
       special = leaf == kept_leaf;
@@ -1141,12 +1148,14 @@ module freeland_lb_tb;
 
     bring_up();
     wait_cycle(INIT_CYCLES);
+
+    // The table pattern goes in while the periods are written, so that it is ahead of the first pass.
+    feed_fields(table_leaves, all_fields, 0);
     longest = MIN_SWEEP_PERIOD + 32 * (PIPES - 1);
     for (int s = 0; s < PIPES; s++)
       ring_write(hop_of_slice(s), ADDR_SWEEP_PERIOD, MIN_SWEEP_PERIOD + 32 * s);
     length_max = 0;
     log_decisions = 1;
-    feed_fields(table_leaves, all_fields, 0);
     refresh_at = model.now;
     kept_from = model.now + 40;
     next_tracked = 0;
@@ -1161,7 +1170,7 @@ module freeland_lb_tb;
     whole_written = -1;
     earliest_aged = 1_000_000;
     latest_fresh = -1_000_000;
-    end_at = model.reset_release + INIT_CYCLES + 3 * (longest + PASS_EXTRA_CYCLES) + 2048;
+    end_at = model.reset_release + pass_cycle(longest, 3) + ROWS * ROW_WINDOW;
     while (model.now < end_at || stage < 5) begin
       longint c;
       c = model.now;
@@ -1225,8 +1234,10 @@ module freeland_lb_tb;
           fail("bench: a write of the whole rows was dropped");
       end
 
-      // Refresh the kept leaf and the other fields of the tracked leaves
-      if (c >= refresh_at) begin
+      // Refresh the kept leaf and the other fields of the tracked leaves. A refresh waits while
+      // the next tracked update is due within its span, so that the update keeps its cycle.
+      if (c >= refresh_at && (next_tracked == TRACKED || tracked_time[next_tracked] < model.cycle ||
+                              tracked_time[next_tracked] - model.cycle > REFRESH_SPAN)) begin
         longint at;
         at = c + 1;
         for (int u = 0; u < UPLINKS; u++)
@@ -1244,6 +1255,9 @@ module freeland_lb_tb;
         at = clear_feedback_cycle(c + 1);
         send_feedback(next_tracked % 6, tracked_leaf[next_tracked], tracked_uplink[next_tracked], 1, at);
         tracked_update[next_tracked] = at + 4;
+        if (next_tracked >= 3 && next_tracked <= 5 && cycle_of(at + 4) != tracked_time[next_tracked] + 5)
+          fail($sformatf("bench: tracked field %0d written in cycle %0d, planned %0d", next_tracked, cycle_of(at + 4),
+                         tracked_time[next_tracked] + 5));
         next_tracked++;
       end
 
@@ -1724,6 +1738,161 @@ module freeland_lb_tb;
     if (first_ready_cycle != INIT_CYCLES)
       fail("bench: desc_ready never rose after the last reset");
     drain();
+    first_pass_case();
+  endtask
+
+  // CORE_RESET: FIRST PASS CASE
+  // After a core reset, all 16 fields of leaf 0xfe (row 127 of half 0, the last row that a pass
+  // visits) and of leaf 0xbf (row 95 of half 1) are written from cycle 131, the first cycle in
+  // which an update can reach the slices, uplink 5 of leaf 0xfe first. Slice 0 sweeps with
+  // T = 4,096 and slice 5 with T = 5,105. The other slices keep the reset value, so they must keep
+  // the metrics to the end of the case. Each lane of slices 0 and 5 looks each leaf up 16 times
+  // up to U + T + 2 of its first field, where every decision must carry the leaf's metric, and
+  // 16 times from U + 2T + 47 of its last, where every decision must carry stamp 0 and the lane
+  // must choose every uplink. The other slices look both leaves up in slice 5's last window.
+  localparam logic [7:0] FIRST_LEAF [2] = '{8'hfe, 8'hbf};
+  localparam int         FIRST_METRIC [2] = '{7, 6};
+  localparam int         FIRST_UPLINK = 5;
+  localparam int         FIRST_PERIOD [2] = '{32'h1000, 5105};
+  localparam int         FIRST_SLICE [2] = '{0, 5};
+
+  task automatic first_pass_case();
+    longint      start;
+    longint      first_update;
+    longint      last_update;
+    longint      kept_end [PIPES];     // last lookup that must see the metrics
+    longint      aged_start [PIPES];   // first lookup that must not, or -1
+    longint      last_lookup;
+    int          period [PIPES];
+    longint      pass_seen [PIPES];
+    logic [15:0] chosen [PIPES][LANES][2];
+    int          lookups;
+    int          kept_wrong;
+    int          aged_wrong;
+    int          full_lanes;
+
+    foreach (chosen[p, l, k])
+      chosen[p][l][k] = '0;
+    foreach (period[p]) begin
+      period[p] = RESET_SWEEP_PERIOD;
+      pass_seen[p] = -1;
+    end
+    for (int k = 0; k < 2; k++)
+      period[FIRST_SLICE[k]] = FIRST_PERIOD[k];
+    lookups = 0;
+    kept_wrong = 0;
+    aged_wrong = 0;
+
+    // Core reset, then both leaves from the first cycle whose feedback the merge takes
+    rst_drive = 0;
+    cycles(30);
+    rst_drive = 1;
+    wait_cycle(0);
+    start = model.now;
+    for (int k = 0; k < 2; k++)
+      for (int i = 0; i < UPLINKS; i++)
+        send_feedback(k, FIRST_LEAF[k], (FIRST_UPLINK + i) % UPLINKS, FIRST_METRIC[k], start + HOLD_CYCLES - 1 + i);
+    first_update = start + HOLD_CYCLES + 3;
+
+    // Periods, once the nodes see the core out of reset. Slice 0's write lands during
+    // initialization at 850 MHz and a few cycles after it at 1 GHz, long before the counter nears
+    // T + 15, so the first pass starts in cycle T - 1,902 either way.
+    ring_cycles(2);
+    ring_write(hop_of_slice(FIRST_SLICE[0]), ADDR_SWEEP_PERIOD, FIRST_PERIOD[0]);
+    ring_write(hop_of_slice(FIRST_SLICE[1]), ADDR_SWEEP_PERIOD, FIRST_PERIOD[1]);
+    wait_absolute(first_update + UPLINKS + 24);
+    last_update = (model.last_update[0] > model.last_update[1]) ? model.last_update[0] : model.last_update[1];
+    for (int k = 0; k < 2; k++)
+      if (model.table_row[0][k][FIRST_LEAF[k][7:1]] != {UPLINKS{4'(FIRST_METRIC[k])}} ||
+          last_update - first_update < UPLINKS - 1 || last_update - first_update > UPLINKS + 1)
+        fail($sformatf("bench: the writes of leaf 0x%02h planned from cycle %0d landed as 0x%016h by cycle %0d",
+                       FIRST_LEAF[k], cycle_of(first_update), model.table_row[0][k][FIRST_LEAF[k][7:1]],
+                       cycle_of(last_update)));
+
+    // Windows of every slice, those of the reset period at the end of slice 5's last one
+    last_lookup = 0;
+    foreach (period[p]) begin
+      kept_end[p] = -1;
+      aged_start[p] = -1;
+      if (period[p] != RESET_SWEEP_PERIOD) begin
+        kept_end[p] = first_update + kept_cycles(period[p]);
+        aged_start[p] = last_update + aged_cycles(period[p]) + 1;
+        if (aged_start[p] + 2 * UPLINKS > last_lookup)
+          last_lookup = aged_start[p] + 2 * UPLINKS - 1;
+      end
+    end
+    foreach (kept_end[p])
+      if (period[p] == RESET_SWEEP_PERIOD)
+        kept_end[p] = last_lookup;
+
+    // Lookups, each leaf 16 times in a row on every lane
+    log_decisions = 1;
+    while (model.now < last_lookup + 16) begin
+      longint c;
+      c = model.now;
+      for (int p = 0; p < PIPES; p++) begin
+        if (c + 1 > kept_end[p] - 2 * UPLINKS && c + 1 <= kept_end[p])
+          for (int l = 0; l < LANES; l++)
+            lookup_at(p, l, FIRST_LEAF[c + 1 > kept_end[p] - UPLINKS], c + 1, FIRST_METRIC[c + 1 > kept_end[p] - UPLINKS], -1,
+                      "lookup before the first pass ages the fields");
+        if (aged_start[p] >= 0 && c + 1 >= aged_start[p] && c + 1 < aged_start[p] + 2 * UPLINKS)
+          for (int l = 0; l < LANES; l++)
+            lookup_at(p, l, FIRST_LEAF[c + 1 >= aged_start[p] + UPLINKS], c + 1, 0, -1, "lookup after the fields age");
+      end
+      cycles(1);
+      foreach (pass_seen[p])
+        if (pass_seen[p] < 0 && model.pass_start[p] >= 0)
+          pass_seen[p] = model.pass_start[p];
+
+      // Stamps against the ageing window
+      while (decision_log.size() > 0) begin
+        decision_record_t record;
+        int               k;
+        record = decision_log.pop_front();
+        k = record.leaf == FIRST_LEAF[1];
+        if (record.leaf != FIRST_LEAF[0] && record.leaf != FIRST_LEAF[1])
+          continue;
+        lookups++;
+        if (record.accept <= kept_end[record.pipe])
+          kept_wrong += record.decision[6:4] != FIRST_METRIC[k];
+        else if (aged_start[record.pipe] >= 0 && record.accept >= aged_start[record.pipe]) begin
+          aged_wrong += record.decision[6:4] != 0;
+          chosen[record.pipe][record.lane][k][record.decision[3:0]] = 1'b1;
+        end
+      end
+    end
+    log_decisions = 0;
+    drain();
+
+    // First passes where the specification puts them
+    foreach (pass_seen[p])
+      if (period[p] != RESET_SWEEP_PERIOD && pass_seen[p] != start + pass_cycle(period[p], 1))
+        fail($sformatf("bench: slice %0d started its first pass in cycle %0d, planned T - 1,902 = %0d", p,
+                       cycle_of(pass_seen[p]), pass_cycle(period[p], 1)));
+      else if (period[p] == RESET_SWEEP_PERIOD && pass_seen[p] >= 0)
+        fail($sformatf("bench: slice %0d started a pass in cycle %0d with the reset period", p, cycle_of(pass_seen[p])));
+
+    // Every uplink on every lane after the ageing bound
+    full_lanes = 0;
+    foreach (chosen[p, l])
+      if (aged_start[p] >= 0) begin
+        full_lanes += &chosen[p][l][0] && &chosen[p][l][1];
+        for (int k = 0; k < 2; k++)
+          if (!(&chosen[p][l][k]))
+            fail($sformatf("pipeline %0d lane %0d chose only uplinks 0x%04h for leaf 0x%02h in the %0d lookups from 2T + 47 = %0d cycles after its last update in cycle %0d",
+                           p, l, chosen[p][l][k], FIRST_LEAF[k], UPLINKS, aged_cycles(period[p]) + 1, cycle_of(last_update)));
+      end
+    $display("first pass: leaves 0x%02h and 0x%02h written in cycles %0d to %0d, first passes in cycles %0d (T = %0d) and %0d (T = %0d): %0d lookups, %0d up to T + 2 without the metric, %0d from 2T + 47 without stamp 0, %0d of %0d lanes chose every uplink of both leaves",
+             FIRST_LEAF[0], FIRST_LEAF[1], cycle_of(first_update), cycle_of(last_update), cycle_of(pass_seen[FIRST_SLICE[0]]),
+             FIRST_PERIOD[0], cycle_of(pass_seen[FIRST_SLICE[1]]), FIRST_PERIOD[1], lookups, kept_wrong, aged_wrong, full_lanes,
+             2 * LANES);
+    if (kept_wrong != 0)
+      fail($sformatf("%0d decisions up to T + 2 after the first update did not carry the leaf's metric", kept_wrong));
+    if (aged_wrong != 0)
+      fail($sformatf("%0d decisions from 2T + 47 after the last update did not carry stamp 0", aged_wrong));
+    if (lookups != 2 * UPLINKS * LANES * (PIPES + 2))
+      fail($sformatf("bench: %0d decisions for leaves 0x%02h and 0x%02h, expected %0d", lookups, FIRST_LEAF[0], FIRST_LEAF[1],
+                     2 * UPLINKS * LANES * (PIPES + 2)));
   endtask
 
   // RUN: RING_RESET
@@ -2066,7 +2235,7 @@ module freeland_lb_tb;
     // Rows 10 of both halves before the first pass, refreshed after it except the fields under test
     preset_leaf(leaf_p, 6, -1, 2);
     preset_leaf(leaf_q, 6, -1, 3);
-    wait_cycle(INIT_CYCLES + MIN_SWEEP_PERIOD + 200);
+    wait_cycle(pass_cycle(MIN_SWEEP_PERIOD, 1) + ROW_WINDOW * leaf_p[7:1] + 24);
     for (int s = 0; s < PIPES; s++)
       for (int h = 0; h < 2; h++)
         if (model.visit_cycle[s][h][leaf_p[7:1]] < 0)
@@ -2075,7 +2244,7 @@ module freeland_lb_tb;
     preset_leaf(leaf_q, 6, 8, 5);
 
     // Second pass: an update one cycle before the visit of row 10 in half 0, one cycle after it in half 1
-    while (model.pass_start[0] != model.now || model.cycle < INIT_CYCLES + MIN_SWEEP_PERIOD + 400)
+    while (model.pass_start[0] != model.now || model.cycle <= pass_cycle(MIN_SWEEP_PERIOD, 1))
       cycles(1);
     start = model.now;
 
@@ -2176,6 +2345,7 @@ module freeland_lb_tb;
       "sweep":       limit_ns = 40_000;
       "collide":     limit_ns = 16_000;
       "visibility":  limit_ns = 32_000;
+      "core_reset":  limit_ns = 20_000;
       "merge_full":  limit_ns = 16_000;
       "ring_access": limit_ns = 40_000;
       "load":        limit_ns = 16_000;

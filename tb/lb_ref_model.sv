@@ -217,7 +217,7 @@ package lb_ref_model;
       end
       foreach (sweep_period[s]) begin
         sweep_period[s] = RESET_SWEEP_PERIOD;
-        period_count[s] = 0;
+        period_count[s] = ROWS * ROW_CYCLES;   // initialization stands for one pass
         pass_start[s] = -1;
         for (int h = 0; h < 2; h++) begin
           pass_active[s][h] = 0;

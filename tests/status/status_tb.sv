@@ -21,7 +21,7 @@ module status_tb;
   localparam int          PERIOD_MIN = 4096;
   localparam int          ROWS_PER_HALF = 128;
   localparam int          FREE_EVERY = 16;    // one cycle in 16 carries no update
-  localparam int          PASS_START = INIT_END + PERIOD_MIN;
+  localparam int          PASS_START = PERIOD_MIN - 1902;   // the first pass starts in cycle T - 1,902
   localparam int          PASS_LENGTH = ROWS_PER_HALF * FREE_EVERY;
   localparam int          EDGE_MARGIN = 16;   // cycles kept clear of every change of the status
 

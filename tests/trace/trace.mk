@@ -7,12 +7,14 @@
 # every test of A0's and C0's sign-off runs on the current RTL and reference model, C0's with the
 # B0 patch applied to both, and each pair of traces must be equal line for line. B0's runs take
 # the same patched testbench as C0's, on B0's RTL at 850 MHz, and are listed as c0/b0.
-# The runs of TRACE_CHANGED plan their cycles around the sweeper's visits, whose windows changed
-# with the design, so the released testbench fails them. They run on the current testbench alone,
-# must pass, and have their lines counted.
+# The runs of TRACE_CHANGED plan their cycles around the sweeper's visits. The visit windows and
+# the first pass after a reset have moved since the release, so the released testbench fails
+# visibility, sweep and collide, and core_reset now ends with a case on the first pass after a
+# core reset, which the released testbench does not have. They run on the current testbench
+# alone, must pass, and have their lines counted.
 TRACE := $(BUILD)/trace
 TRACE_BASE ?= 47ad079
-TRACE_CHANGED := +test=visibility +test=sweep +test=collide
+TRACE_CHANGED := +test=visibility +test=sweep +test=collide +test=core_reset
 TRACE_HARNESS := tests/trace/bench_trace.sv
 TRACE_COUNTS := tests/trace/trace_counts.py
 TRACE_MODELS := rtl/sim/ICGx1_ASAP7_75t_L.sv rtl/sim/fakeregfile_128x64.sv
@@ -70,8 +72,8 @@ bench-trace: $(TRACE_HARNESS) $(TRACE_COUNTS) $(B0_SOURCES) $(TRACE_A0_RTL) $(TR
 	$(foreach r,$(TRACE_A0_TESTS),$(call trace_pair,a0/a0,$(TRACE_A0_RTL),1.176,$(r)) &&) true
 	$(foreach r,$(TRACE_C0_TESTS),$(call trace_pair,c0/c0,$(TRACE_C0_RTL),1.0,$(r)) &&) true
 	$(foreach r,$(TRACE_C0_TESTS),$(call trace_pair,c0/b0,$(B0_TOP_RTL),1.176,$(r)) &&) true
-	test $$(grep -c ' equal: ' $(TRACE)/summary.txt) -eq 27
-	test $$(grep -c ' changed, not compared: ' $(TRACE)/summary.txt) -eq 9
+	test $$(grep -c ' equal: ' $(TRACE)/summary.txt) -eq 24
+	test $$(grep -c ' changed, not compared: ' $(TRACE)/summary.txt) -eq 12
 
 # FAULT CASE
 # A copy of the testbench whose load run presets its leaf to another metric drives other values
