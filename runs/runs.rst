@@ -403,6 +403,14 @@ the first column. A dash means the stage was not reached.
      - 0
      - 0 judged
      - in 107 minutes, exit 0, peak 8.04 GB in one process and 31.8 GB on the machine: SIGNOFF PASS at all eight levels with R7's figures; D0 top mutants 28 of 30 with 24 caught
+   * - B7 (``b7_first_pass.rst``)
+     - testbench: the first pass after a reset at ``T - 1,902``, and ``core_reset`` ages fields written before it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - fails on every lane of the old design; bench 16 of 16 at all eight configurations; A0 and D0 tops' coverage and mutants as before; sweep probe catches every field
 
 Release runs
 ------------

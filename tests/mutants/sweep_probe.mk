@@ -30,7 +30,8 @@ sweep-probe: b0-sources
 # FAULT CASES
 # Three copies of D0's probe folder, each changed once, must each fail the summary with its own
 # message: the run without a fault caught, a log cut short, and the one run that catches a field
-# passing. Run after sweep-probe.
+# passing. Run after sweep-probe. visibility may also catch field 9 of that lane, through its
+# lookups on every lane after the pass, but never field 3.
 PROBE_FAULT := $(PROBE)/fault
 probe_fault = rm -rf $(PROBE_FAULT)/$(1) && cp -r $(PROBE)/d0 $(PROBE_FAULT)/$(1) && $(2) && \
   { $(PYTHON_EXE) tests/mutants/sweep_probe.py summary $(PROBE_FAULT)/$(1) d0 > $(PROBE_FAULT)/$(1).txt; \
@@ -40,7 +41,7 @@ probe_fault = rm -rf $(PROBE_FAULT)/$(1) && cp -r $(PROBE)/d0 $(PROBE_FAULT)/$(1
 sweep-probe-fault: SHELL := /bin/bash
 sweep-probe-fault:
 	test -f $(PROBE)/d0/cases.json
-	grep -qx 'd0 macro 1 lane 2: 16 of 16 fields caught .*catching runs: test_sweep 16' $(PROBE)/summary.txt
+	grep -qx 'd0 macro 1 lane 2: 16 of 16 fields caught .*catching runs: test_sweep 16\(, test_visibility 1\)\?' $(PROBE)/summary.txt
 	mkdir -p $(PROBE_FAULT)
 	$(call probe_fault,none,cp $(PROBE_FAULT)/none/m1l2u3_test_sweep.log $(PROBE_FAULT)/none/none_test_sweep.log,run test_sweep without a fault: caught)
 	$(call probe_fault,short,sed -i '/^BENCH/d' $(PROBE_FAULT)/short/m0l1u5_test_load.log,macro 0 lane 1 field 5 run test_load: no BENCH line)
