@@ -168,5 +168,9 @@ Not run
   cycle 136, so the write may land just after initialization. The first
   pass still starts in cycle 2,194, which the case checks.
 - One of about 25 runs of ``sweep`` on this bench in the project's simulator
-  ended with ``BENCH FAIL``, and its log was not kept. The same run passed every other time, in the simulator and
-  in all eight sign-off benches, and the cause was not found.
+  ended with ``BENCH FAIL``, and its log was not kept. The same run passed
+  every other time, in the simulator and in all eight sign-off benches.
+  Twenty more runs of ``sweep`` in the project's simulator on f8072b0's
+  testbench and RTL, eight with seed 1 and twelve with seeds 2 to 13, all
+  passed, each log kept. The cause was not found, and the failure stays
+  listed as a weakness of the testbench.

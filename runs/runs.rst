@@ -411,6 +411,14 @@ the first column. A dash means the stage was not reached.
      - -
      - -
      - fails on every lane of the old design; bench 16 of 16 at all eight configurations; A0 and D0 tops' coverage and mutants as before; sweep probe catches every field
+   * - L2 (``l2_first_pass_layouts.rst``)
+     - every level laid out again for the first pass's mend; A0 slice outline held
+     - +38.1 (A0 slice), +30.4 (A0 top), +15.8 (C0 top), +93.9 (D0 top), flow's reports
+     - 0
+     - +5.2 (A0 slice, fast)
+     - A0 top 312, C0 top 431 and D0 top 2 tracks after the first maze round, none after the extra iterations
+     - 0 after detailed routing
+     - A0 slice 30,408 cells, 57.5%; first A0 slice 106.92 x 113.40 um, which failed the C0 top's ``frozen``
 
 Release runs
 ------------
