@@ -26,8 +26,9 @@ handoff-d0`` write the views of both levels of one stepping into
 ``build/handoff/<stepping>/<level>``, and ``make handoff`` writes all four.
 They are packed from the finished databases of each
 level and never start a flow stage, so the databases must be built first.
-Each stepping's views come from its routed slice and top of release 1.3
-(L1, R7). B0's come from the B0 databases that the ECO scripts make from
+Each stepping's views come from its routed slice and top, which are those
+of release 1.4 (L2, R9, R10); the packing was last checked on release 1.3's
+layouts (R7). B0's come from the B0 databases that the ECO scripts make from
 A0's.
 No file in a folder reads a file outside it.
 
@@ -204,8 +205,8 @@ for the slices' clock pins and one for the top's own registers.
 
 The top aims each clock's slice pins so that the slices' flops land at 532 ps
 on average. The aim is 532 ps less the slice's own latency of that clock, so each
-clock has an aim of its own, 240.1 ps for ``clk`` and 219.3 ps for
-``ring_clk`` on A0's global routes (L1). It is set first on placement
+clock has an aim of its own, 233.5 ps for ``clk`` and 216.2 ps for
+``ring_clk`` on A0's global routes (L2). It is set first on placement
 estimates at the tree's step and then again on the global routes, where the
 delay chains and the column buffers are sized once more.
 
@@ -217,23 +218,23 @@ delay chains and the column buffers are sized once more.
      - measured
    * - ``clk`` port to the slice clock pins
      - 250 ps, all eight within 15 ps
-     - aimed at 240.1 ps on the global routes, 240.5 ps there after the
-       aim (L1)
+     - aimed at 233.5 ps on the global routes, 233.0 ps there after the
+       aim (L2)
    * - slice clock pin to its flops and macros
      - about 300 ps, all within 25 ps
-     - mean 291.9 ps (R7, sign-off's clock arrival of the A0 slice)
+     - mean 296.5 ps (R9, sign-off's clock arrival of the A0 slice)
    * - ``clk`` port to the top's registers
      - the slices' mean, within 10 ps
-     - aimed at 532.4 ps on the global routes, 532.3 ps there (L1)
+     - aimed at 531.5 ps on the global routes, 532.5 ps there (L2)
    * - ``clk`` port to every flop and macro
      - 510 to 566 ps, 595 ps with the late derate
-     - 523.8 to 547.0 ps over 56,216 pins, mean 533.7 ps, the latest
-       584.4 ps with the late derate (R7), 584.7 ps in B0 (R7)
+     - 520.7 to 542.4 ps over 56,216 pins, mean 531.0 ps, the latest
+       579.5 ps with the late derate (R10), the same in B0 (R10)
 
 The whole-block figures are traced flat by ``make clock-window``, each slice
 from its own routed netlist and parasitics. The physical skew of ``clk`` is
-23.2 ps, and 83.7 ps with the sign-off derates after common-path pessimism
-removal, against the limit of 100 ps (R7).
+21.7 ps, and 83.7 ps with the sign-off derates after common-path pessimism
+removal, against the limit of 100 ps (R10).
 
 The port budgets below count from the mean arrival at our registers, not from
 the port, so they assume that the neighbours' registers see the edge when
@@ -247,10 +248,10 @@ every link in one direction.
 pins to the 595 ps cap with the late derate and to 100 ps of derated skew.
 It needs its own aim because it runs about 20 ps longer than ``clk`` inside
 a slice.
-Its slice pins are aimed at 219.3 ps on the global routes (L1). Its flops
-lie 526.1 to 538.1 ps from the port, the latest at 573.2 ps with the late
-derate, and its derated skew is 71.9 ps (R7). B0 leaves the latest at
-573.2 ps (R7). The budgets of ``ring_clk`` count from
+Its slice pins are aimed at 216.2 ps on the global routes (L2). Its flops
+lie 524.4 to 542.0 ps from the port, the latest at 578.0 ps with the late
+derate, and its derated skew is 75.2 ps (R10). B0 leaves the latest at
+578.0 ps (R10). The budgets of ``ring_clk`` count from
 its mean arrival at the ring registers.
 
 Resets
@@ -331,9 +332,10 @@ The budgets assume that every input is driven by ``BUFx4_ASAP7_75t_L`` and
 that every output drives 4 fF. We time setup at SS and hold at SS and FF,
 with 5% on-chip variation on cells and wires (10% on the table macro), 35 ps
 of clock uncertainty for setup and 8 ps for hold. Each port has a buffer
-inside the block. The top meets these budgets with +98.0 ps of setup slack
-in its sign-off, and the block timed flat across both levels keeps +63.5 ps
-at the slow corner (R7). B0 keeps +97.5 ps at the top (R7). Hold is thin
+inside the block. The top meets these budgets with +38.7 ps of setup slack
+in its sign-off, and the block timed flat across both levels keeps +34.8 ps
+at the slow corner, on ``dec7_ready[1]`` into slice 7 (R10). B0 keeps
++37.9 ps at the top (R10). Hold is thin
 (see Open items and weaknesses).
 
 The slices' own budgets matter only inside our top. They are derived from
@@ -382,28 +384,28 @@ own.
      - ``VSS``
      - run
    * - top, bump to the slices' straps (limit 1.5%)
-     - 1.169%
-     - 1.260%
-     - R7
+     - 1.152%
+     - 1.242%
+     - R10
    * - slice, straps to its cells (limit 0.5%)
-     - 0.195%
-     - 0.231%
-     - R7
+     - 0.192%
+     - 0.230%
+     - R9
    * - summed (limit 2%)
-     - 1.364%
-     - 1.491%
-     - R7 (``make ir-sum``)
+     - 1.344%
+     - 1.473%
+     - R10 (``make ir-sum``)
    * - B0 top, bump to the slices' straps (limit 1.5%)
-     - 1.173%
-     - 1.264%
-     - R7
+     - 1.156%
+     - 1.246%
+     - R10
 
-The B0 slice has the A0 slice's drop (R7).
+The B0 slice has the A0 slice's drop (R9).
 
-The sign-off power check on the workload reads 193.3 mW for the whole block
-at the typical corner, of which each slice takes 23.25 mW, 16.0 mW of it in
-its eight macros (R7). B0 reads 193.9 mW for the block and 23.33 mW for a
-slice (R7). Each macro counts as 2 mW, its whole power, because the kit
+The sign-off power check on the workload reads 190.7 mW for the whole block
+at the typical corner, of which each slice takes 22.95 mW, 16.0 mW of it in
+its eight macros (R9, R10). B0 reads 191.3 mW for the block and 23.02 mW for
+a slice (R9, R10). Each macro counts as 2 mW, its whole power, because the kit
 gives it no power view of its own.
 
 Scan
@@ -454,7 +456,7 @@ flops are on no chain. The spare flops are on the chains.
 
 The counts are those of the shift simulations of the routed A0 slice and
 block (``make scan-sim-slice``, ``make scan-sim-top``), which pass through
-all nine chains (R7).
+all nine chains (R10).
 
 Register ring
 -------------
@@ -499,8 +501,9 @@ Both changes are built from spare cells, 60 in the slice and 19 at the top.
 At both levels sign-off finds no cell added, removed, resized or moved, and
 the layer XOR against A0 finds no difference on the 39 layers below V1. Both
 B0 levels are proved equivalent to the B0 RTL and give SIGNOFF PASS (E1, E2,
-and R7 on the layouts of release 1.3). The B0 slice keeps +43.0 ps of setup
-slack and +6.2 ps of hold, and the B0 top +97.5 ps and +8.4 ps (R7).
+and R9 and R10 on the layouts of release 1.4). The B0 slice keeps +44.9 ps
+of setup slack and +6.3 ps of hold, and the B0 top +37.9 ps and +8.9 ps
+(R9, R10).
 
 C0 stepping
 -----------
@@ -537,7 +540,7 @@ at 1 GHz and A0's shift SDC).
 .. image:: ../runs/images/freeland_lb_c0_route.png
    :alt: The routed C0 top level
 
-The routed C0 top of release 1.3 (L1), in A0's outline and slice places.
+The routed C0 top of release 1.4 (L2), in A0's outline and slice places.
 
 
 D0 stepping
@@ -577,7 +580,7 @@ steppings, from the routed D0 databases that ``make STEPPING=d0 final-top``
 builds. The constraints are D0's functional SDC at 1.176 ns and A0's shift
 SDC.
 
-D0 is signed off at both levels (DB2, R7). Release 1.2's testbench drove some
+D0 is signed off at both levels (DB2, R9). Release 1.2's testbench drove some
 directed lookups of its ``visibility`` and ``collide`` runs on lane 3 by a
 literal index, so both levels ended SIGNOFF OPEN on those runs (DB1, R4).
 The testbench now takes every directed lane from ``LANES``; at four lanes it
@@ -589,7 +592,7 @@ in for the two runs is retired.
 .. image:: ../runs/images/freeland_lb_d0_route.png
    :alt: The routed D0 top level
 
-The routed D0 top of release 1.3 (L1), with A0's arrangement on a die 14% smaller,
+The routed D0 top of release 1.4 (L2), with A0's arrangement on a die 14% smaller,
 channels of 5.06 um and a spine of 120 rows.
 
 Build targets
@@ -614,7 +617,8 @@ unless ``STEPPING`` names another stepping, and B0 has targets of its own.
        same way, and runs the own checks of both.
        ``SIGNOFF_FLAGS=--record`` records the runs. The target took 116
        minutes in R4, 107 in R5, 116 in R6 and 102 in R7, and 107
-       minutes in R8 with the layouts already built.
+       minutes in R8 with the layouts already built. In R9 it did not
+       exit 0 (see Release 1.4).
    * - ``make <target> STEPPING=c0``, ``make <target> STEPPING=d0``
      - the same targets for C0 or D0, from their own file lists,
        constraints and settings, into folders ending in ``_c0`` or ``_d0``
@@ -623,7 +627,10 @@ unless ``STEPPING`` names another stepping, and B0 has targets of its own.
    * - ``make route-slice``, ``make final-slice``
      - the slice's clock tree, routing and GDS
    * - ``make final-top``
-     - the top level's clock tree, routing and GDS, with the slices merged
+     - the top level's clock tree, routing and GDS, with the slices merged.
+       A stepping with a list of route repairs
+       (``flow/freeland_lb/repairs_<stepping>.tcl``, only A0's so far) has
+       each listed net rerouted around a blocked box before finishing
    * - ``make own-checks``
      - the project's own checks (see Own checks), each with a ``-fault``
        target that must fail
@@ -666,10 +673,11 @@ unless ``STEPPING`` names another stepping, and B0 has targets of its own.
    * - ``make bench-trace``
      - every sign-off test of A0, B0 and C0 on release 1.2.2's testbench
        and on this one, with a trace of every value driven and read, on the
-       current RTL and reference model. The 27 pairs of the runs other than
-       ``visibility``, ``sweep`` and ``collide`` must be equal. Those three
-       plan their cycles in the sweeper's visit windows, so they run on this
-       testbench alone, must pass and are counted (B5). It reads the
+       current RTL and reference model. The 24 pairs of the runs other than
+       ``visibility``, ``sweep``, ``collide`` and ``core_reset`` must be
+       equal. Those four plan their cycles around the sweeper's visits, so
+       they run on this testbench alone, must pass and are counted (B5,
+       B7). It reads the
        repository's history, so it is not in CI, and it has a ``-fault``
        target.
    * - ``make pictures``
@@ -1018,6 +1026,51 @@ levels again with their own checks (R8).
        (DB3)
      - B6, R8
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is commit eded161. It mends the first pass after a reset. The
+period counter of each slice now starts at 2,048 when initialization ends,
+so the first pass starts in cycle ``T - 1,902`` and a field updated before
+it is aged within ``2T + 46`` cycles, as in every later pass. Releases 1.3
+and 1.3.1 kept such a field up to ``2T + 2,063`` cycles on row 127 (B7, the
+interface specification under Sweep). The reference model follows, and
+``core_reset`` now ends with fields written from cycle 131 on rows 127 and
+95 in two slices with different timeouts, which fails on the old design on
+every lane. Every level of all four steppings was laid out again (L2). The
+A0 slice now holds the outline of its RTL freeze, as C0's already did, and
+the A0 top's final stage reroutes one scan net that the kit's deck found
+14 nm from a supply pad's corner on M3. B0 was made again from the new A0
+layout by its metal-only ECO.
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of ea697ac, before
+the route repair, gave SIGNOFF PASS at six levels and failed the A0 top on
+that one DRC marker (R9). The A0 and B0 tops were signed off again on
+eded161 with the repair, together with the own checks of both steppings
+(R10). C0 and D0 carry no repair, and their layouts are the same at both
+commits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, stepping
+     - sign-off
+     - runs
+   * - ``lb_slice`` and ``freeland_lb`` A0
+     - SIGNOFF PASS, the top after the route repair
+     - L2, R9, R10
+   * - ``lb_slice_b0`` and ``freeland_lb_b0`` B0
+     - SIGNOFF PASS, no cell added, removed, resized or moved
+     - L2, R9, R10
+   * - ``lb_slice_c0`` and ``freeland_lb_c0`` C0
+     - SIGNOFF PASS at 1 GHz; the own clock window check fails on the top
+       (open)
+     - L2, R9
+   * - ``lb_slice_d0`` and ``freeland_lb_d0`` D0
+     - SIGNOFF PASS; mutants 28 of 30 at the top, with 6 and 22 proved
+       (DB3)
+     - L2, B7, R9
+
 State of the work
 ~~~~~~~~~~~~~~~~~
 
@@ -1031,18 +1084,20 @@ State of the work
        and review items R17 to R21, and D0's plan section and review items
        R22 to R24
    * - RTL
-     - A0's RTL is frozen apart from the sweep's mend in ``lb_update``
-       (B5), which C0 and D0 take too. B0 is a patch in ``eco/b0/``, applied by ``make
+     - A0's RTL is frozen apart from the sweep's mends in ``lb_update``
+       (B5, and the first pass in release 1.4), which C0 and D0 take too. B0 is a patch in ``eco/b0/``, applied by ``make
        b0-sources`` to a copy under ``build/``. C0's changed modules are
        whole files in ``c0/rtl/``. D0 is C0's RTL with its own package
        (``d0/rtl/``, ``LANES`` = 3).
    * - testbench and reference model
-     - The reference model follows the mended sweep (B5). It and the
-       testbench are to be locked again as release 1.3.1 holds them. The testbench takes its lanes
-       from ``LANES`` (DB2), checks the table on every lane after a fourth
-       pass (B4), plans its sweep cases in the visit windows (B5) and ages a
-       field beside updates of its refresh group (B6). Twelve runs pass at
-       both levels of all four steppings (R8). Coverage is
+     - The reference model follows the mended sweep and its first pass
+       (B5, B7). It and the testbench are to be locked again as release 1.4
+       holds them. The testbench takes its lanes from ``LANES`` (DB2),
+       checks the table on every lane after a fourth pass (B4), plans its
+       sweep cases in the visit windows (B5), ages a field beside updates of
+       its refresh group (B6) and ages fields written before the first pass
+       after a reset (B7). Twelve runs pass at both levels of all four
+       steppings (R9, R10). Coverage is
        99.60% of lines and 99.47% of branches at the A0 top, and 99.63% and
        99.50% at the C0 and D0 tops. Every mutant is caught in the four
        slices. The three survivors at the A0 top are proved equal to the RTL
@@ -1050,51 +1105,75 @@ State of the work
        (CB1). At the D0 top, 6 and 22 are C0's 7 and 22, proved on D0's lane
        (DB3).
    * - A0 slice and top
-     - routed, GDS, whole sign-off PASS (L1, R7, R8)
+     - routed, GDS, one net of the top rerouted by the route repair, whole
+       sign-off PASS (L2, R9, R10)
    * - B0 slice and top
      - metal-only ECO on spare cells of the new A0 layout, layer XOR clean
-       below V1, equivalent to the B0 RTL, whole sign-off PASS (L1, R7, R8)
+       below V1, equivalent to the B0 RTL, whole sign-off PASS (L2, R9, R10)
    * - C0 slice and top
-     - routed at 1 GHz, GDS, whole sign-off PASS (L1, R7, R8). Flat timing of
-       the routed block is positive at both corners in both modes (R7).
+     - routed at 1 GHz, GDS, whole sign-off PASS (L2, R9). Flat timing of
+       the routed block is positive at both corners in both modes, but the
+       top misses the clock window in the own check (R9, open).
    * - D0 slice and top
      - Routed at 850 MHz with three lanes in outlines of 10,349 um2 and
-       99,772 um2, GDS, whole sign-off SIGNOFF PASS at both levels (L1, R7, R8).
-       Flat timing is positive at both corners in both modes (R7).
+       99,772 um2, GDS, whole sign-off SIGNOFF PASS at both levels (L2, R9).
+       Flat timing is positive at both corners in both modes (R9).
    * - hand-off views
      - ``make handoff`` writes the database, routed DEF, GDS, LEF, Liberty,
        SPEF and SDC at three corners, and the netlist, for each stepping and
        level, with checksums and a check that times each folder alone (H1,
-       all four steppings in R4, and on release 1.3's layouts after R7)
+       all four steppings in R4, and on release 1.3's layouts after R7; not
+       run on release 1.4's layouts)
    * - the project's own checks
-     - All pass on all four steppings, and each fails on its fault input
-       (``make own-checks own-checks-b0``, ``make STEPPING=c0 own-checks``,
-       ``make STEPPING=d0 own-checks``). ``make signoff`` runs them (R3 to
-       R8).
+     - All pass on A0, B0 and D0, and each fails on its fault input
+       (``make own-checks own-checks-b0``, ``make STEPPING=d0
+       own-checks``). On C0 all pass but ``clock-window`` (``make
+       STEPPING=c0 own-checks``, open). ``make signoff`` runs them (R3 to
+       R9), and R10 ran A0's and B0's.
 
 Open items and weaknesses
 -------------------------
 
-Two items are open. The C0 top has no
+Three items are open. The C0 top of release 1.4 misses the clock insertion
+target in the own check (``make STEPPING=c0 clock-window``, R9). 380
+``clk`` pins lie over 595 ps with the late derate, the latest at 599.6 ps,
+and the derated skew is 100.2 ps against 100 ps, on the pair of
+``u_slice1/u_update.write[248]`` and ``u_merge.entry[815]``. The flow aimed
+the flops at 531 to 533 ps on the global routes, and the routed tree lands
+them at 541.3 ps on average (526.7 to 561.0 ps), about 9 ps later than
+aimed. Sign-off's own clock checks pass. The C0 top was not laid out again for
+this, and the aim should take the routed tree's extra delay into account.
+
+The C0 top has no
 first global route free of overflow before the router's extra iterations,
-which the plan asked for and no build reached (CT1, and 344 tracks on 295
-edges in L1). The D0 top's first global route overflows by 3 tracks on 3
+which the plan asked for and no build reached (CT1, and 431 tracks on 341
+edges in L2). The D0 top's first global route overflows by 2 tracks on 2
 edges after the router's first maze round, where DT1's build had none
-(L1).
+(L2).
 
 The runs also show the weaknesses below, which stay as they are.
 
 A0 and B0
 ~~~~~~~~~
 
-- Hold at the fast corner is thin: 6.2 ps in the slice, 8.4 ps at the top
-  and 6.7 ps in flat timing, from a spare flop to a scan input of the
-  refresh map inside a slice (R7).
+- Hold at the fast corner is thin: 6.3 ps in the slice, 8.9 ps at the top
+  and 7.8 ps in flat timing, from ``ring_in_data[9]`` to the top's ring
+  stage (R9, R10).
+- The A0 top keeps +38.7 ps of setup in sign-off and +34.8 ps flat, on
+  ``dec_ready[1]`` into the slices' lane ready registers, where release 1.3
+  kept +98.0 ps (R10, R7). B0's new pointer loop keeps only 139.2 to
+  168.8 ps of setup slack at the slow corner, against 210.0 to 285.8 ps on
+  release 1.3's layouts (R10).
 - The spine's global routing has almost no margin. M2, M4 and M6 go to the
-  router whole, and the first global route overflows by 311 tracks on 266
+  router whole, and the first global route overflows by 312 tracks on 268
   edges after its first maze round until the extra iterations clear it
-  (L1).
-- The latest ``clk`` flop keeps 10.6 ps under the 595 ps cap (R7).
+  (L2).
+- The latest ``clk`` flop keeps 15.5 ps under the 595 ps cap (R10).
+- The router does not model the kit's M3 corner-to-corner rule (M3.S.6).
+  R9's DRC found one such fault on the A0 top, beside the M3 pad of a
+  supply stack at the spine's row edge, which the listed route repair now
+  avoids (R10). The deck runs on 240 of the top's 1,196 windows, so the
+  other windows may hold more, at every stepping.
 - The merge, the counters and the register file are not held at the spine's
   centre. The merge's drop logic and ``DROP_COUNT`` stand 180 um apart, so
   the B0 flag's logic lies beside ``DROP_COUNT``, where the drop net already
@@ -1121,26 +1200,25 @@ A0 and B0
 C0
 ~~
 
-- C0 at 1 GHz keeps little margin. Flat timing keeps +9.8 ps of setup from
-  ``dec7_ready[2]`` into slice 7 and +9.6 ps of hold at the fast corner
-  (R7). Sign-off's hold at the fast corner is +13.5 ps at the top and
-  +6.2 ps in the slice. The latest ``clk`` flop lies at 584.0 ps
-  late-derated against the 595 ps cap, and the derated skew is 88.5 ps
-  against 100 ps (R7). The integration's own flat timing should keep the
-  decision ports' hold and setup in view.
-- The first global route of the C0 top overflows by 344 tracks on 295 edges
-  before the router's extra iterations, where the plan asked for none (L1,
+- C0 at 1 GHz keeps little margin. Flat timing keeps +6.1 ps of setup from
+  ``slice_rst_n[1]`` to ``desc1_ready[1]`` and +8.8 ps of hold at the fast
+  corner (R9). Sign-off's hold at the fast corner is +3.1 ps at the top and
+  +4.3 ps in the slice (R9). The clock window is an open item (see above).
+  The integration's own flat timing should keep the decision ports' hold
+  and setup in view.
+- The first global route of the C0 top overflows by 431 tracks on 341 edges
+  before the router's extra iterations, where the plan asked for none (L2,
   276 on 243 edges in CT1). In CT1 most of it was on M6 at the spine's north
   edge row, where the ring's hops between the north slices run with A0's
   frozen pin and ring order, and the rest over the counters west of the
-  centre. L1's congestion map was not read. The extra iterations clear it,
+  centre. The congestion maps of L1 and L2 were not read. The extra iterations clear it,
   and detailed routing is clean.
 - The top's timing by the slices' views gives paths launched by the top's
   registers about 45 ps of common-path credit against the reference register
   of the port budgets, which flat timing does not give. The C0 top is
   repaired with a 50 ps setup margin to cover it (CT1). With the raised hold
   margin this cost 2,656 cells in CT1, mostly hold buffers, and the top's
-  spares are 1.95% of its routed cells (R7).
+  spares are 1.94% of its routed cells (R9).
 - The counters and the merge are not held at the spine centre as the plan
   first proposed. Only the broadcast's column repeaters and the counters'
   report registers are banded (CT1).
@@ -1148,7 +1226,7 @@ C0
   sign-off's own count. They are proved equal to C0's lane at its ports
   from reset, as A0's were (CB1, ``make mutant-proofs-c0``).
 - The slice's mutant 8 (a status read of 0) is caught by ``ring_access``
-  in R7 only because a pass now takes about 2,040 cycles, so the sweep's
+  since R7 only because a pass now takes about 2,040 cycles, so the sweep's
   busy bit is high when the run reads the register. In release 1.2.2 the
   run's one status read during initialization came too late at 1 GHz and
   the mutant survived. The directed check of the status register (``make
@@ -1158,9 +1236,9 @@ C0
 D0
 ~~
 
-- The top's drop is 1.259% and 1.285% against 1.5%, and 1.470% and 1.658%
-  summed with the slice's (R7). It keeps 0.22 points of margin on its worse
-  rail against A0's 0.24, though the block draws a fifth less. D0's M8 straps are
+- The top's drop is 1.256% and 1.283% against 1.5%, and 1.472% and 1.517%
+  summed with the slice's (R9). It keeps 0.22 points of margin on its worse
+  rail against A0's 0.26, though the block draws a fifth less. D0's M8 straps are
   half as wide, and the die has 70 supply pins a rail against A0's 98 (DT2).
 - The top's run counts the slices' current only when the slice's run is
   already in ``build/signoff``. DT2's first run, made beside the slice's,
@@ -1170,10 +1248,9 @@ D0
   193.8 ps against 200 ps (DT1). The broadcast budget was raised from C0's
   300 ps to 350 ps once the column repeaters were held over their columns
   (314.4 ps).
-- Hold is thin as in A0: +7.7 ps in the slice and +9.3 ps at the top at the
-  fast corner (R7). Flat timing keeps only +2.8 ps at the fast corner, from
-  ``ring_in_data[27]`` to the top's ring stage, the thinnest hold of any
-  stepping (R7).
+- Hold is thin as in A0: +6.8 ps in the slice and +8.7 ps at the top at the
+  fast corner (R9). Flat timing keeps only +4.2 ps at the fast corner, the
+  thinnest hold of any stepping (R9).
 - The two mutants that survive at the D0 top, 6 and 22, stay survivors in
   sign-off's own count (28 of 30). They are C0's 7 and 22 on the same
   instances, and are proved equal to D0's lane at its ports from reset
@@ -1190,11 +1267,11 @@ D0
   bench checks.
 - The flow's timing by the slices' models gives the top-launched reset
   paths through a slice 44.6 ps more setup slack than flat timing (DT2).
-  Flat timing keeps +93.6 ps on the worst of them (R7, +156.5 ps in DT2),
+  Flat timing kept +93.6 ps on the worst of them in R7 (+156.5 ps in DT2),
   so D0 keeps A0's 10 ps repair margins, but the top's own flow does not
   see that difference.
-- The top's first global route overflows by 3 tracks on 3 edges after the
-  router's first maze round, which the first extra iteration clears (L1).
+- The top's first global route overflows by 2 tracks on 2 edges after the
+  router's first maze round, which the first extra iteration clears (L2).
   DT1's build had none there, and its pattern routes overflowed 10,319
   tracks before it (A0 8,570). Trials on one floorplan moved by up to about
   20 edges with small changes (DT1), and a trial global route of L1's tree

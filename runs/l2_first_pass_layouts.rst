@@ -105,6 +105,27 @@ pins (+30.4 ps into slices 7 and 3), where the slice's own timing of the
 same input ends at the lane's ready register with +40.9 ps. In L1 the top
 kept +88.9 ps.
 
+Route repair
+------------
+
+R9's sign-off of the A0 top failed on one marker of the kit's DRC deck,
+M3.S.6 (corner-to-corner spacing of 20 nm), at (131.29, 137.14). The M3
+jog of ``net5141``, the scan net from ``load_slew5265`` to slice 5's
+``scan_in[0]``, ended 3 nm beside and 14 nm below the corner of a supply
+stack's M3 pad at the spine's north row edge. The router had reported no
+violation, since it does not model that rule.
+
+eded161 adds a stage to the top's final rule. A stepping may list nets in
+``flow/freeland_lb/repairs_<stepping>.tcl``, each with a layer and a box.
+``flow/scripts/top_route_repair.tcl`` destroys each net's wire, blocks the
+box on that layer, routes the net again and removes the blockage. It stops
+if a cell changed, a clock net's wire moved, a net was left unrouted, the
+wiring check found a fault or the router reported a violation. A0's list
+blocks M3 from (131.18, 137.00) to (131.36, 137.142) um for ``net5141``,
+which now jogs at x 131.517 um, with no other net moved. C0 and D0 list
+nothing, and their final stages did not run again. R10 signs the repaired
+A0 top and the B0 top made from it off.
+
 Cells
 -----
 
@@ -128,4 +149,7 @@ Left as they are
   clear it.
 - Fast-corner hold is thin in the flow's reports: +5.2 ps in the A0 slice
   and +5.3 ps in the C0 slice. Sign-off's own figures are in R9.
+- The C0 top's clock tree lands the flops about 9 ps later than the flow
+  aimed them on the global routes, so the own clock window check fails at
+  C0 (R9). It was not mended in this layout.
 - The congestion maps of the tops were not read for this record.

@@ -419,6 +419,22 @@ the first column. A dash means the stage was not reached.
      - A0 top 312, C0 top 431 and D0 top 2 tracks after the first maze round, none after the extra iterations
      - 0 after detailed routing
      - A0 slice 30,408 cells, 57.5%; first A0 slice 106.92 x 113.40 um, which failed the C0 top's ``frozen``
+   * - R9 (``r9_release_signoff.rst``)
+     - clean clone of ea697ac beside the locked limits: ``make signoff SIGNOFF_FLAGS=--record`` on L2's layouts, own checks of C0 and D0
+     - +23.0 (C0 top), +38.7 (A0 top), +99.9 (D0 top); flat +6.1 (C0)
+     - 0
+     - +3.1 (C0 top), +4.3 (C0 slice); flat +4.2 (D0, fast)
+     - 0
+     - 1 judged on the A0 top (M3.S.6)
+     - exit 2 after 155 minutes: SIGNOFF PASS at six levels, the A0 top failed on one DRC marker and the B0 top's run was stopped; C0's clock window missed (599.6 ps late-derated, 100.2 ps derated skew)
+   * - R10 (``r10_a0_b0_repair_signoff.rst``)
+     - clone of eded161: the A0 top's route repair, the B0 top made again, both tops signed off with ``--record``, own checks of A0 and B0
+     - +38.7 (A0 top), +37.9 (B0 top); flat +34.8 (A0)
+     - 0
+     - +8.9 (A0 and B0 tops); flat +7.8 (A0, fast)
+     - 0
+     - 0 judged
+     - SIGNOFF PASS at both tops; one net rerouted, no other net moved; layer XOR clean, B0 equivalent
 
 Release runs
 ------------
@@ -509,3 +525,12 @@ gives what each one showed, and the rows above give its figures.
        and every sign-off figure equal to R7's, and the own checks of all
        four steppings passed, each fault case failing as it must. The D0
        top's mutant 24 is caught by the new ``sweep`` case.
+   * - 1.4
+     - eded161
+     - R9, R10
+     - ``make signoff`` on a clean clone of ea697ac gave SIGNOFF PASS at six
+       levels with the lock compared and failed the A0 top on one DRC
+       marker. eded161 reroutes that net, and the A0 and B0 tops then gave
+       SIGNOFF PASS. The C0 and D0 layouts are the same at both commits.
+       The own checks passed at A0, B0 and D0, each fault case failing as
+       it must, and C0's clock window failed, which stays open.
