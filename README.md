@@ -108,7 +108,9 @@ stepping lists in `flow/freeland_lb/repairs_<stepping>.tcl` (one net at A0,
 L2). The testbench trace rules of release 1.2.2, which compared with
 release 1.2.1, run at commit 2243c33. The hand-off views were not packed
 and checked again on release 1.4's layouts.
-`.ci/run` on a clean clone of this commit is recorded in the next one.
+On a clean clone of 4c8c274 with an empty home folder, `.ci/run` exited 0
+in 14 minutes, alone on the machine. The later commit changes only this
+sentence.
 
 ## Open items
 
