@@ -52,7 +52,8 @@ export MAX_ROUTING_LAYER = M7
 # global route's hook aims again on the global routes. The flops of clk spread about 15 ps
 # either side of their mean and reach about 1.07 times their arrival with the late derate, so
 # a mean of 532 ps keeps the latest under the 595 ps cap with about 10 ps to spare, and the
-# earliest above the window's 510 ps.
+# earliest above the window's 510 ps. The branches to the slices keep twice the spacing from
+# other wires, so that the routed branches land where the global routes' estimate aims them.
 export CLOCK_SINK_SLEW = 60
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} $(CTS_TOOL_ARGS)
 export PRE_CTS_TCL = $(SCRIPTS)/top_cts.tcl
@@ -62,6 +63,7 @@ export CLOCK_BRANCH_BUFFERS = $(foreach size,4 6f 8 10 12,BUFx$(size)_ASAP7_75t_
 export CLOCK_DELAY_CELLS = $(foreach size,2 3 4 5,BUFx$(size)_ASAP7_75t_L)
 export CLOCK_SLICE_FLOP_TARGET = 532
 export CLOCK_BRANCH_LAYERS = M6-M7
+export CLOCK_BRANCH_SPACING = 2
 export SLICE_CLOCK_REPORT = $(SLICE_VIEWS)/final.slow.rpt
 
 # TIMING REPAIR

@@ -163,6 +163,14 @@ set delay_cells $::env(CLOCK_DELAY_CELLS)
 set flop_target $::env(CLOCK_SLICE_FLOP_TARGET)
 set slew_limit $::env(CLOCK_SINK_SLEW)
 
+# BRANCH RULE
+# The branch nets run for up to 250 um along the spine, beside its busiest signal wires. On the
+# default rule the neighbours' coupling makes their extracted delay larger than the estimate on
+# the global routes that aims them, by up to 20 ps at a column where the spine is most crowded.
+# They keep CLOCK_BRANCH_SPACING times each layer's own spacing from other wires, at the layer's
+# own width, since a wider wire adds more capacitance than it saves resistance here.
+create_ndr -name clock_branch -spacing *$::env(CLOCK_BRANCH_SPACING)
+
 foreach port {clk ring_clk} row {0 2} {
   set y [expr {$spine_middle + $row * 0.54}]
   set branch_buffers {}
@@ -221,6 +229,7 @@ foreach port {clk ring_clk} row {0 2} {
 
   foreach inst [lrange $branch_buffers 1 end] {
     keep_straight [output_net $inst] $::env(CLOCK_BRANCH_LAYERS)
+    assign_ndr -ndr clock_branch -net [[output_net $inst] getName]
   }
 
   # SLICE PIN INSERTION

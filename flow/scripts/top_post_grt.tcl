@@ -129,7 +129,26 @@ foreach port {clk ring_clk} {
     $register_target]
 }
 
-# HOLD ON THE AIMED CLOCKS
+# REPAIR ON THE AIMED CLOCKS
+# A stepping that sets SKIP_INCREMENTAL_REPAIR has the flow's own repair on the global routes
+# run here, behind the aim, rather than ahead of this hook, so that setup and hold are repaired
+# on the clocks as they will be routed.
+if {$::env(SKIP_INCREMENTAL_REPAIR)} {
+  detailed_placement
+  global_route -end_incremental -congestion_report_file [file join $reports congestion_post_clock_aim.rpt]
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  repair_design_helper
+  detailed_placement
+  global_route -end_incremental -congestion_report_file [file join $reports congestion_post_repair_design.rpt]
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  repair_timing_helper
+  set last [file join $reports congestion_post_repair_timing.rpt]
+} else {
+  set last [file join $reports congestion_post_clock_aim.rpt]
+}
+
 # A stepping may repair hold once more on the aimed clocks and let that repair take setup slack
 # down to a margin of its own (GRT_HOLD_SETUP_MARGIN), where the flow's setup margin is larger
 # than a port's window between setup and hold leaves.
@@ -138,7 +157,7 @@ if {[info exists ::env(GRT_HOLD_SETUP_MARGIN)]} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(GRT_HOLD_SETUP_MARGIN)
 }
 detailed_placement
-global_route -end_incremental -congestion_report_file [file join $reports congestion_post_clock_aim.rpt]
+global_route -end_incremental -congestion_report_file $last
 estimate_parasitics -global_routing
 
 # JUDGE THE GLOBAL ROUTE
@@ -147,7 +166,6 @@ estimate_parasitics -global_routing
 # repaired on its wires, is within a few picoseconds of closure at both corners. The router
 # writes a congestion report only where a route overflows. Those of earlier routes of the
 # step are listed, because a later route has rerouted their nets.
-set last [file join $reports congestion_post_clock_aim.rpt]
 foreach report [lsort [glob -nocomplain [file join $::env(REPORTS_DIR) congestion*.rpt]]] {
   if {$report ne $last && [file size $report] > 0} {
     puts "post_grt: an earlier route overflowed, as [file tail $report] shows"
