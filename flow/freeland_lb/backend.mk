@@ -84,22 +84,13 @@ $(TOP)/route.png: $(TOP)/route.def flow/scripts/top_picture.tcl
 	  $(call picture,flow/scripts/top_picture.tcl,$(TOP)/route_picture.log)
 
 # Final database, DEF, netlist, parasitics and GDS with the slices' own GDS merged in
-# A stepping with a list of route repairs has them made on the routed database first.
-TOP_REPAIRS := $(wildcard flow/freeland_lb/repairs_$(STEPPING).tcl)
-
 $(TOP)/final.stamp: STAMP_INPUTS = $(TOP)/route.odb $(TOP)/route.sdc $(TOP_SETTINGS) $(VIEW_SLICE)/final.gds \
-  flow/scripts/top_final_report.tcl flow/scripts/gds_plain.py tools/flow.mk \
-  $(if $(TOP_REPAIRS),$(TOP_REPAIRS) flow/scripts/top_route_repair.tcl)
+  flow/scripts/top_final_report.tcl flow/scripts/gds_plain.py tools/flow.mk
 $(TOP)/final.stamp: $(TOP)/route.odb $(VIEW_SLICE)/final.gds
 $(TOP)/final.odb $(TOP)/final.sdc $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.gds &: $(TOP)/final.stamp
 	mkdir -p $(TOP_BACKEND_RESULTS)
 	cp $(TOP)/route.odb $(TOP_BACKEND_RESULTS)/5_route.odb
 	cp $(TOP)/route.sdc $(TOP_BACKEND_RESULTS)/5_route.sdc
-	$(if $(TOP_REPAIRS),$(call layout,$(TOP_CONFIG),$(TOP_BACKEND),run RUN_SCRIPT=$(abspath flow/scripts/top_route_repair.tcl) \
-	  RUN_LOG_NAME_STEM=route_repair REPAIR_DB=$(abspath $(TOP_BACKEND_RESULTS)/5_route.odb) \
-	  REPAIR_LIST=$(abspath $(TOP_REPAIRS)) REPAIR_REPORT=$(abspath $(TOP)/route_repair_drc.rpt)) \
-	  > $(TOP)/route_repair.log 2>&1 || { tail -20 $(TOP)/route_repair.log; exit 1; })
-	$(if $(TOP_REPAIRS),grep '^route_repair:' $(TOP)/route_repair.log > $(TOP)/route_repair.rpt && cat $(TOP)/route_repair.rpt)
 	$(call layout,$(TOP_CONFIG),$(TOP_BACKEND),do-finish do-gds)
 	$(call keep_logs,6_1_fill.log 6_report.log 6_1_merge.log)
 	$(PYTHON_EXE) flow/scripts/gds_plain.py $(TOP_BACKEND_RESULTS)/6_final.gds $(TOP)/final.gds
