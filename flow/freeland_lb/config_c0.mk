@@ -33,12 +33,11 @@ export SETUP_SLACK_MARGIN = 50
 export HOLD_SLACK_MARGIN = 25
 
 # The flow's repair on the global routes waits for top_post_grt.tcl, which aims the clocks
-# first. Ahead of the aim, on clocks still about 10 ps late, it gave the desc_ready ports, whose
-# budgets count from a register of the top, hold buffers worth about 140 ps that the aimed clocks
-# do not need (74 ps or more of hold to spare at the fast corner, timed flat), and the path from
-# a slice's reset register through the slice to desc1_ready[1] missed setup by 5.2 ps flat.
-# Behind the aim, those ports keep setup. At A0 and D0 the repair ahead of the aim leaves more
-# margin than behind it, so they keep the flow's order.
+# first. Run ahead of the aim, on clocks still about 10 ps late, it padded the desc_ready ports
+# for hold with slower cells than it picks behind the aim, and the path from a slice's reset
+# register through the slice to desc1_ready[1] missed setup by 5.2 ps in flat timing, where it
+# keeps 45.7 ps behind the aim. At A0 and D0 the repair ahead of the aim left more margin than
+# behind it, so they keep the flow's order.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # The decision ports' window between setup and hold is narrower than these two margins, so hold
