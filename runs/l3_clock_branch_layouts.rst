@@ -162,8 +162,8 @@ repair. A0 and D0 run their repair as before.
 189a991 takes the A0 top's route repair out of the build. Its list named
 ``net5141``, the scan net from ``load_slew5265`` to slice 5's ``scan_in[0]``
 in L2's layout. In the new layout ``net5141`` joins ``load_slew5282`` to
-``output1621``, so the list no longer fits the layout, and whether the new
-layout holds the M3.S.6 fault is for sign-off's DRC to say (R11). The list
+``output1621``, so the list no longer fits the layout. Sign-off's DRC of
+the new A0 top found no marker in the windows that it drew (R11). The list
 and the script are in ``eco/route_repair/`` and run at eded161.
 
 Final builds

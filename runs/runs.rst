@@ -435,6 +435,22 @@ the first column. A dash means the stage was not reached.
      - 0
      - 0 judged
      - SIGNOFF PASS at both tops; one net rerouted, no other net moved; layer XOR clean, B0 equivalent
+   * - L3 (``l3_clock_branch_layouts.rst``)
+     - the tops laid out again: the slices' clock branches at twice the spacing, C0's repair on the global routes after the clock aim; nine trials
+     - +26.7 (A0 top), +11.9 (C0 top), +116.9 (D0 top), flow's reports; flat +6.8 (C0, trial 7)
+     - 0
+     - +9.4 (A0 top, fast), +13.4 (C0 top, fast), +8.9 (D0 top, fast)
+     - A0 top 387, C0 top 400 and D0 top 4 tracks after the first maze round, none after the extra iterations
+     - 0 after detailed routing
+     - routed slice pins within 1.5 ps of the aim at every stepping, where C0's landed 11.6 ps late in L2
+   * - R11 (``r11_release_signoff.rst``)
+     - clean clone of c31e21d beside the locked limits: ``make signoff SIGNOFF_FLAGS=--record`` from an empty ``build/``, every level built, own checks of all four steppings
+     - +14.3 (C0 top), +31.9 (A0 top), +31.4 (B0 top), +125.0 (D0 top); flat +6.8 (C0)
+     - 0
+     - +4.3 (C0 slice), +6.3 (A0 slice); flat +3.3 (D0, fast)
+     - 0
+     - 0 judged
+     - exit 0 after 138 minutes: SIGNOFF PASS at all eight levels; C0's clock window 587.9 ps late-derated and 95.5 ps derated skew; the four slices' GDS equal to R9's
 
 Release runs
 ------------
@@ -533,4 +549,12 @@ gives what each one showed, and the rows above give its figures.
        marker. eded161 reroutes that net, and the A0 and B0 tops then gave
        SIGNOFF PASS. The C0 and D0 layouts are the same at both commits.
        The own checks passed at A0, B0 and D0, each fault case failing as
-       it must, and C0's clock window failed, which stays open.
+       it must, and C0's clock window failed, which release 1.5 mends.
+   * - 1.5
+     - c31e21d
+     - R11
+     - On a clean clone with an empty ``build/``, ``make signoff`` built every
+       level of the four steppings and ran as one command in 138 minutes
+       and exited 0. All eight levels gave SIGNOFF PASS with the lock
+       compared, and the own checks of all four steppings passed, each fault
+       case failing as it must, the C0 top's clock window among them.

@@ -1,60 +1,60 @@
 name,figure,value
 freeland_lb,bench_glookups_per_s,3.401
-freeland_lb,cell_area_um2,2924.38
+freeland_lb,cell_area_um2,2916.52
 freeland_lb,core_area_um2,116412
 freeland_lb,die_area_um2,116412
 freeland_lb,excepted_endpoints,348
 freeland_lb,exceptions,10
-freeland_lb,hold_slack_ns,0.008904
+freeland_lb,hold_slack_ns,0.00917
 freeland_lb,max_delays_ns,11.176
 freeland_lb,period_ns,1.176
-freeland_lb,power_mw,190.688
-freeland_lb,setup_slack_ns,0.038673
+freeland_lb,power_mw,190.667
+freeland_lb,setup_slack_ns,0.031852
 freeland_lb,synth_cells,13294
 freeland_lb,timed_endpoints,14202
-freeland_lb,wire_length_um,245573
+freeland_lb,wire_length_um,244346
 freeland_lb_b0,bench_glookups_per_s,3.401
-freeland_lb_b0,cell_area_um2,2924.38
+freeland_lb_b0,cell_area_um2,2916.52
 freeland_lb_b0,core_area_um2,116412
 freeland_lb_b0,die_area_um2,116412
 freeland_lb_b0,excepted_endpoints,348
 freeland_lb_b0,exceptions,10
-freeland_lb_b0,hold_slack_ns,0.008904
+freeland_lb_b0,hold_slack_ns,0.00917
 freeland_lb_b0,max_delays_ns,11.176
 freeland_lb_b0,period_ns,1.176
-freeland_lb_b0,power_mw,191.282
-freeland_lb_b0,setup_slack_ns,0.037869
+freeland_lb_b0,power_mw,191.262
+freeland_lb_b0,setup_slack_ns,0.031419
 freeland_lb_b0,synth_cells,13451
 freeland_lb_b0,timed_endpoints,14204
-freeland_lb_b0,wire_length_um,246001
+freeland_lb_b0,wire_length_um,244774
 freeland_lb_c0,bench_glookups_per_s,4
-freeland_lb_c0,cell_area_um2,3138.64
+freeland_lb_c0,cell_area_um2,3161.89
 freeland_lb_c0,core_area_um2,116412
 freeland_lb_c0,die_area_um2,116412
 freeland_lb_c0,excepted_endpoints,348
 freeland_lb_c0,exceptions,10
-freeland_lb_c0,hold_slack_ns,0.003121
+freeland_lb_c0,hold_slack_ns,0.009235
 freeland_lb_c0,max_delays_ns,11
 freeland_lb_c0,period_ns,1
-freeland_lb_c0,power_mw,205.545
-freeland_lb_c0,setup_slack_ns,0.022952
+freeland_lb_c0,power_mw,205.62
+freeland_lb_c0,setup_slack_ns,0.014296
 freeland_lb_c0,synth_cells,13343
 freeland_lb_c0,timed_endpoints,14242
-freeland_lb_c0,wire_length_um,254756
+freeland_lb_c0,wire_length_um,255898
 freeland_lb_d0,bench_glookups_per_s,2.551
-freeland_lb_d0,cell_area_um2,2715.04
+freeland_lb_d0,cell_area_um2,2705.79
 freeland_lb_d0,core_area_um2,99772.4
 freeland_lb_d0,die_area_um2,99772.4
 freeland_lb_d0,excepted_endpoints,348
 freeland_lb_d0,exceptions,10
-freeland_lb_d0,hold_slack_ns,0.00866
+freeland_lb_d0,hold_slack_ns,0.008564
 freeland_lb_d0,max_delays_ns,11.176
 freeland_lb_d0,period_ns,1.176
-freeland_lb_d0,power_mw,149.833
-freeland_lb_d0,setup_slack_ns,0.099891
+freeland_lb_d0,power_mw,149.807
+freeland_lb_d0,setup_slack_ns,0.124957
 freeland_lb_d0,synth_cells,13045
 freeland_lb_d0,timed_endpoints,13710
-freeland_lb_d0,wire_length_um,227599
+freeland_lb_d0,wire_length_um,227633
 lb_slice,bench_glookups_per_s,3.401
 lb_slice,cell_area_um2,4694.77
 lb_slice,core_area_um2,12182.5
