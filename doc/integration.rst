@@ -27,8 +27,8 @@ handoff-d0`` write the views of both levels of one stepping into
 They are packed from the finished databases of each
 level and never start a flow stage, so the databases must be built first.
 Each stepping's views come from its routed slice and top, which are those
-of release 1.4 (L2, R9, R10); the packing was last checked on release 1.3's
-layouts (R7). B0's come from the B0 databases that the ECO scripts make from
+of release 1.5 (slices L2, tops L3, R11); the packing was last checked on
+release 1.3's layouts (R7). B0's come from the B0 databases that the ECO scripts make from
 A0's.
 No file in a folder reads a file outside it.
 
@@ -206,9 +206,11 @@ for the slices' clock pins and one for the top's own registers.
 The top aims each clock's slice pins so that the slices' flops land at 532 ps
 on average. The aim is 532 ps less the slice's own latency of that clock, so each
 clock has an aim of its own, 233.5 ps for ``clk`` and 216.2 ps for
-``ring_clk`` on A0's global routes (L2). It is set first on placement
+``ring_clk`` on A0's global routes (L3). It is set first on placement
 estimates at the tree's step and then again on the global routes, where the
-delay chains and the column buffers are sized once more.
+delay chains and the column buffers are sized once more. The branch nets to
+the slices keep twice each layer's spacing from other wires, so that their
+routed delay follows the estimate that aims them (L3).
 
 .. list-table::
    :header-rows: 1
@@ -218,23 +220,25 @@ delay chains and the column buffers are sized once more.
      - measured
    * - ``clk`` port to the slice clock pins
      - 250 ps, all eight within 15 ps
-     - aimed at 233.5 ps on the global routes, 233.0 ps there after the
-       aim (L2)
+     - aimed at 233.5 ps on the global routes, 232.8 ps there after the
+       aim and 232.0 ps routed (231.3 to 232.8 ps, L3)
    * - slice clock pin to its flops and macros
      - about 300 ps, all within 25 ps
-     - mean 296.5 ps (R9, sign-off's clock arrival of the A0 slice)
+     - mean 296.5 ps (R9, sign-off's clock arrival of the A0 slice, whose
+       layout R11 rebuilt byte for byte)
    * - ``clk`` port to the top's registers
      - the slices' mean, within 10 ps
-     - aimed at 531.5 ps on the global routes, 532.5 ps there (L2)
+     - aimed at 531.3 ps on the global routes, 531.5 ps there and 531.0 ps
+       routed (L3)
    * - ``clk`` port to every flop and macro
      - 510 to 566 ps, 595 ps with the late derate
-     - 520.7 to 542.4 ps over 56,216 pins, mean 531.0 ps, the latest
-       579.5 ps with the late derate (R10), the same in B0 (R10)
+     - 523.4 to 537.7 ps over 56,216 pins, mean 530.0 ps, the latest
+       574.3 ps with the late derate (R11), 574.4 ps in B0 (R11)
 
 The whole-block figures are traced flat by ``make clock-window``, each slice
 from its own routed netlist and parasitics. The physical skew of ``clk`` is
-21.7 ps, and 83.7 ps with the sign-off derates after common-path pessimism
-removal, against the limit of 100 ps (R10).
+14.4 ps, and 78.0 ps with the sign-off derates after common-path pessimism
+removal, against the limit of 100 ps (R11).
 
 The port budgets below count from the mean arrival at our registers, not from
 the port, so they assume that the neighbours' registers see the edge when
@@ -248,10 +252,10 @@ every link in one direction.
 pins to the 595 ps cap with the late derate and to 100 ps of derated skew.
 It needs its own aim because it runs about 20 ps longer than ``clk`` inside
 a slice.
-Its slice pins are aimed at 216.2 ps on the global routes (L2). Its flops
-lie 524.4 to 542.0 ps from the port, the latest at 578.0 ps with the late
-derate, and its derated skew is 75.2 ps (R10). B0 leaves the latest at
-578.0 ps (R10). The budgets of ``ring_clk`` count from
+Its slice pins are aimed at 216.2 ps on the global routes (L3). Its flops
+lie 527.7 to 534.5 ps from the port, the latest at 570.0 ps with the late
+derate, and its derated skew is 67.6 ps (R11). B0 leaves the latest at
+570.0 ps (R11). The budgets of ``ring_clk`` count from
 its mean arrival at the ring registers.
 
 Resets
@@ -332,10 +336,10 @@ The budgets assume that every input is driven by ``BUFx4_ASAP7_75t_L`` and
 that every output drives 4 fF. We time setup at SS and hold at SS and FF,
 with 5% on-chip variation on cells and wires (10% on the table macro), 35 ps
 of clock uncertainty for setup and 8 ps for hold. Each port has a buffer
-inside the block. The top meets these budgets with +38.7 ps of setup slack
-in its sign-off, and the block timed flat across both levels keeps +34.8 ps
-at the slow corner, on ``dec7_ready[1]`` into slice 7 (R10). B0 keeps
-+37.9 ps at the top (R10). Hold is thin
+inside the block. The top meets these budgets with +31.9 ps of setup slack
+in its sign-off, and the block timed flat across both levels keeps +29.2 ps
+at the slow corner, on ``dec2_ready[1]`` into slice 2 (R11). B0 keeps
++31.4 ps at the top and +27.3 ps flat (R11). Hold is thin
 (see Open items and weaknesses).
 
 The slices' own budgets matter only inside our top. They are derived from
@@ -386,26 +390,26 @@ own.
    * - top, bump to the slices' straps (limit 1.5%)
      - 1.152%
      - 1.242%
-     - R10
+     - R11
    * - slice, straps to its cells (limit 0.5%)
      - 0.192%
      - 0.230%
-     - R9
+     - R9, R11
    * - summed (limit 2%)
      - 1.344%
-     - 1.473%
-     - R10 (``make ir-sum``)
+     - 1.472%
+     - R11 (``make ir-sum``)
    * - B0 top, bump to the slices' straps (limit 1.5%)
      - 1.156%
      - 1.246%
-     - R10
+     - R11
 
-The B0 slice has the A0 slice's drop (R9).
+The B0 slice has the A0 slice's drop (R11).
 
 The sign-off power check on the workload reads 190.7 mW for the whole block
 at the typical corner, of which each slice takes 22.95 mW, 16.0 mW of it in
-its eight macros (R9, R10). B0 reads 191.3 mW for the block and 23.02 mW for
-a slice (R9, R10). Each macro counts as 2 mW, its whole power, because the kit
+its eight macros (R11). B0 reads 191.3 mW for the block and 23.02 mW for
+a slice (R11). Each macro counts as 2 mW, its whole power, because the kit
 gives it no power view of its own.
 
 Scan
@@ -456,7 +460,7 @@ flops are on no chain. The spare flops are on the chains.
 
 The counts are those of the shift simulations of the routed A0 slice and
 block (``make scan-sim-slice``, ``make scan-sim-top``), which pass through
-all nine chains (R10).
+all nine chains (R11).
 
 Register ring
 -------------
@@ -501,9 +505,9 @@ Both changes are built from spare cells, 60 in the slice and 19 at the top.
 At both levels sign-off finds no cell added, removed, resized or moved, and
 the layer XOR against A0 finds no difference on the 39 layers below V1. Both
 B0 levels are proved equivalent to the B0 RTL and give SIGNOFF PASS (E1, E2,
-and R9 and R10 on the layouts of release 1.4). The B0 slice keeps +44.9 ps
-of setup slack and +6.3 ps of hold, and the B0 top +37.9 ps and +8.9 ps
-(R9, R10).
+and R11 on the layouts of release 1.5). The B0 slice keeps +44.9 ps
+of setup slack and +6.3 ps of hold, and the B0 top +31.4 ps and +9.2 ps
+(R11).
 
 C0 stepping
 -----------
@@ -540,7 +544,7 @@ at 1 GHz and A0's shift SDC).
 .. image:: ../runs/images/freeland_lb_c0_route.png
    :alt: The routed C0 top level
 
-The routed C0 top of release 1.4 (L2), in A0's outline and slice places.
+The routed C0 top of release 1.5 (L3), in A0's outline and slice places.
 
 
 D0 stepping
@@ -580,7 +584,7 @@ steppings, from the routed D0 databases that ``make STEPPING=d0 final-top``
 builds. The constraints are D0's functional SDC at 1.176 ns and A0's shift
 SDC.
 
-D0 is signed off at both levels (DB2, R9). Release 1.2's testbench drove some
+D0 is signed off at both levels (DB2, R11). Release 1.2's testbench drove some
 directed lookups of its ``visibility`` and ``collide`` runs on lane 3 by a
 literal index, so both levels ended SIGNOFF OPEN on those runs (DB1, R4).
 The testbench now takes every directed lane from ``LANES``; at four lanes it
@@ -592,7 +596,7 @@ in for the two runs is retired.
 .. image:: ../runs/images/freeland_lb_d0_route.png
    :alt: The routed D0 top level
 
-The routed D0 top of release 1.4 (L2), with A0's arrangement on a die 14% smaller,
+The routed D0 top of release 1.5 (L3), with A0's arrangement on a die 14% smaller,
 channels of 5.06 um and a spine of 120 rows.
 
 Build targets
@@ -616,9 +620,9 @@ unless ``STEPPING`` names another stepping, and B0 has targets of its own.
        both. The second builds C0 to GDS and signs it off, then D0 in the
        same way, and runs the own checks of both.
        ``SIGNOFF_FLAGS=--record`` records the runs. The target took 116
-       minutes in R4, 107 in R5, 116 in R6 and 102 in R7, and 107
-       minutes in R8 with the layouts already built. In R9 it did not
-       exit 0 (see Release 1.4).
+       minutes in R4, 107 in R5, 116 in R6 and 102 in R7, 107 minutes in
+       R8 with the layouts already built, and 138 in R11 from an
+       empty ``build/``.
    * - ``make <target> STEPPING=c0``, ``make <target> STEPPING=d0``
      - the same targets for C0 or D0, from their own file lists,
        constraints and settings, into folders ending in ``_c0`` or ``_d0``
@@ -628,9 +632,9 @@ unless ``STEPPING`` names another stepping, and B0 has targets of its own.
      - the slice's clock tree, routing and GDS
    * - ``make final-top``
      - the top level's clock tree, routing and GDS, with the slices merged.
-       A stepping with a list of route repairs
-       (``flow/freeland_lb/repairs_<stepping>.tcl``, only A0's so far) has
-       each listed net rerouted around a blocked box before finishing
+       The slices' clock branches keep twice the spacing from other wires,
+       and C0 runs the repair on the global routes after the clocks are
+       aimed (L3)
    * - ``make own-checks``
      - the project's own checks (see Own checks), each with a ``-fault``
        target that must fail
@@ -1071,6 +1075,48 @@ commits.
        (DB3)
      - L2, B7, R9
 
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 is commit c31e21d. It lays the three tops out again so that the
+C0 top keeps the clock window (L3). On release 1.4's C0 top the routed
+slice pins landed 11.6 ps later than the global routes' aim, because the
+slices' clock branches take coupling from the spine's signal wires that the
+estimate does not foresee, and 380 ``clk`` pins lay over 595 ps with the
+late derate. The branch nets now keep twice each layer's spacing from other
+wires, and the routed slice pins land within 1.5 ps of their aim at every
+stepping. At C0 the flow's repair on the global routes now runs after the
+clocks are aimed, which keeps the ``desc_ready`` ports' setup in flat timing.
+The slices, the RTL, the testbench and the reference model are release
+1.4's. The A0 top no longer needs the route repair of release 1.4, whose
+script and list stay in ``eco/route_repair/`` and run at eded161.
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of c31e21d built
+every level of the four steppings from an empty ``build/``, gave SIGNOFF
+PASS at all eight levels with the lock compared, passed the own checks of
+all four steppings, each fault case failing as it must, and exited 0 in
+138 minutes (R11). The four slices rebuilt byte for byte as in R9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, stepping
+     - sign-off
+     - runs
+   * - ``lb_slice`` and ``freeland_lb`` A0
+     - SIGNOFF PASS
+     - L2 (slice), L3 (top), R11
+   * - ``lb_slice_b0`` and ``freeland_lb_b0`` B0
+     - SIGNOFF PASS, no cell added, removed, resized or moved
+     - L2, L3, R11
+   * - ``lb_slice_c0`` and ``freeland_lb_c0`` C0
+     - SIGNOFF PASS at 1 GHz, and the own clock window check passes
+     - L2, L3, R11
+   * - ``lb_slice_d0`` and ``freeland_lb_d0`` D0
+     - SIGNOFF PASS; mutants 28 of 30 at the top, with 6 and 22 proved
+       (DB3)
+     - L2, L3, R11
+
 State of the work
 ~~~~~~~~~~~~~~~~~
 
@@ -1091,13 +1137,13 @@ State of the work
        (``d0/rtl/``, ``LANES`` = 3).
    * - testbench and reference model
      - The reference model follows the mended sweep and its first pass
-       (B5, B7). It and the testbench are to be locked again as release 1.4
-       holds them. The testbench takes its lanes from ``LANES`` (DB2),
+       (B5, B7). It and the testbench are locked as release 1.4 holds them,
+       and each sign-off run compares them with the lock. The testbench takes its lanes from ``LANES`` (DB2),
        checks the table on every lane after a fourth pass (B4), plans its
        sweep cases in the visit windows (B5), ages a field beside updates of
        its refresh group (B6) and ages fields written before the first pass
        after a reset (B7). Twelve runs pass at both levels of all four
-       steppings (R9, R10). Coverage is
+       steppings (R11). Coverage is
        99.60% of lines and 99.47% of branches at the A0 top, and 99.63% and
        99.50% at the C0 and D0 tops. Every mutant is caught in the four
        slices. The three survivors at the A0 top are proved equal to the RTL
@@ -1105,75 +1151,62 @@ State of the work
        (CB1). At the D0 top, 6 and 22 are C0's 7 and 22, proved on D0's lane
        (DB3).
    * - A0 slice and top
-     - routed, GDS, one net of the top rerouted by the route repair, whole
-       sign-off PASS (L2, R9, R10)
+     - routed, GDS, whole sign-off PASS (slice L2, top L3, R11)
    * - B0 slice and top
-     - metal-only ECO on spare cells of the new A0 layout, layer XOR clean
-       below V1, equivalent to the B0 RTL, whole sign-off PASS (L2, R9, R10)
+     - metal-only ECO on spare cells of the A0 layout, layer XOR clean
+       below V1, equivalent to the B0 RTL, whole sign-off PASS (L2, L3, R11)
    * - C0 slice and top
-     - routed at 1 GHz, GDS, whole sign-off PASS (L2, R9). Flat timing of
-       the routed block is positive at both corners in both modes, but the
-       top misses the clock window in the own check (R9, open).
+     - routed at 1 GHz, GDS, whole sign-off PASS (L2, L3, R11). Flat timing
+       of the routed block is positive at both corners in both modes, and
+       the clock window is kept (R11).
    * - D0 slice and top
      - Routed at 850 MHz with three lanes in outlines of 10,349 um2 and
-       99,772 um2, GDS, whole sign-off SIGNOFF PASS at both levels (L2, R9).
-       Flat timing is positive at both corners in both modes (R9).
+       99,772 um2, GDS, whole sign-off SIGNOFF PASS at both levels (L2, L3,
+       R11). Flat timing is positive at both corners in both modes (R11).
    * - hand-off views
      - ``make handoff`` writes the database, routed DEF, GDS, LEF, Liberty,
        SPEF and SDC at three corners, and the netlist, for each stepping and
        level, with checksums and a check that times each folder alone (H1,
        all four steppings in R4, and on release 1.3's layouts after R7; not
-       run on release 1.4's layouts)
+       run on the layouts of releases 1.4 and 1.5)
    * - the project's own checks
-     - All pass on A0, B0 and D0, and each fails on its fault input
-       (``make own-checks own-checks-b0``, ``make STEPPING=d0
-       own-checks``). On C0 all pass but ``clock-window`` (``make
-       STEPPING=c0 own-checks``, open). ``make signoff`` runs them (R3 to
-       R9), and R10 ran A0's and B0's.
+     - All pass on all four steppings, and each fails on its fault input
+       (``make own-checks own-checks-b0``, ``make STEPPING=c0
+       own-checks``, ``make STEPPING=d0 own-checks``). ``make signoff``
+       runs them (R3 to R11).
 
 Open items and weaknesses
 -------------------------
 
-Three items are open. The C0 top of release 1.4 misses the clock insertion
-target in the own check (``make STEPPING=c0 clock-window``, R9). 380
-``clk`` pins lie over 595 ps with the late derate, the latest at 599.6 ps,
-and the derated skew is 100.2 ps against 100 ps, on the pair of
-``u_slice1/u_update.write[248]`` and ``u_merge.entry[815]``. The flow aimed
-the flops at 531 to 533 ps on the global routes, and the routed tree lands
-them at 541.3 ps on average (526.7 to 561.0 ps), about 9 ps later than
-aimed. Sign-off's own clock checks pass. The C0 top was not laid out again for
-this, and the aim should take the routed tree's extra delay into account.
-
-The C0 top has no
-first global route free of overflow before the router's extra iterations,
-which the plan asked for and no build reached (CT1, and 431 tracks on 341
-edges in L2). The D0 top's first global route overflows by 2 tracks on 2
-edges after the router's first maze round, where DT1's build had none
-(L2).
+Two items are open. The C0 top has no first global route free of overflow
+before the router's extra iterations, which the plan asked for and no build
+reached (CT1, and 400 tracks on 336 edges in L3). The D0 top's first global
+route overflows by 4 tracks on 4 edges after the router's first maze round,
+where DT1's build had none (L3).
 
 The runs also show the weaknesses below, which stay as they are.
 
 A0 and B0
 ~~~~~~~~~
 
-- Hold at the fast corner is thin: 6.3 ps in the slice, 8.9 ps at the top
-  and 7.8 ps in flat timing, from ``ring_in_data[9]`` to the top's ring
-  stage (R9, R10).
-- The A0 top keeps +38.7 ps of setup in sign-off and +34.8 ps flat, on
-  ``dec_ready[1]`` into the slices' lane ready registers, where release 1.3
-  kept +98.0 ps (R10, R7). B0's new pointer loop keeps only 139.2 to
+- Hold at the fast corner is thin: 6.3 ps in the slice, 9.2 ps at the top
+  and 5.3 ps in flat timing, from ``ring_in_data[19]`` to the top's ring
+  stage (5.2 ps in B0, R11).
+- The A0 top keeps +31.9 ps of setup in sign-off and +29.2 ps flat, on
+  ``dec2_ready[1]`` into slice 2's lane ready register, where release 1.3
+  kept +98.0 ps (R11, R7). B0's new pointer loop keeps only 139.2 to
   168.8 ps of setup slack at the slow corner, against 210.0 to 285.8 ps on
-  release 1.3's layouts (R10).
+  release 1.3's layouts (R10, on the B0 slice that R11 signs off again).
 - The spine's global routing has almost no margin. M2, M4 and M6 go to the
-  router whole, and the first global route overflows by 312 tracks on 268
+  router whole, and the first global route overflows by 387 tracks on 329
   edges after its first maze round until the extra iterations clear it
-  (L2).
-- The latest ``clk`` flop keeps 15.5 ps under the 595 ps cap (R10).
+  (L3).
 - The router does not model the kit's M3 corner-to-corner rule (M3.S.6).
-  R9's DRC found one such fault on the A0 top, beside the M3 pad of a
-  supply stack at the spine's row edge, which the listed route repair now
-  avoids (R10). The deck runs on 240 of the top's 1,196 windows, so the
-  other windows may hold more, at every stepping.
+  R9's DRC found one such fault on release 1.4's A0 top, beside the M3 pad
+  of a supply stack at the spine's row edge, which a route repair then
+  avoided (R10). The A0 top of L3 has none in the windows that R11 drew,
+  but the deck runs on 240 of the top's 1,196 windows, so the other windows
+  may hold more, at every stepping.
 - The merge, the counters and the register file are not held at the spine's
   centre. The merge's drop logic and ``DROP_COUNT`` stand 180 um apart, so
   the B0 flag's logic lies beside ``DROP_COUNT``, where the drop net already
@@ -1200,25 +1233,35 @@ A0 and B0
 C0
 ~~
 
-- C0 at 1 GHz keeps little margin. Flat timing keeps +6.1 ps of setup from
-  ``slice_rst_n[1]`` to ``desc1_ready[1]`` and +8.8 ps of hold at the fast
-  corner (R9). Sign-off's hold at the fast corner is +3.1 ps at the top and
-  +4.3 ps in the slice (R9). The clock window is an open item (see above).
+- C0 at 1 GHz keeps little margin. Flat timing keeps +6.8 ps of setup from
+  ``dec1_ready[0]`` into slice 1 and +8.8 ps of hold at the fast corner
+  (R11). Sign-off's hold at the fast corner is +9.2 ps at the top and
+  +4.3 ps in the slice, and the top's sign-off setup is +14.3 ps (R11).
   The integration's own flat timing should keep the decision ports' hold
   and setup in view.
-- The first global route of the C0 top overflows by 431 tracks on 341 edges
-  before the router's extra iterations, where the plan asked for none (L2,
+- The C0 top's clock window keeps 7.1 ps under the 595 ps cap (587.9 ps
+  late-derated) and 4.5 ps under the 100 ps derated skew (95.5 ps, from
+  ``u_slice2/u_update.write[248]`` to ``u_merge.entry[393]``, R11). The
+  top's registers
+  landed 6.1 ps before their aim once routed, where the slice pins landed
+  on theirs (L3).
+- The flow pads C0's ``desc_ready`` ports for hold, where flat timing and
+  the flow's own final timing give them over 70 ps of hold to spare at the
+  fast corner. Behind the clock aim it pads them with faster cells, and
+  the ports keep setup; the cause of the padding was not traced (L3).
+- The first global route of the C0 top overflows by 400 tracks on 336 edges
+  before the router's extra iterations, where the plan asked for none (L3,
   276 on 243 edges in CT1). In CT1 most of it was on M6 at the spine's north
   edge row, where the ring's hops between the north slices run with A0's
   frozen pin and ring order, and the rest over the counters west of the
-  centre. The congestion maps of L1 and L2 were not read. The extra iterations clear it,
+  centre. The congestion maps of L1, L2 and L3 were not read. The extra iterations clear it,
   and detailed routing is clean.
 - The top's timing by the slices' views gives paths launched by the top's
   registers about 45 ps of common-path credit against the reference register
   of the port budgets, which flat timing does not give. The C0 top is
   repaired with a 50 ps setup margin to cover it (CT1). With the raised hold
   margin this cost 2,656 cells in CT1, mostly hold buffers, and the top's
-  spares are 1.94% of its routed cells (R9).
+  spares are 1.92% of its routed cells (R11).
 - The counters and the merge are not held at the spine centre as the plan
   first proposed. Only the broadcast's column repeaters and the counters'
   report registers are banded (CT1).
@@ -1236,8 +1279,8 @@ C0
 D0
 ~~
 
-- The top's drop is 1.256% and 1.283% against 1.5%, and 1.472% and 1.517%
-  summed with the slice's (R9). It keeps 0.22 points of margin on its worse
+- The top's drop is 1.256% and 1.283% against 1.5%, and 1.472% and 1.516%
+  summed with the slice's (R11). It keeps 0.22 points of margin on its worse
   rail against A0's 0.26, though the block draws a fifth less. D0's M8 straps are
   half as wide, and the die has 70 supply pins a rail against A0's 98 (DT2).
 - The top's run counts the slices' current only when the slice's run is
@@ -1248,9 +1291,10 @@ D0
   193.8 ps against 200 ps (DT1). The broadcast budget was raised from C0's
   300 ps to 350 ps once the column repeaters were held over their columns
   (314.4 ps).
-- Hold is thin as in A0: +6.8 ps in the slice and +8.7 ps at the top at the
-  fast corner (R9). Flat timing keeps only +4.2 ps at the fast corner, the
-  thinnest hold of any stepping (R9).
+- Hold is thin as in A0: +6.8 ps in the slice and +8.6 ps at the top at the
+  fast corner (R11). Flat timing keeps only +3.3 ps at the fast corner, from
+  ``ring_in_data[11]`` to the top's ring stage, the thinnest hold of any
+  stepping (R11).
 - The two mutants that survive at the D0 top, 6 and 22, stay survivors in
   sign-off's own count (28 of 30). They are C0's 7 and 22 on the same
   instances, and are proved equal to D0's lane at its ports from reset
@@ -1270,8 +1314,8 @@ D0
   Flat timing kept +93.6 ps on the worst of them in R7 (+156.5 ps in DT2),
   so D0 keeps A0's 10 ps repair margins, but the top's own flow does not
   see that difference.
-- The top's first global route overflows by 2 tracks on 2 edges after the
-  router's first maze round, which the first extra iteration clears (L2).
+- The top's first global route overflows by 4 tracks on 4 edges after the
+  router's first maze round, which the first extra iteration clears (L3).
   DT1's build had none there, and its pattern routes overflowed 10,319
   tracks before it (A0 8,570). Trials on one floorplan moved by up to about
   20 edges with small changes (DT1), and a trial global route of L1's tree
