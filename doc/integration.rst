@@ -27,8 +27,8 @@ handoff-d0`` write the views of both levels of one stepping into
 They are packed from the finished databases of each
 level and never start a flow stage, so the databases must be built first.
 Each stepping's views come from its routed slice and top, which are those
-of release 1.5 (slices L2, tops L3, R11); the packing was last checked on
-release 1.3's layouts (R7). B0's come from the B0 databases that the ECO scripts make from
+of release 1.5 (slices L2, tops L3, R11), where the packing was checked in
+R11's clone. B0's come from the B0 databases that the ECO scripts make from
 A0's.
 No file in a folder reads a file outside it.
 
@@ -1167,8 +1167,9 @@ State of the work
      - ``make handoff`` writes the database, routed DEF, GDS, LEF, Liberty,
        SPEF and SDC at three corners, and the netlist, for each stepping and
        level, with checksums and a check that times each folder alone (H1,
-       all four steppings in R4, and on release 1.3's layouts after R7; not
-       run on the layouts of releases 1.4 and 1.5)
+       all four steppings in R4, on release 1.3's layouts after R7, and on
+       release 1.5's after R11: 18 checks in each of the eight folders, none
+       failed, and the fault case failed as it must)
    * - the project's own checks
      - All pass on all four steppings, and each fails on its fault input
        (``make own-checks own-checks-b0``, ``make STEPPING=c0

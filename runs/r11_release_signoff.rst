@@ -228,11 +228,20 @@ GDS sums
 
 The main clone's builds of L3 gave the same sums for the four tops.
 
+Hand-off
+--------
+
+After the run, ``make handoff check-handoff check-handoff-fault`` packed the
+views of all eight levels in the same clone and checked each folder alone
+(07:47 to 07:53 UTC, beside a CI run). Every folder passed its 18 checks,
+with the timing of each mode and corner in the folder equal to the figures
+of its ``VIEWS`` file, and the fault
+case failed 7 of 18 as it must.
+
 Not covered
 -----------
 
 - The DRC deck's windows that no run drew (240 of each top's 1,196).
-- ``make handoff check-handoff``, which was not run on these layouts.
 - The mutant proofs, as above.
 - ``make paths-slice`` and ``make paths-slice-b0``: the slices are R9's, so
   R10's path figures stand; they were not run again.

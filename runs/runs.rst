@@ -557,4 +557,5 @@ gives what each one showed, and the rows above give its figures.
        level of the four steppings and ran as one command in 138 minutes
        and exited 0. All eight levels gave SIGNOFF PASS with the lock
        compared, and the own checks of all four steppings passed, each fault
-       case failing as it must, the C0 top's clock window among them.
+       case failing as it must, the C0 top's clock window among them. The
+       hand-off of all eight folders passed its check in the same clone.

@@ -104,11 +104,13 @@ from the current A0 layout. The route repair that rerouted one net of
 release 1.4's A0 top (`eco/route_repair/`) is not needed by the current
 layout and is outside the build and CI; it runs at commit eded161. The
 testbench trace rules of release 1.2.2, which compared with release 1.2.1,
-run at commit 2243c33. The hand-off views were not packed and checked
-again on the layouts of releases 1.4 and 1.5.
-On a clean clone of c31e21d with an empty home folder, `.ci/run` exited 0
-in 18 minutes, beside R11's run. The later commits change only records and
-documents.
+run at commit 2243c33. The hand-off views of all eight levels were packed
+and checked on release 1.5's layouts in R11's clone (`make handoff
+check-handoff check-handoff-fault`, 18 checks a folder, none failed).
+On a clean clone of 51c6ae0 with an empty home folder, `.ci/run` exited 0
+in 13 minutes, beside the hand-off check for its first five (and on
+c31e21d in 18 minutes, beside R11). The later commits change only records
+and documents.
 
 ## Open items
 
