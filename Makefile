@@ -181,6 +181,7 @@ ci-flow: place-slice
 	$(MAKE) --no-print-directory scan-sim-slice-fault
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory xcheck-fault
+	$(MAKE) --no-print-directory check-metal-gaps-fault
 
 # The top's netlist is synthesized on views of the placed slice, so that CI stops the slice
 # at placement.
@@ -204,7 +205,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := $(BUILD)/signoff
 OWN_CHECKS := check-floorplan check-floorplan-fault scan-sim-slice scan-sim-slice-fault xcheck xcheck-fault \
   check-rows check-rows-fault ir-sum ir-sum-fault check-top check-top-fault scan-sim-top scan-sim-top-fault \
-  flat-timing flat-timing-fault clock-window clock-window-fault
+  flat-timing flat-timing-fault clock-window clock-window-fault check-metal-gaps-fault
 
 # $(call signoff_run,CONFIGURATION) runs one whole sign-off into its own folder.
 signoff_run = $(SIGNOFF) run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) $(SIGNOFF_FLAGS)

@@ -148,3 +148,18 @@ ir-sum-fault: scripts/ir_sum.py tests/cases/ir_fault.py
 	$(PYTHON_EXE) scripts/ir_sum.py $(SIGNOFF_REPORTS)/lb_slice$(STEP)/report.json $(IR_SUM)/fault/report.json \
 	  > $(IR_SUM)/fault/sum.log; status=$$?; cat $(IR_SUM)/fault/sum.log; \
 	  test $$status -ne 0 && grep -q '^FAIL VDD ' $(IR_SUM)/fault/sum.log && grep -q '^ir_sum: 2 rails, 1 failed$$' $(IR_SUM)/fault/sum.log
+
+# METAL GAPS AT SHORT EDGES
+# Sign-off runs signoff/metal_gaps.drc on each level's GDS (decks.own). Here it runs on a small
+# planted layout, with a 17 nm gap at a short edge on each of M1, M2 and M3 and an 18 nm one
+# beside each, and must mark exactly the three 17 nm gaps.
+METAL_GAPS := $(CHECKS)/metal_gaps
+
+.PHONY: check-metal-gaps-fault
+check-metal-gaps-fault: signoff/metal_gaps.drc tests/cases/metal_gaps.py
+	mkdir -p $(METAL_GAPS)
+	$(PYTHON_EXE) tests/cases/metal_gaps.py draw $(METAL_GAPS)/case.gds
+	klayout -b -r signoff/metal_gaps.drc -rd input=$(abspath $(METAL_GAPS)/case.gds) -rd top_cell=metal_gaps_case \
+	  -rd report=$(abspath $(METAL_GAPS)/case.lyrdb) -rd threads=1 > $(METAL_GAPS)/case.log 2>&1 \
+	  || { tail -20 $(METAL_GAPS)/case.log; exit 1; }
+	$(PYTHON_EXE) tests/cases/metal_gaps.py judge $(METAL_GAPS)/case.lyrdb

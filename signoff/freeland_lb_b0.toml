@@ -10,6 +10,13 @@ synth = "build/freeland_lb_b0/synth.v"
 def = "build/freeland_lb_b0/final.def"
 gds = "build/freeland_lb_b0/final.gds"
 
+# DESIGN RULES
+# The kit's deck drops each M1, M2 and M3 spacing marker that touches an edge of 36 nm or less,
+# and reads only some windows of a large die. The own deck measures those layers' 18 nm at every
+# edge, short ones included, over the whole die.
+[decks]
+own = ["signoff/metal_gaps.drc"]
+
 # METAL-ONLY STEPPING
 # B0 is the routed A0 top with spare cells wired into the drop flag and its read path.
 [frozen]

@@ -10,6 +10,13 @@ synth = "build/freeland_lb_c0/synth.v"
 def = "build/freeland_lb_c0/final.def"
 gds = "build/freeland_lb_c0/final.gds"
 
+# DESIGN RULES
+# The kit's deck drops each M1, M2 and M3 spacing marker that touches an edge of 36 nm or less,
+# and reads only some windows of a large die. The own deck measures those layers' 18 nm at every
+# edge, short ones included, over the whole die.
+[decks]
+own = ["signoff/metal_gaps.drc"]
+
 # SAME PLACE IN THE CHIP
 # C0 is a new layout, so only the top's ports, pins, pin order and outline are held to A0's
 # routed top, which keeps the chip's floorplan and the neighbouring blocks as they are.

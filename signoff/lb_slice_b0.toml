@@ -7,6 +7,13 @@ synth = "build/lb_slice_b0/synth/synth.v"
 def = "build/lb_slice_b0/final.def"
 gds = "build/lb_slice_b0/final.gds"
 
+# DESIGN RULES
+# The kit's deck drops each M1, M2 and M3 spacing marker that touches an edge of 36 nm or less,
+# and reads only some windows of a large die. The own deck measures those layers' 18 nm at every
+# edge, short ones included, over the whole die.
+[decks]
+own = ["signoff/metal_gaps.drc"]
+
 # METAL-ONLY CHANGE
 # B0 is made from the routed A0 slice with its spare cells, so no cell may be added, removed,
 # resized or moved, and only the wiring above M1 may change.

@@ -6,6 +6,13 @@ synth = "build/lb_slice_d0/synth.v"
 def = "build/lb_slice_d0/final.def"
 gds = "build/lb_slice_d0/final.gds"
 
+# DESIGN RULES
+# The kit's deck drops each M1, M2 and M3 spacing marker that touches an edge of 36 nm or less,
+# and reads only some windows of a large die. The own deck measures those layers' 18 nm at every
+# edge, short ones included, over the whole die.
+[decks]
+own = ["signoff/metal_gaps.drc"]
+
 # MODES
 [[mode]]
 name = "func"
