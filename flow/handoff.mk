@@ -122,9 +122,9 @@ $(3)/$(2)_$(5).lib $(if $(filter slow,$(4)),$(3)/$(2).lef) &: $(3)/work/$(2).sdc
 	$$(call handoff_session,$(1),$(2),$(4),flow/scripts/views.tcl,$(3)/work/views_$(4).log, \
 	  VIEW_CORNER=$(4) VIEW_DB=$(abspath $(3)/work/final.odb) VIEW_SDC=$(abspath $(3)/work/$(2).sdc) \
 	  VIEW_SPEF=$(abspath $(3)/$(2)_$(5).spef) VIEW_LIB=$(abspath $(3)/$(2)_$(5).lib) \
-	  VIEW_LEF=$(if $(filter slow,$(4)),$(abspath $(3)/$(2).lef)))
+	  VIEW_LEF=$(if $(filter slow,$(4)),$(abspath $(3)/$(2).lef)) VIEW_BEYOND=$(abspath $(3)/work/$(2).beyond))
 	test -s $(3)/$(2)_$(5).lib
-	$(if $(filter slow,$(4)),$(PYTHON_EXE) flow/scripts/clip_abstract.py $(3)/$(2).lef)
+	$(if $(filter slow,$(4)),$(PYTHON_EXE) flow/scripts/clip_abstract.py $(3)/$(2).lef $(3)/work/$(2).beyond)
 
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(1),$(2),$(3),$(4),$(5),$(mode))))
 endef

@@ -66,7 +66,8 @@ b0_slice_view = $(call layout,$(SLICE_CONFIG),$(B0_VIEW_FOLDER)/flow,run \
   RUN_SCRIPT=$(abspath flow/scripts/views.tcl) RUN_LOG_NAME_STEM=views_$(1) VIEW_CORNER=$(1) \
   VIEW_DB=$(abspath $(B0_SLICE)/final.odb) VIEW_SDC=$(abspath $(B0_VIEW_FOLDER)/lb_slice.sdc) \
   VIEW_SPEF=$(abspath $(B0_SLICE)/final.$(1).spef) \
-  VIEW_LIB=$(abspath $(2)) VIEW_LEF=$(if $(3),$(abspath $(3)))) > $(B0_VIEW_FOLDER)/views_$(1).log 2>&1 \
+  VIEW_LIB=$(abspath $(2)) VIEW_LEF=$(if $(3),$(abspath $(3))) VIEW_BEYOND=$(abspath $(B0_VIEW_FOLDER)/lb_slice.beyond)) \
+  > $(B0_VIEW_FOLDER)/views_$(1).log 2>&1 \
   || { tail -20 $(B0_VIEW_FOLDER)/views_$(1).log; exit 1; }
 
 # lef_pins keeps the pin blocks of an abstract.
@@ -75,7 +76,7 @@ lef_pins = sed -n '/^  *PIN /,/^  *END /p' $(1)
 $(B0_SLICE)/lb_slice_ss.lib $(B0_SLICE_LEF) &: $(B0_VIEW_FOLDER)/lb_slice.sdc $(B0_SLICE)/final.odb \
   $(B0_SLICE)/final.slow.spef flow/scripts/views.tcl flow/scripts/clip_abstract.py
 	$(call b0_slice_view,slow,$(B0_SLICE)/lb_slice_ss.lib,$(B0_SLICE_LEF))
-	$(PYTHON_EXE) flow/scripts/clip_abstract.py $(B0_SLICE_LEF)
+	$(PYTHON_EXE) flow/scripts/clip_abstract.py $(B0_SLICE_LEF) $(B0_VIEW_FOLDER)/lb_slice.beyond
 	$(call lef_pins,$(SLICE_LEF)) > $(B0_VIEW_FOLDER)/a0_pins.lef
 	$(call lef_pins,$(B0_SLICE_LEF)) > $(B0_VIEW_FOLDER)/b0_pins.lef
 	test -s $(B0_VIEW_FOLDER)/b0_pins.lef && cmp $(B0_VIEW_FOLDER)/a0_pins.lef $(B0_VIEW_FOLDER)/b0_pins.lef

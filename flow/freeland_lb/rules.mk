@@ -29,14 +29,16 @@ slice_view = $(call layout,$(SLICE_CONFIG),$(VIEW_FOLDER)/flow,run \
   RUN_SCRIPT=$(abspath flow/scripts/views.tcl) RUN_LOG_NAME_STEM=views_$(1) VIEW_CORNER=$(1) \
   VIEW_DB=$(abspath $(VIEW_SOURCE).odb) VIEW_SDC=$(abspath $(VIEW_FOLDER)/lb_slice.sdc) \
   VIEW_SPEF=$(if $(SLICE_VIEW_SPEF),$(abspath $(SLICE_VIEW_SPEF))) \
-  VIEW_LIB=$(abspath $(2)) VIEW_LEF=$(if $(3),$(abspath $(3)))) > $(VIEW_FOLDER)/views_$(1).log 2>&1 \
+  VIEW_LIB=$(abspath $(2)) VIEW_LEF=$(if $(3),$(abspath $(3))) VIEW_BEYOND=$(abspath $(VIEW_FOLDER)/lb_slice.beyond)) \
+  > $(VIEW_FOLDER)/views_$(1).log 2>&1 \
   || { tail -20 $(VIEW_FOLDER)/views_$(1).log; exit 1; }
 
 # The abstract's obstructions are cut back to the slice's outline, or the router of the top
-# finds no access to the pins on the slice's edges.
+# finds no access to the pins on the slice's edges. The grid's metal that reaches beyond the
+# outline is then added back as obstructions of its own.
 $(VIEW_SLICE)/lb_slice_ss.lib $(SLICE_LEF) &: $(VIEW_FOLDER)/lb_slice.sdc flow/scripts/views.tcl flow/scripts/clip_abstract.py
 	$(call slice_view,slow,$(VIEW_SLICE)/lb_slice_ss.lib,$(SLICE_LEF))
-	$(PYTHON_EXE) flow/scripts/clip_abstract.py $(SLICE_LEF)
+	$(PYTHON_EXE) flow/scripts/clip_abstract.py $(SLICE_LEF) $(VIEW_FOLDER)/lb_slice.beyond
 
 $(VIEW_SLICE)/lb_slice_ff.lib: $(VIEW_FOLDER)/lb_slice.sdc flow/scripts/views.tcl
 	$(call slice_view,fast,$@)
