@@ -46,8 +46,10 @@ No file in a folder reads a file outside it.
    * - ``<level>.gds``
      - the layout, in the top with the eight slices merged in
    * - ``<level>.lef``
-     - the abstract: the pins, and an obstruction over the whole outline on
-       every layer that the level uses
+     - the abstract: the pins, an obstruction over the whole outline on
+       every layer that the level uses, and an obstruction over each piece
+       of the supply grid that reaches beyond the outline (the edge rails,
+       and the via stacks and strap ends on them, up to 23 nm out)
    * - ``<level>_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - timing models at the slow (0.63 V, 100 C), typical (0.70 V, 25 C) and
        fast (0.77 V, 0 C) corners
@@ -1202,12 +1204,15 @@ A0 and B0
   router whole, and the first global route overflows by 387 tracks on 329
   edges after its first maze round until the extra iterations clear it
   (L3).
-- The router does not model the kit's M3 corner-to-corner rule (M3.S.6).
-  R9's DRC found one such fault on release 1.4's A0 top, beside the M3 pad
-  of a supply stack at the spine's row edge, which a route repair then
-  avoided (R10). The A0 top of L3 has none in the windows that R11 drew,
-  but the deck runs on 240 of the top's 1,196 windows, so the other windows
-  may hold more, at every stepping.
+- R9's DRC found one M3 corner-to-corner fault (M3.S.6) on release 1.4's
+  A0 top, beside the M3 pad of a supply stack at the spine's row edge,
+  which a route repair then avoided (R10). Such pads of the slices' grid
+  reach 17 nm beyond the slices' outlines, and the slices' abstracts hid
+  them from the top's router until L4, which also found one M3 gap of
+  14 nm beside such a pad on release 1.5's A0, B0 and C0 tops. The abstracts
+  now cover them (L4). The router itself still does not model M3.S.6, and
+  the flow's deck checks it on 240 of a top's 1,196 windows only, so the
+  other windows may hold such faults, at every stepping.
 - The merge, the counters and the register file are not held at the spine's
   centre. The merge's drop logic and ``DROP_COUNT`` stand 180 um apart, so
   the B0 flag's logic lies beside ``DROP_COUNT``, where the drop net already
@@ -1215,11 +1220,18 @@ A0 and B0
 - The table macro has a typical-corner view only, so its timing at the slow
   and fast corners is derated from it, and its power is the specification's
   2 mW.
-- The DRC deck runs on a sample of windows that each sign-off run draws, 240
-  of the top's 1,196 in T7. Release 1.0's run added two further draws at the
-  top (R1).
+- The flow's DRC deck runs on a sample of windows that each sign-off run
+  draws, 240 of the top's 1,196 in T7. Release 1.0's run added two further
+  draws at the top (R1). Its M1 to M3 spacing rules also drop every marker
+  that touches an edge of 36 nm or less. The own deck that sign-off runs
+  beside it (``signoff/metal_gaps.drc``) measures those layers' 18 nm at
+  every edge over the whole die; the larger spacings that the kit sets at
+  short edges, and every other rule, are judged on the drawn windows only.
 - T6's M3 corner-spacing marker at the spine's south edge was not traced to a
-  cause. It has not come back in the windows that T7, E2 and R1 drew.
+  cause. It has not come back in the windows that T7, E2 and R1 drew. That
+  edge is where the south slices' grid reaches beyond their outlines unseen
+  by the top's router until L4; whether that made T6's marker was not
+  checked.
 - The three mutants that survive at the top (4, 7 and 106, numbered 4, 7 and
   105 on the B0 sources) all lie in the lane's SRAM read enable and write
   mask. They are proved equal to the lane as written, at its ports from

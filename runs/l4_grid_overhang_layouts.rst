@@ -41,12 +41,16 @@ each sign-off configuration now runs it under ``decks.own``. On release
      - 1, M3.S.1
      - edges at y 117.197 (x 122.605 to 122.645) and 117.211 (x 122.616
        to 122.634)
-   * - ``lb_slice``, ``lb_slice_b0``, ``lb_slice_c0``
+   * - ``freeland_lb_d0``
+     - none
+     -
+   * - ``lb_slice``, ``lb_slice_b0``, ``lb_slice_c0``, ``lb_slice_d0``
      - none
      -
 
-These are the places that the report named. D0's release 1.5 top was not
-measured before the mend; its slice has no marker.
+These are the places that the report named. D0's release 1.5 top, rebuilt
+from 0efa596 in a clone of its own with R11's SHA-256 sum, has no marker,
+nor has its slice.
 
 Cause
 -----
