@@ -1119,6 +1119,51 @@ all four steppings, each fault case failing as it must, and exited 0 in
        (DB3)
      - L2, L3, R11
 
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 is commit 45c0eac. The slices' supply grid reaches beyond their
+outlines: the edge rails by 9 nm, and the via stacks and strap ends on them
+by up to 17 nm on M3 and 23 nm on M5. The slices' abstracts cut their
+obstructions back to the outline and so hid that metal from the top's
+router, and release 1.5's A0, B0 and C0 tops each held one M3 gap of 14 nm
+beside such a stack, against the kit's 18 nm (L4). Sign-off's drc did not
+show them: the flow's deck drops every M1 to M3 spacing marker that touches
+an edge of 36 nm or less, and reads a fifth of a top's windows. The
+abstracts now carry the grid's metal beyond the outline as obstructions of
+their own, the three tops are laid out again and B0 is made again from the
+new A0 top. Every sign-off run also measures M1 to M3 spacing at every
+edge, over the whole die, with the project's own deck
+(``signoff/metal_gaps.drc``), and none of the eight levels has a marker.
+The slices, the RTL, the testbench and the reference model are release
+1.5's.
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 45c0eac built
+every level of the four steppings from an empty ``build/``, gave SIGNOFF
+PASS at all eight levels with the lock compared, passed the own checks of
+all four steppings, each fault case failing as it must, and exited 0 in
+3 hours 53 minutes, beside other runs (R12). The four slices rebuilt byte for byte as in R11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, stepping
+     - sign-off
+     - runs
+   * - ``lb_slice`` and ``freeland_lb`` A0
+     - SIGNOFF PASS
+     - L2 (slice), L4 (top), R12
+   * - ``lb_slice_b0`` and ``freeland_lb_b0`` B0
+     - SIGNOFF PASS, no cell added, removed, resized or moved
+     - L2, L4, R12
+   * - ``lb_slice_c0`` and ``freeland_lb_c0`` C0
+     - SIGNOFF PASS at 1 GHz, and the own clock window check passes
+     - L2, L4, R12
+   * - ``lb_slice_d0`` and ``freeland_lb_d0`` D0
+     - SIGNOFF PASS; mutants 28 of 30 at the top, with 6 and 22 proved
+       (DB3)
+     - L2, L4, R12
+
 State of the work
 ~~~~~~~~~~~~~~~~~
 
@@ -1145,7 +1190,7 @@ State of the work
        sweep cases in the visit windows (B5), ages a field beside updates of
        its refresh group (B6) and ages fields written before the first pass
        after a reset (B7). Twelve runs pass at both levels of all four
-       steppings (R11). Coverage is
+       steppings (R12). Coverage is
        99.60% of lines and 99.47% of branches at the A0 top, and 99.63% and
        99.50% at the C0 and D0 tops. Every mutant is caught in the four
        slices. The three survivors at the A0 top are proved equal to the RTL
@@ -1153,57 +1198,57 @@ State of the work
        (CB1). At the D0 top, 6 and 22 are C0's 7 and 22, proved on D0's lane
        (DB3).
    * - A0 slice and top
-     - routed, GDS, whole sign-off PASS (slice L2, top L3, R11)
+     - routed, GDS, whole sign-off PASS (slice L2, top L4, R12)
    * - B0 slice and top
      - metal-only ECO on spare cells of the A0 layout, layer XOR clean
-       below V1, equivalent to the B0 RTL, whole sign-off PASS (L2, L3, R11)
+       below V1, equivalent to the B0 RTL, whole sign-off PASS (L2, L4, R12)
    * - C0 slice and top
-     - routed at 1 GHz, GDS, whole sign-off PASS (L2, L3, R11). Flat timing
+     - routed at 1 GHz, GDS, whole sign-off PASS (L2, L4, R12). Flat timing
        of the routed block is positive at both corners in both modes, and
-       the clock window is kept (R11).
+       the clock window is kept (R12).
    * - D0 slice and top
      - Routed at 850 MHz with three lanes in outlines of 10,349 um2 and
-       99,772 um2, GDS, whole sign-off SIGNOFF PASS at both levels (L2, L3,
-       R11). Flat timing is positive at both corners in both modes (R11).
+       99,772 um2, GDS, whole sign-off SIGNOFF PASS at both levels (L2, L4,
+       R12). Flat timing is positive at both corners in both modes (R12).
    * - hand-off views
      - ``make handoff`` writes the database, routed DEF, GDS, LEF, Liberty,
        SPEF and SDC at three corners, and the netlist, for each stepping and
        level, with checksums and a check that times each folder alone (H1,
        all four steppings in R4, on release 1.3's layouts after R7, and on
-       release 1.5's after R11: 18 checks in each of the eight folders, none
+       release 1.5's after R11, and on release 1.6's beside R12: 18 checks in
+       each of the eight folders, none
        failed, and the fault case failed as it must)
    * - the project's own checks
      - All pass on all four steppings, and each fails on its fault input
        (``make own-checks own-checks-b0``, ``make STEPPING=c0
        own-checks``, ``make STEPPING=d0 own-checks``). ``make signoff``
-       runs them (R3 to R11).
+       runs them (R3 to R12).
 
 Open items and weaknesses
 -------------------------
 
 Two items are open. The C0 top has no first global route free of overflow
 before the router's extra iterations, which the plan asked for and no build
-reached (CT1, and 400 tracks on 336 edges in L3). The D0 top's first global
-route overflows by 4 tracks on 4 edges after the router's first maze round,
-where DT1's build had none (L3).
+reached (CT1, and 441 tracks on 351 edges in L4). The D0 top's first global
+route overflows by 2 tracks on 2 edges after the router's first maze round,
+where DT1's build had none (L4).
 
 The runs also show the weaknesses below, which stay as they are.
 
 A0 and B0
 ~~~~~~~~~
 
-- Hold at the fast corner is thin: 6.3 ps in the slice, 9.2 ps at the top
-  and 5.3 ps in flat timing, from ``ring_in_data[19]`` to the top's ring
-  stage (5.2 ps in B0, R11).
-- The A0 top keeps +31.9 ps of setup in sign-off and +29.2 ps flat, on
-  ``dec2_ready[1]`` into slice 2's lane ready register, where release 1.3
-  kept +98.0 ps (R11, R7). B0's new pointer loop keeps only 139.2 to
+- Hold at the fast corner is thin: 6.3 ps in the slice, 6.1 ps at the top
+  (a spare flop into a counter's scan input) and 5.2 ps in flat timing
+  (5.3 ps in B0, R12).
+- The A0 top keeps +39.5 ps of setup in sign-off and +33.2 ps flat, in the
+  top's counters, where release 1.3 kept +98.0 ps (R12, R7). B0's new pointer loop keeps only 139.2 to
   168.8 ps of setup slack at the slow corner, against 210.0 to 285.8 ps on
-  release 1.3's layouts (R10, on the B0 slice that R11 signs off again).
+  release 1.3's layouts (R10, on the B0 slice that R12 signs off again).
 - The spine's global routing has almost no margin. M2, M4 and M6 go to the
-  router whole, and the first global route overflows by 387 tracks on 329
+  router whole, and the first global route overflows by 493 tracks on 411
   edges after its first maze round until the extra iterations clear it
-  (L3).
+  (L4).
 - R9's DRC found one M3 corner-to-corner fault (M3.S.6) on release 1.4's
   A0 top, beside the M3 pad of a supply stack at the spine's row edge,
   which a route repair then avoided (R10). Such pads of the slices' grid
@@ -1246,35 +1291,33 @@ A0 and B0
 C0
 ~~
 
-- C0 at 1 GHz keeps little margin. Flat timing keeps +6.8 ps of setup from
-  ``dec1_ready[0]`` into slice 1 and +8.8 ps of hold at the fast corner
-  (R11). Sign-off's hold at the fast corner is +9.2 ps at the top and
-  +4.3 ps in the slice, and the top's sign-off setup is +14.3 ps (R11).
+- C0 at 1 GHz keeps little margin. Flat timing keeps +13.4 ps of setup and
+  +8.8 ps of hold at the fast corner (R12). Sign-off's hold at the fast
+  corner is +4.6 ps at the top (``dec7_ready[0]`` into slice 7) and +4.3 ps
+  in the slice, and the top's sign-off setup is +13.4 ps (R12).
   The integration's own flat timing should keep the decision ports' hold
   and setup in view.
-- The C0 top's clock window keeps 7.1 ps under the 595 ps cap (587.9 ps
-  late-derated) and 4.5 ps under the 100 ps derated skew (95.5 ps, from
-  ``u_slice2/u_update.write[248]`` to ``u_merge.entry[393]``, R11). The
-  top's registers
-  landed 6.1 ps before their aim once routed, where the slice pins landed
-  on theirs (L3).
+- The C0 top's clock window keeps 14.7 ps under the 595 ps cap (580.3 ps
+  late-derated) and 15.5 ps under the 100 ps derated skew (84.5 ps, R12).
+  Its routed slice pins land 6.9 ps before the global route's aim (A0's
+  5.2 ps), where L3's landed on it; the cause was not traced (L4).
 - The flow pads C0's ``desc_ready`` ports for hold, where flat timing and
   the flow's own final timing give them over 70 ps of hold to spare at the
   fast corner. Behind the clock aim it pads them with faster cells, and
   the ports keep setup; the cause of the padding was not traced (L3).
-- The first global route of the C0 top overflows by 400 tracks on 336 edges
-  before the router's extra iterations, where the plan asked for none (L3,
+- The first global route of the C0 top overflows by 441 tracks on 351 edges
+  before the router's extra iterations, where the plan asked for none (L4,
   276 on 243 edges in CT1). In CT1 most of it was on M6 at the spine's north
   edge row, where the ring's hops between the north slices run with A0's
   frozen pin and ring order, and the rest over the counters west of the
-  centre. The congestion maps of L1, L2 and L3 were not read. The extra iterations clear it,
+  centre. The congestion maps of L1 to L4 were not read. The extra iterations clear it,
   and detailed routing is clean.
 - The top's timing by the slices' views gives paths launched by the top's
   registers about 45 ps of common-path credit against the reference register
   of the port budgets, which flat timing does not give. The C0 top is
   repaired with a 50 ps setup margin to cover it (CT1). With the raised hold
   margin this cost 2,656 cells in CT1, mostly hold buffers, and the top's
-  spares are 1.92% of its routed cells (R11).
+  spares are 1.92% of its routed cells (R12).
 - The counters and the merge are not held at the spine centre as the plan
   first proposed. Only the broadcast's column repeaters and the counters'
   report registers are banded (CT1).
@@ -1292,8 +1335,8 @@ C0
 D0
 ~~
 
-- The top's drop is 1.256% and 1.283% against 1.5%, and 1.472% and 1.516%
-  summed with the slice's (R11). It keeps 0.22 points of margin on its worse
+- The top's drop is 1.257% and 1.282% against 1.5%, and 1.473% and 1.516%
+  summed with the slice's (R12). It keeps 0.22 points of margin on its worse
   rail against A0's 0.26, though the block draws a fifth less. D0's M8 straps are
   half as wide, and the die has 70 supply pins a rail against A0's 98 (DT2).
 - The top's run counts the slices' current only when the slice's run is
@@ -1304,10 +1347,8 @@ D0
   193.8 ps against 200 ps (DT1). The broadcast budget was raised from C0's
   300 ps to 350 ps once the column repeaters were held over their columns
   (314.4 ps).
-- Hold is thin as in A0: +6.8 ps in the slice and +8.6 ps at the top at the
-  fast corner (R11). Flat timing keeps only +3.3 ps at the fast corner, from
-  ``ring_in_data[11]`` to the top's ring stage, the thinnest hold of any
-  stepping (R11).
+- Hold is thin as in A0: +6.8 ps in the slice and +7.8 ps at the top at the
+  fast corner, and +7.2 ps in flat timing at the fast corner (R12).
 - The two mutants that survive at the D0 top, 6 and 22, stay survivors in
   sign-off's own count (28 of 30). They are C0's 7 and 22 on the same
   instances, and are proved equal to D0's lane at its ports from reset
@@ -1327,8 +1368,8 @@ D0
   Flat timing kept +93.6 ps on the worst of them in R7 (+156.5 ps in DT2),
   so D0 keeps A0's 10 ps repair margins, but the top's own flow does not
   see that difference.
-- The top's first global route overflows by 4 tracks on 4 edges after the
-  router's first maze round, which the first extra iteration clears (L3).
+- The top's first global route overflows by 2 tracks on 2 edges after the
+  router's first maze round, which the first extra iteration clears (L4).
   DT1's build had none there, and its pattern routes overflowed 10,319
   tracks before it (A0 8,570). Trials on one floorplan moved by up to about
   20 edges with small changes (DT1), and a trial global route of L1's tree

@@ -451,6 +451,22 @@ the first column. A dash means the stage was not reached.
      - 0
      - 0 judged
      - exit 0 after 138 minutes: SIGNOFF PASS at all eight levels; C0's clock window 587.9 ps late-derated and 95.5 ps derated skew; the four slices' GDS equal to R9's
+   * - L4 (``l4_grid_overhang_layouts.rst``)
+     - release 1.5's tops measured with the own M1 to M3 deck; the slices' abstracts cover their grid beyond the outline; the tops laid out again, two builds
+     - +33.2 (A0 top), +10.2 (C0 top), +123.1 (D0 top), flow's reports
+     - 0
+     - +7.1 (A0 top, fast), +10.0 (C0 top, fast), +7.9 (D0 top, fast)
+     - A0 top 493, C0 top 441 and D0 top 2 tracks after the first maze round, none after the extra iterations
+     - 0 after detailed routing; own deck: one M3.S.1 gap of 14 nm on each of release 1.5's A0, B0 and C0 tops, none on the new tops
+     - the first build's touching obstructions left 40 pins (A0, C0) and 2,804 (D0) without access
+   * - R12 (``r12_release_signoff.rst``)
+     - clean clone of 45c0eac beside the locked limits: ``make signoff SIGNOFF_FLAGS=--record`` from an empty ``build/``, every level built, own checks of all four steppings
+     - +13.4 (C0 top), +39.5 (A0 and B0 tops), +133.0 (D0 top); flat +13.4 (C0)
+     - 0
+     - +4.3 (C0 slice), +4.6 (C0 top), +6.1 (A0 and B0 tops); flat +5.2 (A0, fast)
+     - 0
+     - 0 judged; own deck 0 markers at all eight levels
+     - exit 0 after 3 hours 53 minutes, beside other runs: SIGNOFF PASS at all eight levels; C0's clock window 580.3 ps late-derated and 84.5 ps derated skew; the four slices' GDS equal to R11's
 
 Release runs
 ------------
@@ -559,3 +575,12 @@ gives what each one showed, and the rows above give its figures.
        compared, and the own checks of all four steppings passed, each fault
        case failing as it must, the C0 top's clock window among them. The
        hand-off of all eight folders passed its check in the same clone.
+   * - 1.6
+     - 45c0eac
+     - R12
+     - On a clean clone with an empty ``build/``, ``make signoff`` built every
+       level of the four steppings and ran as one command in 3 hours 53
+       minutes, beside CI, the hand-off and other builds, and exited 0. All
+       eight levels gave SIGNOFF PASS with the lock compared and the own M1
+       to M3 deck finding no marker, and the own checks of all four
+       steppings passed, each fault case failing as it must.

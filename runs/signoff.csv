@@ -1,60 +1,60 @@
 name,figure,value
 freeland_lb,bench_glookups_per_s,3.401
-freeland_lb,cell_area_um2,2916.52
+freeland_lb,cell_area_um2,2930.51
 freeland_lb,core_area_um2,116412
 freeland_lb,die_area_um2,116412
 freeland_lb,excepted_endpoints,348
 freeland_lb,exceptions,10
-freeland_lb,hold_slack_ns,0.00917
+freeland_lb,hold_slack_ns,0.006053
 freeland_lb,max_delays_ns,11.176
 freeland_lb,period_ns,1.176
-freeland_lb,power_mw,190.667
-freeland_lb,setup_slack_ns,0.031852
+freeland_lb,power_mw,190.78
+freeland_lb,setup_slack_ns,0.039474
 freeland_lb,synth_cells,13294
 freeland_lb,timed_endpoints,14202
-freeland_lb,wire_length_um,244346
+freeland_lb,wire_length_um,251546
 freeland_lb_b0,bench_glookups_per_s,3.401
-freeland_lb_b0,cell_area_um2,2916.52
+freeland_lb_b0,cell_area_um2,2930.51
 freeland_lb_b0,core_area_um2,116412
 freeland_lb_b0,die_area_um2,116412
 freeland_lb_b0,excepted_endpoints,348
 freeland_lb_b0,exceptions,10
-freeland_lb_b0,hold_slack_ns,0.00917
+freeland_lb_b0,hold_slack_ns,0.006052
 freeland_lb_b0,max_delays_ns,11.176
 freeland_lb_b0,period_ns,1.176
-freeland_lb_b0,power_mw,191.262
-freeland_lb_b0,setup_slack_ns,0.031419
+freeland_lb_b0,power_mw,191.372
+freeland_lb_b0,setup_slack_ns,0.039474
 freeland_lb_b0,synth_cells,13451
 freeland_lb_b0,timed_endpoints,14204
-freeland_lb_b0,wire_length_um,244774
+freeland_lb_b0,wire_length_um,251987
 freeland_lb_c0,bench_glookups_per_s,4
-freeland_lb_c0,cell_area_um2,3161.89
+freeland_lb_c0,cell_area_um2,3161.53
 freeland_lb_c0,core_area_um2,116412
 freeland_lb_c0,die_area_um2,116412
 freeland_lb_c0,excepted_endpoints,348
 freeland_lb_c0,exceptions,10
-freeland_lb_c0,hold_slack_ns,0.009235
+freeland_lb_c0,hold_slack_ns,0.004615
 freeland_lb_c0,max_delays_ns,11
 freeland_lb_c0,period_ns,1
-freeland_lb_c0,power_mw,205.62
-freeland_lb_c0,setup_slack_ns,0.014296
+freeland_lb_c0,power_mw,205.599
+freeland_lb_c0,setup_slack_ns,0.013409
 freeland_lb_c0,synth_cells,13343
 freeland_lb_c0,timed_endpoints,14242
-freeland_lb_c0,wire_length_um,255898
+freeland_lb_c0,wire_length_um,256356
 freeland_lb_d0,bench_glookups_per_s,2.551
-freeland_lb_d0,cell_area_um2,2705.79
+freeland_lb_d0,cell_area_um2,2677.66
 freeland_lb_d0,core_area_um2,99772.4
 freeland_lb_d0,die_area_um2,99772.4
 freeland_lb_d0,excepted_endpoints,348
 freeland_lb_d0,exceptions,10
-freeland_lb_d0,hold_slack_ns,0.008564
+freeland_lb_d0,hold_slack_ns,0.007802
 freeland_lb_d0,max_delays_ns,11.176
 freeland_lb_d0,period_ns,1.176
-freeland_lb_d0,power_mw,149.807
-freeland_lb_d0,setup_slack_ns,0.124957
+freeland_lb_d0,power_mw,149.712
+freeland_lb_d0,setup_slack_ns,0.133043
 freeland_lb_d0,synth_cells,13045
 freeland_lb_d0,timed_endpoints,13710
-freeland_lb_d0,wire_length_um,227633
+freeland_lb_d0,wire_length_um,226375
 lb_slice,bench_glookups_per_s,3.401
 lb_slice,cell_area_um2,4694.77
 lb_slice,core_area_um2,12182.5
